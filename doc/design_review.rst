@@ -1,0 +1,100 @@
+..
+   ===========================================================================
+   design_review.rst  Review findings and their coverage
+   ===========================================================================
+
+===========================
+Carrara-ADCBE Design Review
+===========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it,
+and the fixed plan was reviewed a second time. Every fix below is part of
+"Carrara-ADCBE Specification" and "Carrara-ADCBE Interface". Bench runs are
+``tb/adcbe_tb.sv`` with the ``+test`` given, and ``tb/run_taps.sh`` repeats
+the bench at the given DIFF_TAPS. The findings are listed below.
+
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Case           | Failing case                             | Severity | Fix                                      | Covered by                 |
++================+==========================================+==========+==========================================+============================+
+| R1             | ck_smp3 and ck_smp4 20 ps either side of | High     | Fixed read edge counted from div_sync in | +test=phase_sweep, resync, |
+|                | the pointer sampling edge put lanes 3    |          | every lane. Slice contract with a 0.2 ns | workload;                  |
+|                | and 4 one frame apart, and latency moved |          | guard band, guard flag and frame offset  | tb/run_sync_random.sh      |
+|                | between 25 and 27 cycles across resyncs. |          | register.                                |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R2             | The core reset stopped the dividers, so  | High     | Dividers never held. div_sync at         | +test=reset_core;          |
+|                | no ck_div2 or ck_div4 flop saw it. The   |          | assertion, release and resync. Link and  | four-state divider         |
+|                | link controls stayed X and the first     |          | stream controls low by the fourth        | simulation (not yet        |
+|                | word after release was lost.             |          | ck_div2 edge.                            | existing)                  |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R3             | A slice reset alone made the Gray        | High     | Slice reset synchronized into the read   | +test=reset_slice          |
+|                | pointer jump, fed stale entries          |          | side. Samples 0 and invalid, lane locks  |                            |
+|                | downstream and left the lane one frame   |          | again on the fixed schedule.             |                            |
+|                | off until a resync.                      |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R4             | The lane port was write-only, so band    | Medium   | Registered read-back. Every change is a  | +test=estimator,           |
+|                | stores and sign steps after adaptation   |          | read-modify-write in one arbiter.        | collision, bands           |
+|                | used stale values.                       |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R5             | Eight lane images need 2,304 of 2,048    | Medium   | Taps stored once a band, 26 words at 12  | Elaboration check;         |
+|                | words at 12 taps, so only 14 bands fit.  |          | taps.                                    | +test=bands;               |
+|                |                                          |          |                                          | tb/run_taps.sh (DIFF_TAPS  |
+|                |                                          |          |                                          | 12)                        |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R6             | At 12 taps lane 6 took frame k instead   | Medium   | Static lane_index. 28 cycles above 8     | tb/run_taps.sh (DIFF_TAPS  |
+|                | of k+1 through lane 7's relay, and the   |          | taps.                                    | 10 and 12)                 |
+|                | relay cycle was not budgeted.            |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R7             | Flop dividers put ck_div2 about 855 ps   | High     | Dividers gate the ck_core tree, balanced | Skew and insertion script  |
+|                | from the port and 300 ps after ck_core   |          | with ck_core.                            | (not yet existing)         |
+|                | at the serializer.                       |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R8             | In shift mode the top's divided clocks   | Medium   | Divider gates held open by scan_mode.    | Scan shift simulation (not |
+|                | ran at a half and a quarter of scan_clk. |          |                                          | yet existing); shift-mode  |
+|                |                                          |          |                                          | timing at sign-off         |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R9             | About 450 unrepeated M6 runs of 396 um   | Medium   | 4 um channels with rows. No run over the | Top global route slew      |
+|                | over the lanes had 360 ps slew against   |          | lanes above 150 um.                      | report (not yet existing); |
+|                | 320 ps.                                  |          |                                          | sign-off electrical check  |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R10            | Liberty macro areas put the top at 53%   | Medium   | LEF footprints, south rows, die about    | Floorplan check of the     |
+|                | and left no rows for south port buffers. |          | 500 x 124 um, resized after synthesis.   | placed design (not yet     |
+|                |                                          |          |                                          | existing)                  |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Second review, | After a core reset the dividers          | High     | Input frame_sync. div_sync timed from it | +test=reset_core, resync,  |
+| case 1         | restarted wherever div_sync arrived, so  |          | so that phase 0 starts on a frame        | phase_sweep                |
+|                | ck_div2 phase 0 could sit half a frame   |          | reference edge.                          |                            |
+|                | off the slices' frames.                  |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Second review, | The half-period measurement alone cannot | High     | Gray pointer sampled on the reference    | +test=phase_sweep,         |
+| case 2         | tell which entry the free-running write  |          | edge, entry = sample + (k - m) + frame   | reset_slice;               |
+|                | pointer gave frame k.                    |          | offset. Not the farthest edge, because   | tb/run_sync_random.sh      |
+|                |                                          |          | two rising ck_core edges per ck_div2     |                            |
+|                |                                          |          | period can only tell the half of the     |                            |
+|                |                                          |          | period, and the reference edge is the    |                            |
+|                |                                          |          | one the slice contract keeps a guard     |                            |
+|                |                                          |          | band from.                               |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Second review, | A div_sync in mid-period gave a divided  | High     | Pulses suppressed for four ck_core       | +test=resync; four-state   |
+| case 3         | period as short as one ck_core cycle.    |          | cycles before phase 0, so a period only  | divider simulation (not    |
+|                |                                          |          | lengthens.                               | yet existing)              |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Second review, | A tone at a multiple of the frame rate   | Medium   | Interval 2^D + R, R from a 7-bit LFSR.   | +test=estimator            |
+| case 4         | over 2^D has the same phase in every     |          |                                          |                            |
+|                | sampled frame and biases the statistics. |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Second review, | The zero samples of a lane in slice      | Medium   | Validity covers the neighbour samples    | +test=reset_slice,         |
+| case 5         | reset fed its neighbours'                |          | used. Estimator excludes such rings and  | estimator                  |
+|                | differentiators and biased their         |          | pairs.                                   |                            |
+|                | statistics.                              |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Second review, | An asynchronous assertion reached        | Medium   | Assertion synchronized too, plus two     | +test=reset_core,          |
+| case 6         | synchronous-reset flops untimed, on      |          | flops in every domain.                   | reset_slice, reset_tx;     |
+|                | different edges.                         |          |                                          | tb/run_sync_random.sh      |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+
+The estimator needs D of at least 7 so that the read-modify-writes of a
+sampled frame fit. This was noted as a limit, not a fault, and EST_CTRL
+enforces it.

@@ -1,0 +1,593 @@
+..
+   ===========================================================================
+   spec.rst           Carrara-ADCBE design specification
+   ===========================================================================
+
+===========================
+Carrara-ADCBE Specification
+===========================
+
+1. Function
+===========
+
+Carrara-ADCBE is the digital back end of one receive channel of a 32-ring
+time-interleaved VCO ADC for a direct-RF-sampling phased-array receiver. Each
+of the four receive channels of the product has its own instance. The block is
+built in ASAP7 at 1.0625 GHz as two levels: a hardened lane partition
+(``adcbe_lane``), placed eight times, and the top (``adcbe``).
+
+Eight analog slices each deliver four 13-bit ring words on every cycle of their
+own sample clock. A lane turns the words of its four rings into samples,
+removes each ring's offset and gain, and corrects its timing skew to first
+order with a differentiator that runs on the interleaved stream. The top
+decimates the 32-ring stream by two with a fixed halfband filter and sends 16
+samples per ck_div2 cycle to the SoC on a 256-bit stream. Configuration and
+read-back use in-band packets on a 32-bit valid/ready link.
+
+Two calibration paths keep the coefficients current. A background estimator
+accumulates per-ring mean, power and adjacent-ring cross-products on a sparse,
+randomly spaced subset of frames and applies sign-step updates to offset, gain
+and skew, after the blind method of "Coordinated blind calibration for time
+interleaved ADCs", section 2. A capture buffer records 4,096 consecutive
+corrected samples for the SoC firmware, which runs the training-based joint
+channel and mismatch estimation of "On the convergence of joint channel and
+mismatch estimation for time-interleaved data converters", section II, and
+writes its results back through the link. A profile store keeps the
+coefficients and taps of 16 bands.
+
+The main figures of the block are listed below.
+
+=================================  ===========================================
+Figure                             Value
+=================================  ===========================================
+Rings                              32, four a lane
+Input rate                         16 samples per ck_core cycle (17 GS/s)
+Output rate                        8 samples per ck_core cycle (8.5 GS/s)
+Output stream                      256 bits on ck_div2
+Latency, reference edge to output  26 ck_core cycles (28 above 8 taps)
+Differentiator length              ``DIFF_TAPS``, even, 6 to 12, planned 8
+Profile store                      16 bands
+Capture                            4,096 samples (128 frames)
+=================================  ===========================================
+
+The ports, registers, packet formats and numerics are given in
+"Carrara-ADCBE Interface".
+
+
+2. Partitions and Parameters
+============================
+
+The design has one parameter, ``DIFF_TAPS``, set on ``adcbe`` and passed down
+to every lane. The derived sizes below follow from it, with K = DIFF_TAPS/2
+differentiator taps h_1 to h_K.
+
+==========================  ======================  ===========  ============
+Item                        Rule                    6 or 8 taps  10 or 12 taps
+==========================  ======================  ===========  ============
+Taps a lane (K)             DIFF_TAPS/2             3 or 4       5 or 6
+Neighbour link width        17 x ceil(K/2) bits     34           51
+Lane latency                ``lane_latency()``      20           22
+Profile words a band        (96 + K)/4 rounded up   25           26
+==========================  ======================  ===========  ============
+
+The hierarchy is shown in the next table.
+
+=====================  ===================  =========  ======================
+Module                 Instances            Clocks     Contents
+=====================  ===================  =========  ======================
+``adcbe``              one (top)            all        decimator, output
+                                                       stage, configuration,
+                                                       coefficient arbiter,
+                                                       estimator, capture
+                                                       buffer, profile store,
+                                                       dividers, through-bus
+``adcbe_lane``         ``u_lane0`` to       ck_smp,    elastic buffer,
+                       ``u_lane7``          ck_core,   correction datapath,
+                                            ck_div2    coefficients, divider
+``adcbe_control``      one, in the top      ck_core,   link, registers,
+                                            ck_div2,   arbiter, estimator,
+                                            ck_div4    profile store
+``adcbe_divider``      nine                 ck_core    phase counter and
+                                                       clock gates
+=====================  ===================  =========  ======================
+
+Clock gates, clock muxes, synchronizers and SRAMs are used only through the
+wrappers ``adcbe_clock_gate``, ``adcbe_clock_mux``, ``adcbe_sync``,
+``adcbe_capture_ram``, ``adcbe_profile_ram`` and ``adcbe_estimator_ram``.
+
+
+3. Pipeline
+===========
+
+3.1 Lane
+--------
+
+Lane L handles rings 4L to 4L+3, which are consecutive samples of the
+interleaved stream. Its write side captures one slice word per ck_smp cycle
+into an eight-entry elastic buffer. The read side takes frame k on a fixed
+ck_div2 edge counted from ``div_sync``, the same edge in every lane, and the
+serializer hands two ring words per ck_core cycle to the datapath: rings 4L
+and 4L+1 in ck_div2 phase 0 and rings 4L+2 and 4L+3 in phase 1. Because every
+divider runs in the same phase, all lanes carry the same ring pair in the same
+cycle.
+
+The differentiator of ring 4L needs K samples of lane L-1, and that of ring
+4L+3 needs K samples of lane L+1. Each lane sends its two corrected samples
+per cycle to both neighbours, flop to flop with no logic between lanes. Above
+8 taps a lane also relays the samples it received, so a link word carries
+ceil(K/2) samples. Lane 7's east neighbour is lane 0 one frame later and lane
+0's west neighbour is lane 7 one frame earlier, so every lane computes frame k
+once frame k+1 has arrived. The static ``lane_index`` tells each lane which of
+its direct and relayed samples cross the wrap (lanes 0 and 7 at every length,
+and lanes 1 and 6 above 8 taps).
+
+3.2 Top
+-------
+
+The top gathers the eight lanes' ``smp_out`` into one 256-bit word per ck_core
+cycle. The decimator turns every 16 input samples into 8. The output stage
+collects two ck_core cycles of decimator output into one output frame of 16
+samples and launches it on a ck_div2 edge. The same gathered word also feeds
+the capture buffer on ck_core and the estimator on ck_div4.
+
+3.3 Latency
+-----------
+
+Latency counts from frame k's reference edge (section 4.2) to the ck_div2 edge
+that launches output frame k on ``out_data``. It is the same after every reset
+and resync. The stages and their cycles are listed below. The split inside a
+level is the planned allocation and the RTL may move cycles between stages,
+but the lane total at ``smp_out`` and the total at ``out_data`` are exact.
+
+==================================  =============  =========  ===============
+Stage                               Clock          <= 8 taps  10 or 12 taps
+==================================  =============  =========  ===============
+Reference edge to buffer read       ck_div2        6          6
+Serializer, word to sample          ck_core        2          2
+Offset and gain                     ck_core        3          3
+Neighbour exchange                  ck_core        1          2
+Wrap alignment                      ck_core        2          2
+Differentiator                      ck_core        3          4
+Skew correction                     ck_core        2          2
+Lane output register                ck_core        1          1
+**Lane total** (``lane_latency``)                  **20**     **22**
+Decimator                           ck_core        4          4
+Output stage                        ck_core, div2  2          2
+**Total**                                          **26**     **28**
+Limit                                              28         28
+==================================  =============  =========  ===============
+
+Frame k's rings 4L and 4L+1 appear on ``smp_out`` in the ck_core cycle that
+starts ``lane_latency`` cycles after the reference edge. Both totals are even,
+so the first half of a frame always leaves the lane in ck_div2 phase 0 and the
+output frame is launched on a ck_div2 rising edge.
+
+The six cycles to the buffer read follow from the slice contract. Frame k's
+word is in the lane's input register at most 1.682 ns after the reference edge
+and in its buffer entry one ck_smp period later, at most 3.564 ns. A read at 6
+cycles (5.647 ns) leaves 2.08 ns, more than one ck_smp period, between the
+latest write and the read. The entry is next overwritten by frame k+8, about
+15 ns later.
+
+
+4. Clocking
+===========
+
+4.1 Clocks
+----------
+
+The clocks are listed in the next table. The crossings between ck_core,
+ck_div2 and ck_div4 are synchronous and timed as single-cycle paths, with no
+multicycle exceptions. ck_smp crosses into the lane's ck_div2 and ck_core
+domains through the elastic buffer only, and ck_tx meets no other clock.
+
+============  ==========  ===========  ===================  ==================
+Clock         Period, ns  Frequency    Source               Use
+============  ==========  ===========  ===================  ==================
+ck_core       0.94118     1.0625 GHz   port                 lane datapath,
+                                                            neighbour links,
+                                                            decimator, capture
+                                                            writes
+ck_div2       1.88236     531.25 MHz   clock gate on        buffer read side,
+                                       ck_core, nine        stream, link,
+                                       dividers             profile store
+ck_div4       3.76471     265.6 MHz    clock gate on        estimator and its
+                                       ck_core, top         macros
+ck_smp0..7    1.88236     531.25 MHz   port, asynchronous   buffer write side
+ck_tx         1.0         1.0 GHz      port, asynchronous   through-bus
+scan_clk      10.0        100 MHz      port                 shift mode only
+ck_div2_out   1.88236     531.25 MHz   top ck_div2,         phase reference
+                                       forwarded            for the SoC
+============  ==========  ===========  ===================  ==================
+
+ck_core enters at the south centre and runs up the channel between lanes 3 and
+4 to a balanced tree in the top band, which drives each lane's ck_core pin and
+the top's own sinks. A divided clock is a gated branch of that tree, so its
+sinks are balanced with ck_core's by the tree builder and its insertion delay
+is ck_core's plus one clock gate. A flop divider was rejected because its
+clock-to-output delay and second tree would put ck_div2 about 300 ps after
+ck_core at the crossings.
+
+4.2 Frame reference
+-------------------
+
+The input ``frame_sync`` ties the dividers to the slices. It is high in every
+ck_core cycle that starts on a frame reference edge and low in the next, so it
+toggles at 531.25 MHz in phase with the slices' frames. Frame k's reference
+edge is the ck_core rising edge that starts a cycle in which ``frame_sync`` is
+high. Once the dividers are aligned, every ck_div2 rising edge is a frame
+reference edge. The slice contract in "Carrara-ADCBE Interface" places every
+slice's capture edge relative to this edge.
+
+4.3 Dividers
+------------
+
+Each of the nine ``adcbe_divider`` instances (one in each lane, one at the top)
+is a phase counter on ck_core that enables a clock gate. ck_div2 rises on the
+ck_core edge that starts phase 0. The top's divider also makes ck_div4 from a
+count of 0 to 3. The dividers are never held in reset, so the divided clocks
+keep running through a core reset and the reset reaches every ck_div2 and
+ck_div4 flop.
+
+4.4 Divider alignment
+---------------------
+
+``div_sync`` is a one-cycle ck_core pulse generated in exactly one place at the
+top. It reaches the top's divider and each lane's divider through the same
+number of ck_core flops, so all nine see it on the same edge. The top issues
+it at these events:
+
+- in the first cycle after the synchronized core reset assertion is seen,
+- when the core reset is released,
+- on every RESYNC packet.
+
+Each time, the issuing cycle is chosen from the registered ``frame_sync`` so
+that the divider restart falls on a cycle in which ``frame_sync`` is high.
+
+On ``div_sync`` every divider suppresses all divided-clock pulses for four
+ck_core cycles and then restarts at phase 0 (count 0 of 0 to 1 for ck_div2,
+and 0 of 0 to 3 for ck_div4). Four cycles is the longest divided period, so a
+restart can never come sooner than one full period after the last pulse. A
+divided period can therefore only lengthen, and no ck_div2 or ck_div4 flop
+sees a short cycle. After a resync the four suppressed cycles drop one output
+frame, the lanes lock again, and the stream carries about 20 frames of zero
+samples while ``out_valid`` stays high.
+
+4.5 Elastic buffer and lock
+---------------------------
+
+The write side of lane L runs on ck_smp from the slice reset onwards. It has an
+input register, eight 52-bit entries, a binary and Gray write pointer and a
+toggle bit. It is never restarted by ``div_sync``.
+
+The read side never starts from a synchronized write pointer, because the
+outcome of that synchronizer moves by one ck_div2 cycle with the ck_smp phase
+and with metastability. Instead the Gray write pointer is sampled through
+``adcbe_sync`` on the reference edge (ck_div2 phase 0). The slice contract
+keeps every ck_smp edge at least the guard band away from that edge, so the
+sample is exact. It names the entry that frame m, the frame of the current
+reference edge, will be written to. The entry of frame k is then the sample
+plus (k - m) plus the lane's frame offset register, modulo 8.
+
+Note that the pointer is sampled on the reference edge and not on the edge
+farthest from the ck_smp edges. Two rising ck_core edges per ck_div2 period can
+only tell in which half of the period the ck_smp edges fall, and the reference
+edge is the one from which the slice contract keeps a guard band. The toggle
+bit is sampled on both ck_core edges of the period for that half measurement,
+which is a status bit only.
+
+After ``div_sync``, or after a slice reset is released, the lane takes the
+pointer sample on 16 consecutive frames. When the derived entry base is the
+same for all 16, the lane locks (``stat_locked``). A later sample that
+disagrees with the locked base sets the guard flag (``stat_guard``), which
+stays set until the next ``div_sync``, and the lane keeps its locked base. A
+lane whose slice sits in the guard band is corrected by the firmware through
+its frame offset register.
+
+4.6 Shift mode
+--------------
+
+With ``scan_mode`` high every flop is clocked from ``scan_clk``. A clock mux at
+the top drives the ck_core net of the lanes and the top from ``scan_clk``, a
+second mux does the same for ck_tx, and each lane muxes its ck_core pin onto
+its ck_smp root, so a lane needs no scan clock pin. The divider clock gates are
+held open by ``scan_mode``, so ck_div2 and ck_div4 carry ``scan_clk`` at both
+levels without a further mux. ``scan_en`` selects shift. The design has 56
+chains: six in each lane and eight of the top's own, each of at most 1,000
+flops.
+
+
+5. Resets
+=========
+
+5.1 Synchronization
+-------------------
+
+Every reset input passes through an ``adcbe_sync`` (two plain D flops without
+reset) in its destination domain and then through two more flops of that
+domain before any logic uses it. Assertion and release are therefore both
+synchronous and timed. Every other flop has a synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset. An asynchronous assertion fed
+straight into synchronous-reset flops would reach them on different edges and
+violate their setup at the D pin.
+
+5.2 Each reset alone
+--------------------
+
+The three reset inputs act independently. The next table gives what each one
+clears and what it leaves running.
+
+=================  =====================  ===================================  ============================
+Reset              Synchronized in        Clears                               Leaves running
+=================  =====================  ===================================  ============================
+``rst_core_n``     ck_core at the top,    all ck_core, ck_div2 and ck_div4     the dividers, every ck_smp
+                   then sent as           logic at both levels: coefficients   write side, the through-bus,
+                   ``core_rst`` to the    to their reset values, lane lock     the contents of the SRAM
+                   lanes and the top's    and guard flags, link, registers,    macros
+                   logic with equal       ``BAND_VALID``, estimator (stopped,
+                   depth                  LFSR at 0x7F), capture status,
+                                          decimator, output stage
+``rst_smpL_n``     ck_smp of lane L,      lane L's write pointer and input     lane L's coefficients and
+                   and through an         register                             read side, all other lanes,
+                   ``adcbe_sync`` into                                         the top
+                   lane L's ck_core
+``rst_tx_n``       ck_tx                  the two through-bus stages (to 0)    everything else
+=================  =====================  ===================================  ============================
+
+``rst_core_n`` is asynchronous and active low, with a minimum low pulse of 32
+ck_core cycles. Because all lanes and the top get ``core_rst`` through the same
+depth, they leave reset on the same ck_core edge. ck_div2 and ck_div4 flops
+sample the ck_core reset signal directly, which is safe because it lasts at
+least 32 ck_core cycles. ``div_sync`` is issued at assertion and at release
+(section 4.4). ``cfg_in_ready``, ``cfg_out_valid`` and ``out_valid`` are low
+no later than the fourth ck_div2 edge after ``rst_core_n`` falls and stay low
+until the link logic has left reset. A packet may be sent in the first ck_div2
+cycle after ``cfg_in_ready`` rises again. A packet in progress and any reply not
+yet sent are lost. BAND_VALID is cleared, so every band reads as empty although
+the profile macros keep their words.
+
+``rst_smpL_n`` (lane port ``smp_rst_n``) resets only lane L's ck_smp side.
+While it lasts, and until lane L has locked again, lane L's samples are 0 and
+marked invalid, and its status bit "slice in reset" is set. After release the
+lane measures its pointer again (section 4.5) and rejoins the fixed schedule
+without a resync packet. No other lane loses lock or coefficients. Samples of
+the neighbouring lanes whose differentiator used one of lane L's rings are
+marked invalid, and the estimator excludes those rings from the round.
+
+``rst_tx_n`` clears the two through-bus stages, so ``tx_out_data`` is 0 from a
+few ck_tx cycles after assertion until new data has passed both stages after
+release.
+
+
+6. Floorplan
+============
+
+6.1 Arrangement
+---------------
+
+The die is a strip about four times as wide as it is tall, set by the pitch of
+the analog slices. The lanes stand in slice order along the south edge with a
+channel between neighbours. The top region is a band north of the lanes across
+the full width, a shoulder at each end beside lanes 0 and 7, the channels and a
+few rows along the south edge for the top's port buffers. The placement of
+each unit is given in the next table.
+
+=================  ==========================================================
+Region             Contents
+=================  ==========================================================
+Lanes              ``u_lane0`` (west) to ``u_lane7`` (east), slice pins on
+                   their south edges, ck_core and coefficient pins at the
+                   north centre, neighbour pins west and east at the north end
+North band         ck_core tree, lane gathers, decimator, output stage,
+                   configuration and arbiter, north-edge pins
+West shoulder      capture macro A (lanes 0 to 3), one profile macro, one
+                   estimator macro, through-bus stage 1
+East shoulder      capture macro B (lanes 4 to 7), the other profile and
+                   estimator macros, through-bus stage 2
+Channels           repeaters and hold buffers, ck_core spine between lanes 3
+                   and 4
+South rows         port buffers of the top's south pins
+=================  ==========================================================
+
+The six macros stand upright in the shoulders and are turned so that their
+pins face the lanes, because their power pins are M4 stripes and their signal
+pins sit on one vertical edge. The pin edges are given in "Carrara-ADCBE
+Interface", section 1. ``frame_sync`` is placed at the south centre beside
+``ck_core``.
+
+6.2 Sizes
+---------
+
+The sizes are estimates until the first synthesis. They assume 0.14 um2 a
+placed instance, rows of 0.27 um and the LEF footprints of the macros. The
+macro footprints are listed below.
+
+=====================  =========  ===============  ===========  ============
+Macro                  Count      Size, um         Area, um2    Power, mW
+=====================  =========  ===============  ===========  ============
+fakeram_256x128        2          16.72 x 84.0     2 x 1,404.5  2 x 8
+fakeram_256x64         2          16.72 x 42.0     2 x 702.2    2 x 2
+fakeregfile_64x64      2          8.36 x 28.0      2 x 234.1    2 x 1
+**Total**              6                           4,681.6      22
+=====================  =========  ===============  ===========  ============
+
+A lane of 22,000 instances holds about 3,080 um2 of cells, which at 58%
+utilization needs 5,310 um2. An outline of 48 x 111 um (411 rows, 5,328 um2)
+gives that area at a width close to the slice pitch. Eight lanes and seven
+channels of 4 um span 8 x 48 + 7 x 4 = 412 um.
+
+A shoulder holds one column for the 84 um capture macro and one for a profile
+macro stacked on an estimator macro (70 um). Two 16.72 um columns with halos
+and a few rows for the macro-side logic give about 44 um, so the die is 412 +
+2 x 44 = 500 um wide. Its height is the lane height plus a 10 um band and 2 um
+of south rows, 123 um, or about 124 um with the core margin. Each shoulder
+carries 11 mW of macro power.
+
+The top region is the die less the lane outlines, 62,000 - 42,624 = 19,376
+um2. It holds the top's 20,000 instances (2,800 um2) and 4,682 um2 of macros,
+39% of the region, under the 52% limit. The width is fixed by the lanes and the
+macro columns, not by the top's logic, so the top could grow to about 38,500
+instances before the limit binds. A larger top is absorbed first by a taller
+band. The planned sizes are summarized below.
+
+=====================  ==================================================
+Item                   Estimate
+=====================  ==================================================
+Lane                   22,000 instances, 48 x 111 um, 58%
+Top                    20,000 instances plus six macros, 39% of 19,376 um2
+Die                    500 x 124 um
+Shoulders              44 um wide, lane height
+Band                   10 um tall
+South rows             2 um tall
+Channels               4 um wide (limit 10 um)
+=====================  ==================================================
+
+6.3 Measured counts
+-------------------
+
+The table below is filled from the first synthesis and each later one that
+changes the floorplan. Until then its figures are pending and the estimates of
+section 6.2 apply.
+
+=========================  =============  =================  ================
+Item                       Estimate       Measured           Source
+=========================  =============  =================  ================
+Lane instances             22,000         pending            synthesis
+Lane flops                 not estimated  pending            synthesis
+Lane SLVT share            <= 25%         pending            synthesis
+Lane outline, um           48 x 111       pending            floorplan
+Top instances              20,000         pending            synthesis
+Top flops                  not estimated  pending            synthesis
+Top SLVT share             <= 25%         pending            synthesis
+Top utilization            39%            pending            placement
+Die, um                    500 x 124      pending            floorplan
+=========================  =============  =================  ================
+
+6.4 Channels and long wires
+---------------------------
+
+A channel of 4 um holds about 14 standard-cell rows for repeaters and hold
+buffers. Well taps in these rows are placed by script because the flow places
+none in rows that short.
+
+The lanes route on M1 to M5 only, so the top routes over them on M6 and M7, and
+M8 and M9 carry the power mesh. The through-bus and the lane 7 to lane 0 wrap
+run over the lanes, about 450 nets (384 bus bits and two wrap words). An
+unrepeated M6 run of 400 um has about 4.7 kOhm and 70 fF, and its far-end slew
+of about 360 ps breaks the 320 ps limit at SS. The wire's own delay falls with
+the square of its length, so a 150 um run has about a seventh of that RC. No
+run over the lanes may exceed 150 um. With a lane pitch of 52 um this places a
+repeater in at least every second channel, and the wrap (about 412 um) needs
+at least three repeaters within its one ck_core cycle.
+
+
+7. Budgets
+==========
+
+7.1 Latency
+-----------
+
+The latency budget is the stage table of section 3.3: at most 28 ck_core
+cycles, 26 at 8 taps or fewer, and one value after every reset and resync.
+
+7.2 Timing
+----------
+
+Timing is closed at SS (0.63 V, 100 C) for setup and hold and at FF for hold,
+with 5% OCV. Setup uncertainty is 3% of each period and hold uncertainty 8 ps,
+which gives the figures below.
+
+============  ==========  ====================  ===================
+Clock         Period, ns  Setup uncertainty     Hold uncertainty
+============  ==========  ====================  ===================
+ck_core       0.94118     28.2 ps               8 ps
+ck_div2       1.88236     56.5 ps               8 ps
+ck_div4       3.76471     112.9 ps              8 ps
+ck_smp        1.88236     56.5 ps               8 ps
+ck_tx         1.0         30.0 ps               8 ps
+scan_clk      10.0        300 ps                8 ps
+============  ==========  ====================  ===================
+
+One ck_smp period (1.882 ns) bounds every asynchronous crossing and
+asynchronous input. SLVT cells are limited to 25% of the instances at each
+level.
+
+7.3 Clock insertion delay and skew
+----------------------------------
+
+The insertion delay of ck_core must be 595 ps or less to every flop, and that
+of the divided clocks 714 ps or less. The split between the levels is given
+below.
+
+==============================  ==========  ====================
+Segment                         ck_core     ck_div2, ck_div4
+==============================  ==========  ====================
+Port to each lane pin (top)     300 ps      300 ps
+Lane pin to flop                250 ps      250 ps plus one gate
+Sum                             550 ps      550 ps plus one gate
+Limit                           595 ps      714 ps
+Margin                          45 ps       164 ps for the gate
+==============================  ==========  ====================
+
+Skew must be 100 ps or less within each domain and between ck_core and the
+divided clocks at every crossing, in the lanes included. The allocation is 40
+ps across the lane pins and the top's own sinks and 50 ps inside a lane,
+including ck_div2 against ck_core. A flop-to-flop path between two lanes, or
+between a lane and the top, then sees at most 90 ps.
+
+7.4 Static IR drop
+------------------
+
+The limit of 3% per rail is shared between the levels because their drops add:
+2% at the top and 1% in each lane. The top's analysis uses the macro powers of
+section 6.2 (22 mW, 11 mW in each shoulder).
+
+7.5 Top port budgets
+--------------------
+
+The port delays count from the mean clock arrival at the port registers. The
+port groups and their budgets are listed below.
+
+=================  ============  ===================  ================
+Ports              Clock         Input delay          Output delay
+=================  ============  ===================  ================
+``slice*``         ck_smpL       0.75 ns max
+``frame_sync``     ck_core       0.47 ns max, 0 min
+``out_*``          ck_div2                            0.94 ns max
+``cfg_*``          ck_div2       0.94 ns max          0.94 ns max
+``tx_*``           ck_tx         0.55 ns max          0.50 ns max
+=================  ============  ===================  ================
+
+Resets and ``lane_index`` carry no budget. Clock ports and resets are kept out
+of the ``slice*``, ``out_*``, ``cfg_*`` and ``tx_*`` patterns by their names.
+
+7.6 Lane port budgets
+---------------------
+
+The lane's port budgets are split from the top's cycle budgets after the first
+top placement, when the wire delay from each lane pin is known. The table
+below is filled then.
+
+======================================================  ========  ===========  ============
+Ports                                                   Clock     Input delay  Output delay
+======================================================  ========  ===========  ============
+``ring_data``                                           ck_smp    pending
+``core_rst``, ``div_sync``                              ck_core   pending
+``coef_we``, ``coef_re``, ``coef_addr``, ``coef_data``  ck_core   pending
+``coef_rdata``                                          ck_core                pending
+``smp_out``, ``stat_*``                                 ck_core                pending
+``nbr_*_in``                                            ck_core   pending
+``nbr_*_out``                                           ck_core                pending
+``scan_en``, ``scan_in``                                scan_clk  pending
+``scan_out``                                            scan_clk               pending
+======================================================  ========  ===========  ============
+
+
+8. References
+=============
+
+- "Coordinated blind calibration for time interleaved ADCs", section 2
+  (offset, gain and timing mismatch estimation from channel statistics).
+- "On the convergence of joint channel and mismatch estimation for
+  time-interleaved data converters", section II (training-based joint channel
+  and mismatch estimation).

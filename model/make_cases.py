@@ -73,14 +73,13 @@ def no_alias_bins(rng, frames, low, high, count):
 
 
 # -----------------------------------------------------------------------------
-# workload_t8
+# workload_tK
 # -----------------------------------------------------------------------------
 
-def workload(root):
+def workload(root, diff_taps):
     frames = 600
-    diff_taps = 8
     rng = np.random.default_rng(8)
-    case = CaseWriter(root, "workload_t8")
+    case = CaseWriter(root, f"workload_t{diff_taps}")
 
     # A ring mean must be a multiple of 8192/frames codes for the phases to close.
     offsets = model.CODE_MODULUS * rng.integers(-1, 2, model.RINGS) / frames
@@ -149,7 +148,7 @@ def ramp(root, diff_taps):
 
 
 # -----------------------------------------------------------------------------
-# estimator_t8
+# estimator_tK
 # -----------------------------------------------------------------------------
 
 ESTIMATOR_CTRL   = 0x4707        # all updates, D = 7, A = 4
@@ -179,14 +178,13 @@ def estimator_errors(coefs, truth):
     return int(offset), int(gain), int(skew)
 
 
-def estimator(root, trials):
+def estimator(root, trials, diff_taps):
     # The sampling interval repeats every 127 sampled frames after 127 * 192 = 24,384
     # frames at D = 7. An odd loop length prime to 3 and 127 keeps the sampled frames
     # from settling on a subset of the loop, which would bias every ring differently.
     frames = 1025
-    diff_taps = 8
     rng = np.random.default_rng(77)
-    case = CaseWriter(root, "estimator_t8")
+    case = CaseWriter(root, f"estimator_t{diff_taps}")
     mismatch, phases, samples = estimator_stream(frames, rng)
     truth = mismatch.cancelling_coefficients(diff_taps)
 
@@ -233,14 +231,13 @@ def estimator(root, trials):
 
 
 # -----------------------------------------------------------------------------
-# bands_t8
+# bands_tK
 # -----------------------------------------------------------------------------
 
-def bands(root):
+def bands(root, diff_taps):
     frames = 64
-    diff_taps = 8
     rng = np.random.default_rng(16)
-    case = CaseWriter(root, "bands_t8")
+    case = CaseWriter(root, f"bands_t{diff_taps}")
     writes = []
     band_sets = []
     for band in range(model.BANDS):
@@ -281,11 +278,13 @@ def main():
     arguments = parser.parse_args()
 
     arguments.out.mkdir(parents=True, exist_ok=True)
-    workload(arguments.out)
-    ramp(arguments.out, 10)
-    ramp(arguments.out, 12)
-    initial, finals = estimator(arguments.out, arguments.trials)
-    bands(arguments.out)
+    # 12 taps is the build's size; 8 and 10 are separate builds
+    for diff_taps in (8, 12):
+        workload(arguments.out, diff_taps)
+        initial, finals = estimator(arguments.out, arguments.trials, diff_taps)
+        bands(arguments.out, diff_taps)
+    for diff_taps in (8, 10, 12):
+        ramp(arguments.out, diff_taps)
     print(f"estimator max errors (offset, gain, skew): initial {initial}, after rounds {finals}")
 
 

@@ -1,0 +1,2651 @@
+// =============================================================================
+// adcbe_tb.sv           Self-checking top-level testbench
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+// Delays are computed from the ck_core period, never zero.
+/* verilator lint_off ZERODLY */
+
+module adcbe_tb;
+
+  // ===========================================================================
+  // Design ports
+  // ===========================================================================
+
+  logic           ck_core;
+  logic           frame_sync;
+  logic           rst_core_n;
+  logic           ck_smp [8];
+  logic [51:0]    slice_data [8];
+  logic           rst_smp_n [8];
+  logic [255:0]   out_data;
+  logic           out_valid;
+  logic           ck_div2_out;
+  logic [31:0]    cfg_in_data;
+  logic           cfg_in_valid;
+  logic           cfg_in_ready;
+  logic [31:0]    cfg_out_data;
+  logic           cfg_out_valid;
+  logic           cfg_out_ready;
+  logic           ck_tx;
+  logic           rst_tx_n;
+  logic [383:0]   tx_in_data;
+  logic [383:0]   tx_out_data;
+  logic           scan_clk;
+  logic           scan_en;
+  logic           scan_mode;
+  logic [55:0]    scan_in;
+  logic [55:0]    scan_out;
+
+  adcbe dut (
+    .ck_core       (ck_core),
+    .frame_sync    (frame_sync),
+    .rst_core_n    (rst_core_n),
+    .ck_smp0       (ck_smp[0]),
+    .ck_smp1       (ck_smp[1]),
+    .ck_smp2       (ck_smp[2]),
+    .ck_smp3       (ck_smp[3]),
+    .ck_smp4       (ck_smp[4]),
+    .ck_smp5       (ck_smp[5]),
+    .ck_smp6       (ck_smp[6]),
+    .ck_smp7       (ck_smp[7]),
+    .slice0_data   (slice_data[0]),
+    .slice1_data   (slice_data[1]),
+    .slice2_data   (slice_data[2]),
+    .slice3_data   (slice_data[3]),
+    .slice4_data   (slice_data[4]),
+    .slice5_data   (slice_data[5]),
+    .slice6_data   (slice_data[6]),
+    .slice7_data   (slice_data[7]),
+    .rst_smp0_n    (rst_smp_n[0]),
+    .rst_smp1_n    (rst_smp_n[1]),
+    .rst_smp2_n    (rst_smp_n[2]),
+    .rst_smp3_n    (rst_smp_n[3]),
+    .rst_smp4_n    (rst_smp_n[4]),
+    .rst_smp5_n    (rst_smp_n[5]),
+    .rst_smp6_n    (rst_smp_n[6]),
+    .rst_smp7_n    (rst_smp_n[7]),
+    .out_data      (out_data),
+    .out_valid     (out_valid),
+    .ck_div2_out   (ck_div2_out),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .ck_tx         (ck_tx),
+    .rst_tx_n      (rst_tx_n),
+    .tx_in_data    (tx_in_data),
+    .tx_out_data   (tx_out_data),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam int  MAX_FRAMES      = 4096;
+  localparam int  MAX_COEFS       = 2048;
+  localparam int  MAX_MESSAGES    = 20;
+  localparam int  ABORT_ERRORS    = 40;
+  localparam int  LATENCY_MAX     = 28;
+  localparam int  LAT_MIN         = 2;
+  localparam int  LAT_CANDIDATES  = 31;
+  localparam int  ACQUIRE_LIMIT   = 400;
+  localparam int  REPLY_TIMEOUT   = 40000;
+  localparam int  CAPTURE_WORDS   = 2048;
+  localparam real GUARD_NS        = 0.2;
+  localparam real SLICE_HOLD_NS   = 0.1;
+  localparam real TX_PERIOD_NS    = 1.0;
+
+  localparam int  HALFBAND [15] = '{-554, 0, 1323, 0, -2976, 0, 10256, 16384,
+                                    10256, 0, -2976, 0, 1323, 0, -554};
+  // maximally flat differentiator taps h_1 to h_K at reset, one row a K of 3 to 6
+  localparam logic [15:0] TAP_RESET [4][6] = '{
+    '{16'h3000, 16'hF666, 16'h0111, 16'h0000, 16'h0000, 16'h0000},
+    '{16'h3333, 16'hF333, 16'h0270, 16'hFFC5, 16'h0000, 16'h0000},
+    '{16'h3555, 16'hF0C3, 16'h03CF, 16'hFF5D, 16'h000D, 16'h0000},
+    '{16'h36DB, 16'hEEDB, 16'h0514, 16'hFEDB, 16'h002B, 16'hFFFD}};
+
+  localparam int  OP_WRITE        = 1;
+  localparam int  OP_READ         = 2;
+  localparam int  OP_BAND_STORE   = 3;
+  localparam int  OP_BAND_LOAD    = 4;
+  localparam int  OP_CAPTURE_ARM  = 5;
+  localparam int  OP_CAPTURE_READ = 6;
+  localparam int  OP_ESTIMATOR    = 7;
+  localparam int  OP_RESYNC       = 8;
+
+  localparam int  ST_OK           = 0;
+  localparam int  ST_OPCODE       = 1;
+  localparam int  ST_ADDRESS      = 2;
+  localparam int  ST_BUSY         = 3;
+  localparam int  ST_EMPTY        = 4;
+
+  localparam int  REG_BROADCAST   = 'h100;
+  localparam int  REG_ID          = 'h200;
+  localparam int  REG_CONFIG      = 'h201;
+  localparam int  REG_STATUS      = 'h202;
+  localparam int  REG_EST_CTRL    = 'h210;
+  localparam int  REG_EST_STEP    = 'h211;
+  localparam int  REG_EST_ROUNDS  = 'h212;
+  localparam int  REG_BAND_VALID  = 'h220;
+  localparam logic [31:0] ID_VALUE = 32'hADCB_0001;
+
+  localparam int  STREAM_OFF      = 0;
+  localparam int  STREAM_ACQUIRE  = 1;
+  localparam int  STREAM_TRACK    = 2;
+
+  localparam int  TX_EXACT        = 1;
+  localparam int  TX_ASSERTING    = 2;
+  localparam int  TX_ZERO         = 3;
+  localparam int  TX_RELEASING    = 4;
+
+  localparam int  TX_ASSERT_EDGES = 7;
+  localparam int  TX_RELEASE_EDGES = 8;
+
+  // ===========================================================================
+  // Run state
+  // ===========================================================================
+
+  string          test_name;
+  int             seed;
+  int unsigned    random_state;
+  int             errors;
+  real            period;
+  real            t_zero;
+  real            skew_in;
+  real            skew_out;
+  real            watchdog_ns;
+  int             estimator_rounds;
+  bit             bench_started;
+  int             edge_count;
+  event           core_tick;
+  event           div2_tick;
+
+  // test vectors
+  string          case_name;
+  int             frames;
+  int             coef_lines;
+  int             case_taps;
+  logic [415:0]   slice_vec [MAX_FRAMES];
+  logic [511:0]   lane_vec  [MAX_FRAMES];
+  logic [255:0]   out_vec   [MAX_FRAMES];
+  logic [47:0]    coef_vec  [MAX_COEFS];
+  logic [15:0]    truth_vec [96];
+
+  // design configuration seen through the link
+  int             diff_taps;
+  int             taps_k;
+  int             lane_latency;
+
+  // slices
+  real            smp_phase [8];
+
+  // pre-edge samples of the outputs
+  logic           pre_cfg_in_ready;
+  logic           pre_cfg_out_valid;
+  logic [31:0]    pre_cfg_out_data;
+
+  // dividers and resets
+  bit             align_check;
+  int             last_div2_edge;
+  int             div2_count;
+  int             gap_count;
+  int             gap_edge;
+  int             gap_cycles;
+  bit             core_reset_watch;
+  int             core_reset_div2_edges;
+  bit             outputs_defined;
+  bit             out_valid_armed;
+  bit             out_valid_waiting;
+  int             out_valid_deadline;
+  int             release_edge;
+
+  // configuration link
+  logic [31:0]    link_queue [$];
+  logic [31:0]    link_replies [$];
+  bit             link_random;
+  bit             reply_stall;
+  bit             reply_was_stalled;
+  logic [31:0]    reply_stalled_word;
+  int             words_accepted;
+  int             last_reply_edge;
+  bit             first_ready_watch;
+  int             first_ready_edge;
+  int             first_accept_edge;
+  logic [31:0]    reply_header;
+  logic [31:0]    reply_data [$];
+
+  // coefficient model, by link address 0x000 to 0x0FF
+  logic [15:0]    coef_model [256];
+
+  // output stream
+  int                      stream_mode;
+  int                      latency;
+  int                      latency_measurements;
+  bit [LAT_CANDIDATES-1:0] acquire_candidates;
+  int                      acquire_run;
+  int                      acquire_frames;
+  int                      frames_checked;
+  int                      first_check_edge;
+  int                      last_check_edge;
+  int                      frames_valid;
+  bit                      recording;
+  int                      record_frame [$];
+  int                      record_edge [$];
+  logic [255:0]            record_data [$];
+
+  // capture
+  logic [31:0]    capture_words [CAPTURE_WORDS];
+
+  // estimator prediction
+  int             est_offset [32];
+  int             est_gain [32];
+  int             est_skew [32];
+  int             est_lfsr;
+  int             est_frame;
+  int             est_lfsr_start;
+  int             est_frames_left [$];
+  logic [31:0]    est_ctrl_used [256];
+  logic [31:0]    est_step_used [256];
+  int             est_candidates [$];
+  int             seen_coefs [96];
+
+  // through-bus
+  int             tx_state;
+  int             tx_edges_in_state;
+  int             tx_edge_count;
+  logic [383:0]   tx_history [4];
+  bit             tx_zero_seen;
+  int             tx_exact_count;
+
+  // ===========================================================================
+  // Bench procedures
+  // ===========================================================================
+  // Kept in a class so that the simulator builds each procedure once instead
+  // of expanding it at every call.
+
+  class bench;
+
+    // =========================================================================
+    // Messages and random numbers
+    // =========================================================================
+
+    static function automatic void report_error(string text);
+      errors++;
+      if (errors <= MAX_MESSAGES)
+        $display("ERROR %s at %0.3f ns: %s", test_name, $realtime, text);
+      if (errors == MAX_MESSAGES + 1)
+        $display("ERROR %s: further messages suppressed", test_name);
+    endfunction
+
+    static function automatic void note(string text);
+      $display("NOTE %s at %0.3f ns: %s", test_name, $realtime, text);
+    endfunction
+
+    static function automatic int unsigned next_random();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    static function automatic real random_fraction();
+      return real'(next_random() % 1000) / 1000.0;
+    endfunction
+
+    static function automatic logic [383:0] random_wide();
+      logic [383:0] value;
+      for (int i = 0; i < 12; i++)
+        value[32*i +: 32] = next_random();
+      return value;
+    endfunction
+
+    static function automatic int sample16(logic [15:0] value);
+      return int'(signed'(value));
+    endfunction
+
+    static function automatic int floor_div(int value, int divisor);
+      int quotient;
+      quotient = value / divisor;
+      if (value % divisor != 0 && value < 0)
+        quotient--;
+      return quotient;
+    endfunction
+
+    // =========================================================================
+    // Test vectors
+    // =========================================================================
+
+    static function automatic bit file_exists(string path);
+      int fd;
+      fd = $fopen(path, "r");
+      if (fd == 0)
+        return 0;
+      $fclose(fd);
+      return 1;
+    endfunction
+
+    static function automatic string meta_text(string name, string key);
+      int    fd;
+      string line;
+      string word;
+      string value;
+      string result;
+      result = "";
+      fd = $fopen({"tests/cases/", name, "/meta.txt"}, "r");
+      if (fd == 0)
+        return result;
+      while (!$feof(fd)) begin
+        line = "";
+        if ($fgets(line, fd) == 0)
+          break;
+        word = "";
+        value = "";
+        if ($sscanf(line, "%s %s", word, value) == 2 && word == key)
+          result = value;
+      end
+      $fclose(fd);
+      return result;
+    endfunction
+
+    static function automatic int meta_int(string name, string key, int fallback);
+      string text;
+      int    value;
+      text = meta_text(name, key);
+      if (text == "" || $sscanf(text, "%d", value) != 1)
+        return fallback;
+      return value;
+    endfunction
+
+    // Counts filled lines from an all-ones fill, since a coefficient line never
+    // addresses 0xFFFF.
+    static function automatic bit load_case(string name);
+      string directory;
+      directory = {"tests/cases/", name};
+      if (!file_exists({directory, "/meta.txt"}) || !file_exists({directory, "/slices.hex"})) begin
+        report_error($sformatf("test case %s is missing", name));
+        return 0;
+      end
+      frames = meta_int(name, "frames", 0);
+      case_taps = meta_int(name, "diff_taps", 0);
+      if (frames <= 0 || frames > MAX_FRAMES) begin
+        report_error($sformatf("test case %s gives %0d frames", name, frames));
+        frames = 0;
+        return 0;
+      end
+      $readmemh({directory, "/slices.hex"}, slice_vec, 0, frames - 1);
+      if (file_exists({directory, "/lane_out.hex"}))
+        $readmemh({directory, "/lane_out.hex"}, lane_vec, 0, frames - 1);
+      if (file_exists({directory, "/out.hex"}))
+        $readmemh({directory, "/out.hex"}, out_vec, 0, frames - 1);
+      for (int i = 0; i < MAX_COEFS; i++)
+        coef_vec[i] = '1;
+      coef_lines = 0;
+      if (file_exists({directory, "/coefs.hex"})) begin
+        $readmemh({directory, "/coefs.hex"}, coef_vec);
+        while (coef_lines < MAX_COEFS && coef_vec[coef_lines] !== '1)
+          coef_lines++;
+      end
+      if (file_exists({directory, "/est_truth.hex"}))
+        $readmemh({directory, "/est_truth.hex"}, truth_vec);
+      case_name = name;
+      if (file_exists({directory, "/lane_out.hex"}) && file_exists({directory, "/out.hex"}))
+        for (int frame = 0; frame < frames; frame++)
+          if (model_out_frame(frame + frames, 0, 0, -1) !== out_vec[frame]) begin
+            report_error($sformatf("case %s: out.hex frame %0d is not the decimated lane_out.hex", name, frame));
+            break;
+          end
+      note($sformatf("case %s: %0d frames, %0d coefficient lines, DIFF_TAPS %0d",
+                     name, frames, coef_lines, case_taps));
+      return 1;
+    endfunction
+
+    static function automatic logic [51:0] slice_word(int frame, int lane);
+      if (frames == 0 || frame < 0)
+        return '0;
+      return slice_vec[int'(frame % frames)][52*lane +: 52];
+    endfunction
+
+    static function automatic int lane_sample(int n);
+      int frame;
+      int ring;
+      frame = floor_div(n, 32);
+      ring = int'(n - 32 * frame);
+      if (frames == 0 || frame < 0)
+        return 0;
+      return sample16(lane_vec[int'(frame % frames)][16*ring +: 16]);
+    endfunction
+
+    static function automatic logic [255:0] out_frame(int frame);
+      if (frames == 0 || frame < 0)
+        return 'x;
+      return out_vec[int'(frame % frames)];
+    endfunction
+
+    // =========================================================================
+    // Output model with invalid windows
+    // =========================================================================
+    // Frames first..last of the lanes in lane_mask carry invalid x. A sample
+    // y[n] is invalid when an x within K positions of it is invalid.
+
+    static function automatic bit sample_invalid(int n, logic [7:0] lane_mask, int first, int last);
+      int frame;
+      int ring;
+      for (int m = n - taps_k; m <= n + taps_k; m++) begin
+        frame = floor_div(m, 32);
+        ring = int'(m - 32 * frame);
+        if (frame >= first && frame <= last && lane_mask[ring / 4])
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    static function automatic int model_sample(int n, logic [7:0] lane_mask, int first, int last);
+      if (lane_mask != 0 && sample_invalid(n, lane_mask, first, last))
+        return 0;
+      return lane_sample(n);
+    endfunction
+
+    static function automatic logic [15:0] saturate16(int value);
+      if (value > 32767)
+        return 16'h7FFF;
+      if (value < -32768)
+        return 16'h8000;
+      return 16'(value);
+    endfunction
+
+    static function automatic logic [255:0] model_out_frame(int frame, logic [7:0] lane_mask,
+                                                     int first, int last);
+      logic [255:0] result;
+      int           window [46];
+      int           sum;
+      // y[32 frame - 14] to y[32 frame + 30]
+      for (int i = 0; i < 46; i++) begin
+        /* verilator unroll_disable */
+        window[i] = model_sample(32 * frame - 14 + i, lane_mask, first, last);
+      end
+      for (int i = 0; i < 16; i++) begin
+        /* verilator unroll_disable */
+        sum = 0;
+        for (int j = 0; j < 15; j++) begin
+          /* verilator unroll_disable */
+          sum += HALFBAND[j] * window[2 * i + 14 - j];
+        end
+        result[16*i +: 16] = saturate16((sum + 16384) >>> 15);
+      end
+      return result;
+    endfunction
+
+    // =========================================================================
+    // Clocks
+    // =========================================================================
+
+    static function automatic real edge_time(int n);
+      return t_zero + real'(n) * period;
+    endfunction
+
+    static function automatic real reference_time(int frame);
+      return t_zero + 2.0 * real'(frame) * period;
+    endfunction
+
+    // =========================================================================
+    // Through-bus check
+    // =========================================================================
+    // After ck_tx edge m the bus carries the word driven after edge m-2, or 0
+    // while its stages are in reset.
+
+
+    static function automatic void tx_edge();
+      logic [383:0] expected;
+      bit           exact;
+      bit           zero;
+      expected = tx_history[(tx_edge_count + 2) % 4];
+      exact = (tx_edge_count >= 2) && (tx_out_data === expected);
+      zero = (tx_out_data === '0);
+      tx_edges_in_state++;
+      case (tx_state)
+        TX_EXACT: begin
+          if (rst_tx_n !== 1'b1) begin
+            tx_state = TX_ASSERTING;
+            tx_edges_in_state = 0;
+          end else if (!exact) begin
+            report_error($sformatf("through-bus word %0d differs from the word sent two ck_tx cycles before",
+                                   tx_edge_count));
+          end else begin
+            tx_exact_count++;
+          end
+        end
+        TX_ASSERTING: begin
+          // at power-on the bus is unknown until its reset has acted
+          if (zero && (outputs_defined || tx_edges_in_state > TX_ASSERT_EDGES)) begin
+            tx_state = TX_ZERO;
+            tx_zero_seen = 1;
+          end else if (!exact && outputs_defined) begin
+            report_error("through-bus carried a word that was neither sent nor 0 while entering reset");
+          end else if (tx_edges_in_state > TX_ASSERT_EDGES) begin
+            report_error($sformatf("through-bus not 0 %0d ck_tx cycles after rst_tx_n fell",
+                                   tx_edges_in_state));
+            tx_state = TX_ZERO;
+          end
+        end
+        TX_ZERO: begin
+          if (rst_tx_n === 1'b1) begin
+            tx_state = TX_RELEASING;
+            tx_edges_in_state = 0;
+          end
+          if (!zero)
+            report_error("through-bus not 0 during rst_tx_n");
+        end
+        TX_RELEASING: begin
+          if (exact) begin
+            tx_state = TX_EXACT;
+            tx_exact_count++;
+          end else if (!zero) begin
+            report_error("through-bus carried a word that was neither sent nor 0 after rst_tx_n rose");
+          end else if (tx_edges_in_state > TX_RELEASE_EDGES) begin
+            report_error($sformatf("through-bus still 0 %0d ck_tx cycles after rst_tx_n rose",
+                                   tx_edges_in_state));
+            tx_state = TX_EXACT;
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // =========================================================================
+    // Per-edge checks and the link engine
+    // =========================================================================
+
+    static function automatic void core_edge();
+      bit div2;
+      div2 = (ck_div2_out === 1'b1);
+
+      // unknown controls
+      if (outputs_defined) begin
+        if ($isunknown(cfg_in_ready) || $isunknown(cfg_out_valid) || $isunknown(out_valid)
+            || $isunknown(ck_div2_out))
+          report_error($sformatf("unknown control output: cfg_in_ready %b cfg_out_valid %b out_valid %b ck_div2_out %b",
+                                 cfg_in_ready, cfg_out_valid, out_valid, ck_div2_out));
+      end
+
+      // core reset
+      if (core_reset_watch) begin
+        if (div2)
+          core_reset_div2_edges++;
+        if (core_reset_div2_edges >= 4
+            && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0))
+          report_error($sformatf("%0d ck_div2 edges into the core reset: cfg_in_ready %b cfg_out_valid %b out_valid %b",
+                                 core_reset_div2_edges, cfg_in_ready, cfg_out_valid, out_valid));
+      end
+
+      if (div2) begin
+        div2_count++;
+        if (align_check && edge_count % 2 != 0)
+          report_error($sformatf("ck_div2 edge on ck_core edge %0d, which is not a frame reference edge",
+                                 edge_count));
+        if (last_div2_edge >= 0 && edge_count - last_div2_edge != 2 && align_check) begin
+          gap_count++;
+          gap_edge = edge_count;
+          gap_cycles = int'(edge_count - last_div2_edge);
+          if (stream_mode == STREAM_TRACK)
+            report_error($sformatf("ck_div2 period of %0d ck_core cycles while streaming", gap_cycles));
+        end
+        last_div2_edge = edge_count;
+        link_edge();
+        stream_edge();
+      end
+
+      if (out_valid_waiting && edge_count > out_valid_deadline) begin
+        report_error("out_valid did not rise within 64 ck_core cycles of the core reset release");
+        out_valid_waiting = 0;
+      end
+
+      if (errors >= ABORT_ERRORS) begin
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    static function automatic void link_edge();
+      bit holding;
+
+      // transfers at this edge
+      holding = 0;
+      if (cfg_in_valid === 1'b1) begin
+        if (pre_cfg_in_ready === 1'b1) begin
+          if (link_queue.size() > 0)
+            void'(link_queue.pop_front());
+          words_accepted++;
+          if (first_ready_watch && first_accept_edge < 0)
+            first_accept_edge = edge_count;
+        end else begin
+          holding = 1;
+        end
+      end
+      if (first_ready_watch && first_ready_edge < 0 && pre_cfg_in_ready === 1'b1)
+        first_ready_edge = edge_count;
+      if (pre_cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1) begin
+        if ($isunknown(pre_cfg_out_data))
+          report_error($sformatf("reply word with unknown bits %h", pre_cfg_out_data));
+        link_replies.push_back(pre_cfg_out_data);
+        last_reply_edge = edge_count;
+      end
+
+      // a stalled reply must stay
+      if (reply_was_stalled && rst_core_n === 1'b1 && !core_reset_watch
+          && (pre_cfg_out_valid !== 1'b1 || pre_cfg_out_data !== reply_stalled_word))
+        report_error($sformatf("stalled reply word %h withdrawn or changed to %h (valid %b)",
+                               reply_stalled_word, pre_cfg_out_data, pre_cfg_out_valid));
+      reply_was_stalled = (pre_cfg_out_valid === 1'b1 && cfg_out_ready !== 1'b1);
+      reply_stalled_word = pre_cfg_out_data;
+
+      // next words; a word offered stays until it is taken
+      if (!holding) begin
+        if (link_queue.size() > 0 && (!link_random || next_random() % 4 != 0)) begin
+          cfg_in_valid = 1'b1;
+          cfg_in_data = link_queue[0];
+        end else begin
+          cfg_in_valid = 1'b0;
+          cfg_in_data = next_random();
+        end
+      end
+      if (reply_stall)
+        cfg_out_ready = 1'b0;
+      else if (link_random)
+        cfg_out_ready = (next_random() % 3 != 0);
+      else
+        cfg_out_ready = 1'b1;
+    endfunction
+
+    // =========================================================================
+    // Output stream monitor
+    // =========================================================================
+    // The frame on out_data after ck_div2 edge n is frame (n - latency) / 2.
+
+    static function automatic string frame_difference(int frame, logic [255:0] expected, logic [255:0] seen);
+      string text;
+      int    shown;
+      text = $sformatf("output frame %0d (latency %0d):", frame, latency);
+      shown = 0;
+      for (int i = 0; i < 16; i++) begin
+        /* verilator unroll_disable */
+        if (expected[16*i +: 16] !== seen[16*i +: 16]) begin
+          if (shown < 4)
+            text = {text, $sformatf(" z%0d expected %h seen %h", i, expected[16*i +: 16], seen[16*i +: 16])};
+          shown++;
+        end
+      end
+      return {text, $sformatf(" (%0d of 16 samples differ)", shown)};
+    endfunction
+
+    static function automatic void acquire_failed();
+      int           best;
+      int           best_count;
+      int           count;
+      int           frame;
+      logic [255:0] expected;
+      best = 0;
+      best_count = -1;
+      for (int c = 0; c < LAT_CANDIDATES; c++) begin
+        /* verilator unroll_disable */
+        frame = (edge_count - LAT_MIN - 2 * c) / 2;
+        expected = out_frame(frame);
+        count = 0;
+        for (int i = 0; i < 16; i++) begin
+          /* verilator unroll_disable */
+          if (expected[16*i +: 16] === out_data[16*i +: 16])
+            count++;
+        end
+        if (count > best_count) begin
+          best_count = count;
+          best = LAT_MIN + 2 * c;
+        end
+      end
+      frame = (edge_count - lane_latency - 6) / 2;
+      report_error($sformatf("no latency from %0d to %0d cycles matches the output; best %0d cycles with %0d of 16 samples; at %0d cycles %s",
+                             LAT_MIN, LAT_MIN + 2 * LAT_CANDIDATES - 2, best, best_count,
+                             lane_latency + 6,
+                             frame_difference(frame, out_frame(frame), out_data)));
+    endfunction
+
+    static function automatic void stream_edge();
+      int                      frame;
+      logic [255:0]            expected;
+      bit [LAT_CANDIDATES-1:0] hits;
+
+      if (out_valid === 1'b1 && $isunknown(out_data))
+        report_error($sformatf("out_data has unknown bits with out_valid: %h", out_data));
+
+      // out_valid stays up from its first frame after a core reset
+      if (out_valid_waiting && out_valid === 1'b1) begin
+        out_valid_waiting = 0;
+        out_valid_armed = 1;
+      end else if (out_valid_armed && out_valid !== 1'b1) begin
+        report_error("out_valid fell outside a core reset");
+        out_valid_armed = 0;
+      end
+      if (out_valid !== 1'b1)
+        return;
+      frames_valid++;
+
+      if (recording && latency >= 0) begin
+        record_frame.push_back((edge_count - latency) / 2);
+        record_edge.push_back(edge_count);
+        record_data.push_back(out_data);
+      end
+
+      case (stream_mode)
+        STREAM_ACQUIRE: begin
+          for (int c = 0; c < LAT_CANDIDATES; c++) begin
+            /* verilator unroll_disable */
+            frame = (edge_count - LAT_MIN - 2 * c) / 2;
+            hits[c] = (frame >= 1) && (out_data === out_frame(frame));
+          end
+          if (acquire_run == 0)
+            acquire_candidates = hits;
+          else
+            acquire_candidates &= hits;
+          acquire_run = (acquire_candidates != 0) ? acquire_run + 1 : 0;
+          acquire_frames++;
+          if (acquire_run >= 4 && $countones(acquire_candidates) == 1) begin
+            for (int c = 0; c < LAT_CANDIDATES; c++)
+              if (acquire_candidates[c]) begin
+                if (latency >= 0 && latency != LAT_MIN + 2 * c)
+                  report_error($sformatf("latency %0d cycles, earlier %0d", LAT_MIN + 2 * c, latency));
+                latency = LAT_MIN + 2 * c;
+              end
+            latency_measurements++;
+            note($sformatf("stream aligned, latency %0d ck_core cycles", latency));
+            if (latency > LATENCY_MAX)
+              report_error($sformatf("latency %0d cycles exceeds %0d", latency, LATENCY_MAX));
+            stream_mode = STREAM_TRACK;
+          end else if (acquire_frames > ACQUIRE_LIMIT) begin
+            acquire_failed();
+            stream_mode = STREAM_OFF;
+          end
+        end
+        STREAM_TRACK: begin
+          frame = (edge_count - latency) / 2;
+          expected = out_frame(frame);
+          if (out_data !== expected) begin
+            report_error(frame_difference(frame, expected, out_data));
+          end else begin
+            if (first_check_edge < 0)
+              first_check_edge = edge_count;
+            last_check_edge = edge_count;
+            frames_checked++;
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // =========================================================================
+    // Waiting
+    // =========================================================================
+
+    static task automatic wait_cycles(int count);
+      repeat (count) @(core_tick);
+    endtask
+
+    static task automatic wait_div2(int count);
+      repeat (count) @(div2_tick);
+    endtask
+
+    // =========================================================================
+    // Link transactions
+    // =========================================================================
+
+    static function automatic logic [31:0] request(int opcode, int band, int count, int address);
+      return {opcode[3:0], band[3:0], count[7:0], address[15:0]};
+    endfunction
+
+    static function automatic void send(logic [31:0] word);
+      link_queue.push_back(word);
+    endfunction
+
+    static task automatic collect_reply();
+      int start;
+      int count;
+      start = edge_count;
+      reply_data.delete();
+      reply_header = 'x;
+      while (link_replies.size() == 0) begin
+        @(core_tick);
+        if (edge_count - start > REPLY_TIMEOUT) begin
+          report_error("no reply header");
+          return;
+        end
+      end
+      reply_header = link_replies.pop_front();
+      count = int'(reply_header[23:16]);
+      while (link_replies.size() < count) begin
+        @(core_tick);
+        if (edge_count - start > REPLY_TIMEOUT) begin
+          report_error($sformatf("reply %h: %0d of %0d data words", reply_header, link_replies.size(), count));
+          return;
+        end
+      end
+      repeat (count)
+        reply_data.push_back(link_replies.pop_front());
+    endtask
+
+    static task automatic expect_reply(int opcode, int status, int count, int address, string what);
+      logic [31:0] expected;
+      collect_reply();
+      expected = {opcode[3:0], status[3:0], count[7:0], address[15:0]};
+      if (reply_header !== expected)
+        report_error($sformatf("%s: reply header %h, expected %h", what, reply_header, expected));
+    endtask
+
+    static task automatic read_register(int address, output logic [31:0] value);
+      send(request(OP_READ, 0, 0, address));
+      expect_reply(OP_READ, ST_OK, 1, address, $sformatf("READ %03h", address));
+      value = (reply_data.size() == 1) ? reply_data[0] : 'x;
+    endtask
+
+    static task automatic check_register(int address, logic [31:0] expected, string what);
+      logic [31:0] value;
+      read_register(address, value);
+      if (value !== expected)
+        report_error($sformatf("%s (%03h) reads %h, expected %h", what, address, value, expected));
+    endtask
+
+    static task automatic write_register(int address, logic [31:0] value);
+      send(request(OP_WRITE, 0, 0, address));
+      send(value);
+      expect_reply(OP_WRITE, ST_OK, 0, address, $sformatf("WRITE %03h", address));
+      note_write(address, value);
+    endtask
+
+    static function automatic void note_write(int address, logic [31:0] value);
+      if (address < 'h100) begin
+        coef_model[address] = value[15:0];
+      end else if (address < 'h120) begin
+        for (int lane = 0; lane < 8; lane++)
+          coef_model[32 * lane + (address % 32)] = value[15:0];
+      end
+    endfunction
+
+    static task automatic simple_packet(int opcode, int band, int address, int status, string what);
+      send(request(opcode, band, 0, address));
+      expect_reply(opcode, status, 0, address, what);
+    endtask
+
+    static task automatic read_status(output logic [31:0] status);
+      read_register(REG_STATUS, status);
+    endtask
+
+    static task automatic wait_locked(int limit_cycles);
+      logic [31:0] status;
+      int          start;
+      start = edge_count;
+      forever begin
+        read_status(status);
+        if (status[7:0] === 8'hFF)
+          break;
+        if (edge_count - start > limit_cycles) begin
+          report_error($sformatf("lanes not locked %0d ck_core cycles on: STATUS %h", limit_cycles, status));
+          return;
+        end
+        wait_cycles(8);
+      end
+      if (status[15:8] !== 8'h00)
+        report_error($sformatf("guard flags set: STATUS %h", status));
+    endtask
+
+    // =========================================================================
+    // Coefficients
+    // =========================================================================
+
+    static function automatic logic [15:0] coef_reset_value(int index);
+      if (index >= 4 && index < 8)
+        return 16'h4000;
+      if (index >= 16 && index < 16 + taps_k)
+        return TAP_RESET[taps_k - 3][index - 16];
+      return 16'h0000;
+    endfunction
+
+    static function automatic void reset_coef_model();
+      for (int address = 0; address < 256; address++)
+        coef_model[address] = coef_reset_value(address % 32);
+    endfunction
+
+    static function automatic bit coef_is_register(int index);
+      return index < 13 || (index >= 16 && index < 16 + taps_k);
+    endfunction
+
+    // Writes the case's coefficient lines back to back, then takes the replies.
+    static task automatic program_coefs();
+      for (int i = 0; i < coef_lines; i++) begin
+        send(request(OP_WRITE, 0, 0, int'(coef_vec[i][47:32])));
+      send(coef_vec[i][31:0]);
+      end
+      for (int i = 0; i < coef_lines; i++) begin
+        expect_reply(OP_WRITE, ST_OK, 0, int'(coef_vec[i][47:32]),
+                     $sformatf("coefficient line %0d", i));
+        note_write(int'(coef_vec[i][47:32]), coef_vec[i][31:0]);
+      end
+    endtask
+
+    // Reads every lane register and compares it with the model.
+    static task automatic check_coefs(string what);
+      for (int address = 0; address < 256; address++)
+        if (coef_is_register(address % 32) && address % 32 != 13)
+          send(request(OP_READ, 0, 0, address));
+      for (int address = 0; address < 256; address++)
+        if (coef_is_register(address % 32) && address % 32 != 13) begin
+          expect_reply(OP_READ, ST_OK, 1, address, $sformatf("READ %03h", address));
+          if (reply_data.size() != 1 || reply_data[0] !== {16'h0000, coef_model[address]})
+            report_error($sformatf("%s: lane %0d index %0d reads %h, expected %h", what, address / 32,
+                                   address % 32, (reply_data.size() == 1) ? reply_data[0] : 'x,
+                                   coef_model[address]));
+        end
+    endtask
+
+    // =========================================================================
+    // Resets
+    // =========================================================================
+
+    static function automatic void link_flush();
+      link_queue.delete();
+      link_replies.delete();
+      cfg_in_valid = 1'b0;
+      reply_was_stalled = 0;
+    endfunction
+
+    static task automatic assert_core_reset();
+      #(random_fraction() * period * 0.8);
+      rst_core_n = 1'b0;
+      core_reset_watch = 1;
+      core_reset_div2_edges = 0;
+      out_valid_armed = 0;
+      out_valid_waiting = 0;
+      stream_mode = STREAM_OFF;
+      link_flush();
+    endtask
+
+    static task automatic release_core_reset();
+      #(random_fraction() * period * 0.8);
+      if (core_reset_watch && core_reset_div2_edges < 4)
+        report_error($sformatf("only %0d ck_div2 edges during the core reset", core_reset_div2_edges));
+      rst_core_n = 1'b1;
+      release_edge = edge_count;
+      core_reset_watch = 0;
+      outputs_defined = 1;
+      align_check = 1;
+      out_valid_waiting = 1;
+      out_valid_deadline = edge_count + 64;
+      first_ready_watch = 1;
+      first_ready_edge = -1;
+      first_accept_edge = -1;
+      reset_coef_model();
+    endtask
+
+    // Sends a READ of ID during the reset, so its header is offered when
+    // cfg_in_ready first rises.
+    static task automatic core_reset_cycle(int hold_cycles);
+      assert_core_reset();
+      wait_cycles(hold_cycles / 2);
+      send(request(OP_READ, 0, 0, REG_ID));
+      reply_stall = 0;
+      wait_cycles(hold_cycles - hold_cycles / 2);
+      release_core_reset();
+      expect_reply(OP_READ, ST_OK, 1, REG_ID, "READ ID after the core reset");
+      if (reply_data.size() != 1 || reply_data[0] !== ID_VALUE)
+        report_error("READ ID in the first cycle after the core reset returned a wrong value");
+      if (first_accept_edge != first_ready_edge)
+        report_error($sformatf("first request taken on edge %0d, cfg_in_ready first seen on edge %0d",
+                               first_accept_edge, first_ready_edge));
+      else
+        note($sformatf("first request after the core reset taken %0d ck_core cycles after release",
+                       first_accept_edge - release_edge));
+      first_ready_watch = 0;
+    endtask
+
+    // =========================================================================
+    // Start-up
+    // =========================================================================
+
+    static task automatic pick_case(string name8);
+      string name;
+      name = (diff_taps == 8) ? name8 : $sformatf("ramp_t%0d", diff_taps);
+      if (name8 == "" && diff_taps == 8)
+        return;
+      if (case_name != name)
+        void'(load_case(name));
+      if (frames > 0 && case_taps != diff_taps)
+        report_error($sformatf("case %s is for DIFF_TAPS %0d, the design has %0d", name, case_taps, diff_taps));
+    endtask
+
+    static task automatic start_up(string name8, bit configure);
+      logic [31:0] value;
+      wait_cycles(40);
+      for (int lane = 0; lane < 8; lane++)
+        rst_smp_n[lane] = 1'b1;
+      rst_tx_n = 1'b1;
+      wait_cycles(6);
+      send(request(OP_READ, 0, 0, REG_ID));
+      release_core_reset();
+      expect_reply(OP_READ, ST_OK, 1, REG_ID, "READ ID after power-on");
+      if (reply_data.size() != 1 || reply_data[0] !== ID_VALUE)
+        report_error($sformatf("ID reads %h", (reply_data.size() == 1) ? reply_data[0] : 'x));
+      first_ready_watch = 0;
+      read_register(REG_CONFIG, value);
+      diff_taps = int'(value[7:0]);
+      if (value[31:16] !== 16'h0000 || value[15:8] !== 8'd56 || diff_taps < 6 || diff_taps > 12
+          || diff_taps % 2 != 0) begin
+        report_error($sformatf("CONFIG reads %h", value));
+        diff_taps = 8;
+      end
+      taps_k = diff_taps / 2;
+      lane_latency = (diff_taps <= 8) ? 20 : 22;
+      reset_coef_model();
+      pick_case(name8);
+      wait_locked(1000);
+      if (configure)
+        program_coefs();
+    endtask
+
+    // =========================================================================
+    // Stream control
+    // =========================================================================
+
+    static task automatic acquire_stream();
+      int start;
+      if (frames == 0) begin
+        report_error("no vectors to compare the stream with");
+      return;
+      end
+      acquire_candidates = '1;
+      acquire_run = 0;
+      acquire_frames = 0;
+      stream_mode = STREAM_ACQUIRE;
+      start = edge_count;
+      while (stream_mode == STREAM_ACQUIRE) begin
+        @(core_tick);
+        if (edge_count - start > 4 * ACQUIRE_LIMIT) begin
+          report_error("out_valid never rose while aligning the stream");
+          stream_mode = STREAM_OFF;
+        end
+      end
+    endtask
+
+    static task automatic track_frames(int count);
+      int target;
+      int start;
+      target = frames_checked + count;
+      start = edge_count;
+      while (frames_checked < target && stream_mode == STREAM_TRACK) begin
+        @(core_tick);
+        if (edge_count - start > 4 * count + 100) begin
+          report_error("stream stopped");
+          return;
+        end
+      end
+    endtask
+
+    static function automatic void start_recording();
+      record_frame.delete();
+      record_edge.delete();
+      record_data.delete();
+      recording = 1;
+    endfunction
+
+    // =========================================================================
+    // Capture
+    // =========================================================================
+
+    static task automatic read_capture(int first, int count);
+      int size;
+      for (int start = first; start < first + count; start += 128) begin
+        size = (first + count - start < 128) ? first + count - start : 128;
+        send(request(OP_CAPTURE_READ, 0, size, start));
+      end
+      for (int start = first; start < first + count; start += 128) begin
+        size = (first + count - start < 128) ? first + count - start : 128;
+        expect_reply(OP_CAPTURE_READ, ST_OK, size, start, $sformatf("CAPTURE_READ %0d", start));
+        for (int i = 0; i < reply_data.size(); i++)
+          capture_words[start + i] = reply_data[i];
+      end
+    endtask
+
+    static function automatic int captured_sample(int s);
+      return (s % 2 == 0) ? sample16(capture_words[s / 2][15:0]) : sample16(capture_words[s / 2][31:16]);
+    endfunction
+
+    // Returns the absolute frame of captured frame 0, found by matching the
+    // first frames with lane_out, or -1.
+    static function automatic int capture_alignment(int low, int high, int check_frames);
+      bit match;
+      for (int first = low; first <= high; first++) begin
+        match = 1;
+        for (int s = 0; s < 32 * check_frames && match; s++)
+          if (captured_sample(s) != lane_sample(32 * first + s))
+            match = 0;
+        if (match)
+          return first;
+      end
+      return -1;
+    endfunction
+
+    static task automatic capture_and_read(output int low, output int high, input bit resync);
+      logic [31:0] status;
+      int          start;
+      int          accepted;
+      send(request(OP_CAPTURE_ARM, 0, 0, 0));
+      accepted = edge_count;
+      expect_reply(OP_CAPTURE_ARM, ST_OK, 0, 0, "CAPTURE_ARM");
+      low = floor_div(accepted - 8 - lane_latency, 2);
+      high = floor_div(last_reply_edge - lane_latency, 2) + 1;
+      if (resync) begin
+        wait_cycles(30);
+        simple_packet(OP_RESYNC, 0, 0, ST_OK, "RESYNC during a capture");
+      end
+      start = edge_count;
+      forever begin
+        read_status(status);
+        if (status[17] === 1'b1 && status[16] === 1'b0)
+          break;
+        if (status[16] !== 1'b1 || status[17] !== 1'b0)
+          report_error($sformatf("STATUS %h during a capture", status));
+        if (edge_count - start > 2000) begin
+          report_error("capture not done 2000 ck_core cycles after CAPTURE_ARM");
+          break;
+        end
+        wait_cycles(16);
+      end
+      read_capture(0, CAPTURE_WORDS);
+    endtask
+
+    // =========================================================================
+    // Runs
+    // =========================================================================
+
+    // -------------------------------------------------------------------------
+    // workload
+    // -------------------------------------------------------------------------
+
+    static task automatic run_workload();
+      int cycles;
+      int produced;
+      int start_valid;
+      start_up("workload_t8", 1);
+      acquire_stream();
+      first_check_edge = -1;
+      frames_checked = 0;
+      start_valid = frames_valid;
+      track_frames(frames + 100);
+      produced = frames_valid - start_valid;
+      cycles = last_check_edge - first_check_edge + 2;
+      if (frames_checked > 0 && errors == 0) begin
+        $display("FIGURE input_samples_per_cycle %0.3f", 32.0 * real'(frames_checked) / real'(cycles));
+        $display("FIGURE output_samples_per_cycle %0.3f", 16.0 * real'(produced) / real'(cycles));
+        $display("FIGURE stream_start_ns %0.1f", edge_time(first_check_edge));
+        $display("FIGURE stream_end_ns %0.1f", edge_time(last_check_edge));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // reset_core
+    // -------------------------------------------------------------------------
+
+    static task automatic run_reset_core();
+      int start;
+      start_up("workload_t8", 1);
+      acquire_stream();
+      track_frames(40);
+
+      // reset with a read reply stalled on the link
+      stream_mode = STREAM_OFF;
+      reply_stall = 1;
+      send(request(OP_READ, 0, 0, REG_CONFIG));
+      start = edge_count;
+      while (pre_cfg_out_valid !== 1'b1 && edge_count - start < 400)
+        @(core_tick);
+      if (pre_cfg_out_valid !== 1'b1)
+        report_error("READ reply never offered");
+      wait_div2(5);
+      core_reset_cycle(40);
+      wait_locked(1000);
+      program_coefs();
+      acquire_stream();
+      track_frames(40);
+
+      // reset while streaming
+      core_reset_cycle(36);
+      wait_locked(1000);
+      program_coefs();
+      acquire_stream();
+      track_frames(60);
+    endtask
+
+    // Compares a capture that starts at frame first with lane_out, where the
+    // lanes in lane_mask may carry invalid x in one run of frames. Gives that
+    // run, or -1 when nothing differs.
+    static task automatic check_capture_window(int first, logic [7:0] lane_mask, string what,
+                                               output int first_bad, output int last_bad);
+      int n;
+      int seen;
+      int low;
+      int high;
+      int frame;
+      int shown;
+      first_bad = -1;
+      last_bad = -1;
+      shown = 0;
+      for (int s = 0; s < 32 * 128; s++) begin
+        n = 32 * first + s;
+        seen = captured_sample(s);
+        if (seen != lane_sample(n)) begin
+          low = 1 << 30;
+          high = -1;
+          for (int lane = 0; lane < 8; lane++)
+            if (lane_mask[lane]) begin
+              frame = floor_div(n - 4 * lane + taps_k, 32);
+              if (n - (32 * frame + 4 * lane - taps_k) <= 3 + 2 * taps_k) begin
+                low = (frame < low) ? frame : low;
+                high = (frame > high) ? frame : high;
+              end
+            end
+          if (seen != 0 || high < 0) begin
+            if (shown < 8)
+              report_error($sformatf("%s: captured frame %0d ring %0d is %0d, lane_out has %0d",
+                                     what, first + s / 32, s % 32, seen, lane_sample(n)));
+            shown++;
+          end else begin
+            if (first_bad < 0 || high < first_bad)
+              first_bad = high;
+            if (low > last_bad)
+              last_bad = low;
+          end
+        end
+      end
+      if (first_bad < 0) begin
+        report_error($sformatf("%s: every captured sample is valid", what));
+        return;
+      end
+      if (last_bad >= first + 127)
+        report_error($sformatf("%s: lanes still invalid at the end of the capture", what));
+      for (int s = 0; s < 32 * 128 && shown < 8; s++)
+        if (captured_sample(s) != model_sample(32 * first + s, lane_mask, first_bad, last_bad)) begin
+          shown++;
+          report_error($sformatf("%s: captured frame %0d ring %0d is %0d, expected %0d with frames %0d to %0d invalid",
+                                 what, first + s / 32, s % 32, captured_sample(s),
+                                 model_sample(32 * first + s, lane_mask, first_bad, last_bad),
+                                 first_bad, last_bad));
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // reset_slice
+    // -------------------------------------------------------------------------
+
+    static task automatic run_reset_slice();
+      int          lane;
+      int          cycles;
+      int          low;
+      int          high;
+      int          first;
+      int          assert_frame;
+      int          release_frame;
+      int          first_bad;
+      int          last_bad;
+      logic [7:0]  mask;
+      logic [31:0] status;
+      start_up("workload_t8", 1);
+      acquire_stream();
+      track_frames(30);
+      lane = (seed * 5 + 3) % 8;
+      cycles = 1 + (seed * 7) % 16;
+      note($sformatf("slice reset of lane %0d for %0d ck_smp cycles", lane, cycles));
+
+      // capture around the slice reset
+      stream_mode = STREAM_OFF;
+      start_recording();
+      fork
+        capture_and_read(low, high, 0);
+        begin
+          wait_cycles(24);
+          #(random_fraction() * 2.0 * period);
+          assert_frame = floor_div(edge_count, 2);
+          rst_smp_n[lane] = 1'b0;
+          #(2.0 * period * real'(cycles));
+          rst_smp_n[lane] = 1'b1;
+          release_frame = floor_div(edge_count, 2) + 1;
+        end
+      join
+      wait_locked(1000);
+      recording = 0;
+
+      first = capture_alignment(low - 4, high + 4, 4);
+      if (first < 0) begin
+        report_error($sformatf("captured frames 0 to 3 match lane_out at no frame from %0d to %0d",
+                               low - 4, high + 4));
+        return;
+      end
+      if (first < low || first > high)
+        report_error($sformatf("capture started at frame %0d, expected %0d to %0d", first, low, high));
+
+      // which frames of lane L were invalid
+      check_capture_window(first, 8'h01 << lane, "slice reset", first_bad, last_bad);
+      if (first_bad < 0)
+        return;
+      note($sformatf("lane %0d invalid in frames %0d to %0d; reset in frames %0d to %0d",
+                     lane, first_bad, last_bad, assert_frame, release_frame));
+      if (first_bad < assert_frame - 12 || first_bad > assert_frame + 4)
+        report_error($sformatf("lane %0d became invalid at frame %0d, the reset came at frame %0d",
+                               lane, first_bad, assert_frame));
+      if (last_bad > release_frame + 40)
+        report_error($sformatf("lane %0d invalid until frame %0d, the reset ended at frame %0d",
+                               lane, last_bad, release_frame));
+      if (last_bad >= first + 127)
+        report_error("lane still invalid at the end of the capture");
+
+      // the output agrees with the window
+      mask = 8'h01 << lane;
+      for (int i = 0; i < record_frame.size(); i++)
+        if (record_data[i] !== model_out_frame(record_frame[i], mask, first_bad, last_bad))
+          report_error({"during the slice reset ",
+                        frame_difference(record_frame[i], model_out_frame(record_frame[i], mask,
+                                                                         first_bad, last_bad),
+                                         record_data[i])});
+      note($sformatf("%0d output frames checked across the slice reset", record_frame.size()));
+
+      // rejoined without a resync
+      stream_mode = STREAM_TRACK;
+      track_frames(60);
+      read_status(status);
+      if (status[15:0] !== 16'h00FF)
+        report_error($sformatf("STATUS %h after the slice reset", status));
+      check_coefs("after the slice reset");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // reset_tx
+    // -------------------------------------------------------------------------
+
+    static task automatic run_reset_tx();
+      logic [31:0] value;
+      start_up("workload_t8", 1);
+      acquire_stream();
+      track_frames(30);
+      tx_zero_seen = 0;
+      #(random_fraction() * TX_PERIOD_NS);
+      rst_tx_n = 1'b0;
+      read_register(REG_ID, value);
+      if (value !== ID_VALUE)
+        report_error("ID read during rst_tx_n is wrong");
+      #(14.0 * TX_PERIOD_NS + random_fraction());
+      rst_tx_n = 1'b1;
+      track_frames(60);
+      if (!tx_zero_seen)
+        report_error("rst_tx_n never cleared the through-bus");
+      if (tx_state != TX_EXACT)
+        report_error("through-bus did not resume after rst_tx_n");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // resync
+    // -------------------------------------------------------------------------
+
+    static task automatic check_resync_window();
+      string verdict;
+      int    first_bad;
+      int    last_bad;
+      int    misses;
+      int    best_misses;
+      int    best_first;
+      int    best_last;
+      first_bad = -1;
+      last_bad = -1;
+      for (int i = 0; i < record_frame.size(); i++)
+        if (record_data[i] !== out_frame(record_frame[i])) begin
+          if (first_bad < 0)
+            first_bad = record_frame[i];
+          last_bad = record_frame[i];
+        end
+      if (first_bad < 0) begin
+        report_error("the lanes never lost lock after the resync");
+        return;
+      end
+
+      // one window of invalid frames in every lane
+      best_misses = record_frame.size() + 1;
+      best_first = 0;
+      best_last = 0;
+      for (int first = first_bad - 2; first <= first_bad + 2; first++)
+        for (int last = last_bad - 3; last <= last_bad + 1; last++) begin
+          if (last < first)
+            continue;
+          misses = 0;
+          for (int i = 0; i < record_frame.size(); i++)
+            if (record_data[i] !== model_out_frame(record_frame[i], 8'hFF, first, last))
+              misses++;
+          if (misses < best_misses) begin
+            best_misses = misses;
+            best_first = first;
+            best_last = last;
+          end
+        end
+      if (best_misses == 0) begin
+        note($sformatf("resync: lanes invalid in frames %0d to %0d", best_first, best_last));
+        return;
+      end
+      report_error($sformatf("resync: output frames %0d to %0d differ; frames %0d to %0d invalid in every lane explains all but %0d of them",
+                             first_bad, last_bad, best_first, best_last, best_misses));
+      for (int i = 0; i < record_frame.size(); i++)
+        if (record_frame[i] >= first_bad - 3 && record_frame[i] <= first_bad + 6) begin
+          if (record_data[i] === out_frame(record_frame[i]))
+            verdict = "as out.hex";
+          else if (record_data[i] === '0)
+            verdict = "all zero";
+          else if (record_data[i] === model_out_frame(record_frame[i], 8'hFF, best_first, best_last))
+            verdict = "as the window";
+          else
+            verdict = "neither";
+          note($sformatf("resync: output frame %0d on ck_div2 edge %0d: %s", record_frame[i], record_edge[i],
+                         verdict));
+        end
+      misses = 0;
+      for (int i = 0; i < record_frame.size() && misses < 4; i++)
+        if (record_data[i] !== model_out_frame(record_frame[i], 8'hFF, best_first, best_last)) begin
+          report_error({"resync: ", frame_difference(record_frame[i],
+                                                     model_out_frame(record_frame[i], 8'hFF, best_first, best_last),
+                                                     record_data[i])});
+          misses++;
+        end
+    endtask
+
+    static task automatic resync_cycle();
+      int gaps_before;
+      stream_mode = STREAM_OFF;
+      start_recording();
+      gaps_before = gap_count;
+      simple_packet(OP_RESYNC, 0, 0, ST_OK, "RESYNC");
+      wait_cycles(40);
+      wait_locked(1000);
+      wait_cycles(60);
+      recording = 0;
+      if (gap_count != gaps_before + 1)
+        report_error($sformatf("%0d ck_div2 gaps during the resync, expected one", gap_count - gaps_before));
+      else
+        note($sformatf("resync: ck_div2 period of %0d ck_core cycles once, ending on edge %0d", gap_cycles, gap_edge));
+      if (gap_count == gaps_before + 1 && gap_cycles != 4 && gap_cycles != 6)
+        report_error($sformatf("resync gap of %0d ck_core cycles", gap_cycles));
+      check_resync_window();
+    endtask
+
+    static task automatic run_resync();
+      int low;
+      int high;
+      int first;
+      int first_bad;
+      int last_bad;
+      start_up("workload_t8", 1);
+      acquire_stream();
+      track_frames(40);
+      resync_cycle();
+      acquire_stream();
+      track_frames(40);
+
+      // a resync during a capture
+      stream_mode = STREAM_OFF;
+      start_recording();
+      capture_and_read(low, high, 1);
+      recording = 0;
+      first = capture_alignment(low - 4, high + 4, 4);
+      if (first < 0) begin
+        report_error("capture around the resync matches lane_out at no frame");
+        return;
+      end
+      check_capture_window(first, 8'hFF, "resync", first_bad, last_bad);
+      if (first_bad >= 0) begin
+        note($sformatf("resync during a capture: every lane invalid in frames %0d to %0d", first_bad, last_bad));
+        for (int i = 0; i < record_frame.size(); i++)
+          if (record_data[i] !== model_out_frame(record_frame[i], 8'hFF, first_bad, last_bad))
+            report_error({"resync during a capture: ",
+                          frame_difference(record_frame[i], model_out_frame(record_frame[i], 8'hFF,
+                                                                           first_bad, last_bad),
+                                           record_data[i])});
+      end
+      wait_locked(1000);
+      acquire_stream();
+      track_frames(40);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // phase_sweep
+    // -------------------------------------------------------------------------
+
+    static function automatic void set_phases(int set);
+      real span;
+      real offset;
+      span = 2.0 * period - 2.0 * GUARD_NS;
+      offset = (seed == 1) ? 0.0 : random_fraction() / 8.0;
+      for (int lane = 0; lane < 8; lane++)
+        smp_phase[lane] = GUARD_NS + span * ((real'((3 * lane + 5 * set) % 8) + offset) / 7.0);
+      for (int lane = 0; lane < 8; lane++)
+        if (smp_phase[lane] > 2.0 * period - GUARD_NS)
+          smp_phase[lane] = 2.0 * period - GUARD_NS;
+    endfunction
+
+    static function automatic string phase_list();
+      string text;
+      text = "";
+      for (int lane = 0; lane < 8; lane++)
+        text = {text, $sformatf(" %0.3f", smp_phase[lane])};
+      return text;
+    endfunction
+
+    static task automatic run_phase_sweep();
+      start_up("workload_t8", 1);
+      note({"phases", phase_list()});
+      acquire_stream();
+      track_frames(30);
+
+      // new phases under slice reset, rejoin without resync
+      stream_mode = STREAM_OFF;
+      for (int lane = 0; lane < 8; lane++)
+        rst_smp_n[lane] = 1'b0;
+      wait_cycles(4);
+      set_phases(1);
+      note({"phases", phase_list()});
+      wait_cycles(8);
+      for (int lane = 0; lane < 8; lane++) begin
+        #(random_fraction() * period);
+        rst_smp_n[lane] = 1'b1;
+      end
+      wait_cycles(20);
+      wait_locked(1000);
+      acquire_stream();
+      track_frames(30);
+
+      // new phases, then a resync
+      stream_mode = STREAM_OFF;
+      for (int lane = 0; lane < 8; lane++)
+        rst_smp_n[lane] = 1'b0;
+      wait_cycles(4);
+      set_phases(2);
+      note({"phases", phase_list()});
+      wait_cycles(8);
+      for (int lane = 0; lane < 8; lane++)
+        rst_smp_n[lane] = 1'b1;
+      wait_cycles(20);
+      wait_locked(1000);
+      simple_packet(OP_RESYNC, 0, 0, ST_OK, "RESYNC");
+      wait_cycles(20);
+      wait_locked(1000);
+      acquire_stream();
+      track_frames(30);
+
+      // new phases across a core reset
+      stream_mode = STREAM_OFF;
+      for (int lane = 0; lane < 8; lane++)
+        rst_smp_n[lane] = 1'b0;
+      assert_core_reset();
+      wait_cycles(4);
+      set_phases(3);
+      note({"phases", phase_list()});
+      wait_cycles(12);
+      for (int lane = 0; lane < 8; lane++)
+        rst_smp_n[lane] = 1'b1;
+      wait_cycles(20);
+      send(request(OP_READ, 0, 0, REG_ID));
+      release_core_reset();
+      expect_reply(OP_READ, ST_OK, 1, REG_ID, "READ ID after the core reset");
+      first_ready_watch = 0;
+      wait_locked(1000);
+      program_coefs();
+      acquire_stream();
+      track_frames(30);
+
+      // a last resync with the same phases
+      resync_cycle();
+      acquire_stream();
+      track_frames(30);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // link
+    // -------------------------------------------------------------------------
+
+    static task automatic expect_read(int address, logic [31:0] expected, logic [31:0] mask, string what);
+      expect_reply(OP_READ, ST_OK, 1, address, what);
+      if (reply_data.size() != 1 || (reply_data[0] & mask) !== (expected & mask))
+        report_error($sformatf("%s (%03h) reads %h, expected %h", what, address,
+                               (reply_data.size() == 1) ? reply_data[0] : 'x, expected));
+    endtask
+
+    static function automatic logic [31:0] est_ctrl_read(logic [31:0] written);
+      logic [3:0] d;
+      logic [3:0] a;
+      d = (written[11:8] < 7) ? 4'd7 : written[11:8];
+      a = (written[15:12] < 4) ? 4'd4 : (written[15:12] > 12) ? 4'd12 : written[15:12];
+      return {16'h0000, a, d, 5'b00000, written[2:0]};
+    endfunction
+
+    static task automatic run_link();
+      logic [31:0] value;
+      logic [31:0] written;
+      int          address;
+      int          bad_addresses [10];
+      int          read_only [5];
+      int          unknown_opcodes [8];
+      logic [31:0] controls [5];
+      int          accepted;
+      int          held;
+      read_only = '{REG_ID, REG_CONFIG, REG_STATUS, REG_EST_ROUNDS, REG_BAND_VALID};
+      unknown_opcodes = '{0, 9, 10, 11, 12, 13, 14, 15};
+      controls = '{32'h0000_0103, 32'h0000_FF07, 32'h0000_8A05, 32'h0000_C004, 32'h0000_8707};
+      start_up("", 0);
+      link_random = 1;
+
+      // every register at reset, pipelined
+      send(request(OP_READ, 0, 0, REG_ID));
+      send(request(OP_READ, 0, 0, REG_CONFIG));
+      send(request(OP_READ, 0, 0, REG_STATUS));
+      send(request(OP_READ, 0, 0, REG_EST_CTRL));
+      send(request(OP_READ, 0, 0, REG_EST_STEP));
+      send(request(OP_READ, 0, 0, REG_EST_ROUNDS));
+      send(request(OP_READ, 0, 0, REG_BAND_VALID));
+      expect_read(REG_ID, ID_VALUE, '1, "ID");
+      expect_read(REG_CONFIG, {16'h0000, 8'd56, 8'(diff_taps)}, '1, "CONFIG");
+      expect_read(REG_STATUS, 32'h0000_00FF, 32'hFFFF_FFFF, "STATUS");
+      expect_read(REG_EST_CTRL, 32'h0000_8707, '1, "EST_CTRL");
+      expect_read(REG_EST_STEP, 32'h0001_0101, '1, "EST_STEP");
+      expect_read(REG_EST_ROUNDS, 0, '1, "EST_ROUNDS");
+      expect_read(REG_BAND_VALID, 0, '1, "BAND_VALID");
+      for (address = 0; address < 'h120; address++)
+        send(request(OP_READ, 0, 0, address));
+      for (address = 0; address < 'h120; address++) begin
+        if (address % 32 == 13)
+          expect_read(address, 32'h0000_0001, 32'hFFFF_FFFB, $sformatf("lane %0d status", (address / 32) % 8));
+        else
+          expect_read(address, {16'h0000, coef_model[(address < 256) ? address : address % 32]}, '1,
+                      $sformatf("index %0d of lane %0d", address % 32, (address / 32) % 8));
+      end
+
+      // read and write of every writable lane register
+      for (address = 0; address < 256; address++)
+        if (address % 32 != 13) begin
+          written = next_random() & 32'h0000_FFFF;
+          send(request(OP_WRITE, 0, 0, address));
+          send(written);
+          if (coef_is_register(address % 32))
+            coef_model[address] = (address % 32 == 12) ? {13'h0000, written[2:0]} : written[15:0];
+        end
+      for (address = 0; address < 256; address++)
+        if (address % 32 != 13)
+          expect_reply(OP_WRITE, ST_OK, 0, address, $sformatf("WRITE %03h", address));
+      for (address = 0; address < 256; address++)
+        send(request(OP_READ, 0, 0, address));
+      for (address = 0; address < 256; address++)
+        if (address % 32 != 13)
+          expect_read(address, {16'h0000, coef_is_register(address % 32) ? coef_model[address] : 16'h0000},
+                      '1, $sformatf("index %0d of lane %0d after a write", address % 32, address / 32));
+        else
+          expect_read(address, 32'h0000_0001, 32'hFFFF_FFFB, $sformatf("lane %0d status", address / 32));
+
+      // broadcast, then a lane write after it
+      write_register(REG_BROADCAST + 9, 32'h0000_1234);
+      write_register(32 * 5 + 9, 32'h0000_4321);
+      for (int lane = 0; lane < 8; lane++)
+        check_register(32 * lane + 9, (lane == 5) ? 32'h0000_4321 : 32'h0000_1234,
+                       $sformatf("skew 1 of lane %0d after a broadcast", lane));
+      check_register(REG_BROADCAST + 9, 32'h0000_1234, "broadcast read of skew 1");
+      write_register(REG_BROADCAST + 12, 32'h0000_0000);
+
+      // writes to status and read-only registers
+      send(request(OP_WRITE, 0, 0, 32 * 3 + 13));
+      send(32'h0000_FFFF);
+      expect_reply(OP_WRITE, ST_ADDRESS, 0, 32 * 3 + 13, "WRITE lane status");
+      foreach (read_only[i]) begin
+        address = read_only[i];
+        send(request(OP_WRITE, 0, 0, address));
+        send(32'h5A5A_5A5A);
+        expect_reply(OP_WRITE, ST_ADDRESS, 0, address, $sformatf("WRITE read-only %03h", address));
+      end
+      check_register(REG_ID, ID_VALUE, "ID after a write");
+      check_register(REG_EST_ROUNDS, 0, "EST_ROUNDS after a write");
+      check_register(REG_BAND_VALID, 0, "BAND_VALID after a write");
+
+      // estimator registers, with clamping
+      foreach (controls[i]) begin
+        written = controls[i];
+        write_register(REG_EST_CTRL, written);
+        check_register(REG_EST_CTRL, est_ctrl_read(written), $sformatf("EST_CTRL after writing %h", written));
+      end
+      write_register(REG_EST_STEP, 32'h00AB_CDEF);
+      check_register(REG_EST_STEP, 32'h00AB_CDEF, "EST_STEP");
+      write_register(REG_EST_STEP, 32'h0001_0101);
+
+      // addresses outside the map
+      bad_addresses = '{'h120, 'h1FF, 'h203, 'h20F, 'h213, 'h21F, 'h221, 'h300, 'h8000, 'hFFFF};
+      foreach (bad_addresses[i]) begin
+        send(request(OP_READ, 0, 0, bad_addresses[i]));
+        expect_reply(OP_READ, ST_ADDRESS, 0, bad_addresses[i], $sformatf("READ %04h", bad_addresses[i]));
+        send(request(OP_WRITE, 0, 0, bad_addresses[i]));
+        send(32'h0000_0001);
+        expect_reply(OP_WRITE, ST_ADDRESS, 0, bad_addresses[i], $sformatf("WRITE %04h", bad_addresses[i]));
+      end
+
+      // unknown opcodes, with fields echoed
+      foreach (unknown_opcodes[i]) begin
+        address = 'h1000 * i + 'h0A5;
+        send(request(unknown_opcodes[i], 5, 0, address));
+        expect_reply(unknown_opcodes[i], ST_OPCODE, 0, address, $sformatf("opcode %0d", unknown_opcodes[i]));
+      end
+
+      // bad arguments
+      send(request(OP_CAPTURE_READ, 0, 0, 0));
+      expect_reply(OP_CAPTURE_READ, ST_ADDRESS, 0, 0, "CAPTURE_READ of 0 words");
+      send(request(OP_CAPTURE_READ, 0, 129, 0));
+      expect_reply(OP_CAPTURE_READ, ST_ADDRESS, 0, 0, "CAPTURE_READ of 129 words");
+      send(request(OP_CAPTURE_READ, 0, 100, 2000));
+      expect_reply(OP_CAPTURE_READ, ST_ADDRESS, 0, 2000, "CAPTURE_READ past word 2047");
+      send(request(OP_CAPTURE_READ, 0, 1, 2048));
+      expect_reply(OP_CAPTURE_READ, ST_ADDRESS, 0, 2048, "CAPTURE_READ from word 2048");
+      simple_packet(OP_ESTIMATOR, 0, 0, ST_ADDRESS, "ESTIMATOR 0");
+      simple_packet(OP_BAND_LOAD, 7, 0, ST_EMPTY, "BAND_LOAD of an empty band");
+
+      // replies stalled until the requests back up
+      reply_stall = 1;
+      link_random = 0;
+      for (int i = 0; i < 64; i++)
+        send(request(OP_READ, 0, 0, 32 * (i % 8) + (i / 8)));
+      wait_cycles(400);
+      accepted = words_accepted;
+      wait_cycles(200);
+      held = link_queue.size();
+      if (words_accepted != accepted || held == 0)
+        report_error($sformatf("requests still taken while replies were stalled (%0d left)", held));
+      else
+        note($sformatf("replies stalled: %0d of 64 requests taken", 64 - held));
+      link_random = 1;
+      reply_stall = 0;
+      for (int i = 0; i < 64; i++) begin
+        address = 32 * (i % 8) + (i / 8);
+        expect_read(address, {16'h0000, coef_model[address]}, '1, $sformatf("stalled READ %03h", address));
+      end
+      read_status(value);
+      if (value[15:0] !== 16'h00FF)
+        report_error($sformatf("STATUS %h at the end", value));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // capture
+    // -------------------------------------------------------------------------
+
+    static task automatic run_capture();
+      int          low;
+      int          high;
+      int          first;
+      int          accepted;
+      logic [31:0] status;
+      logic [31:0] saved [8];
+      int          shown;
+      start_up("workload_t8", 1);
+      acquire_stream();
+      track_frames(20);
+
+      // arm, arm again, read while running
+      send(request(OP_CAPTURE_ARM, 0, 0, 0));
+      accepted = edge_count;
+      send(request(OP_CAPTURE_ARM, 0, 0, 0));
+      send(request(OP_CAPTURE_READ, 0, 4, 0));
+      send(request(OP_READ, 0, 0, REG_STATUS));
+      expect_reply(OP_CAPTURE_ARM, ST_OK, 0, 0, "CAPTURE_ARM");
+      low = floor_div(accepted - 8 - lane_latency, 2);
+      high = floor_div(last_reply_edge - lane_latency, 2) + 1;
+      expect_reply(OP_CAPTURE_ARM, ST_BUSY, 0, 0, "CAPTURE_ARM while capturing");
+      expect_reply(OP_CAPTURE_READ, ST_BUSY, 0, 0, "CAPTURE_READ while capturing");
+      expect_read(REG_STATUS, 32'h0001_00FF, 32'h0003_FFFF, "STATUS while capturing");
+      begin
+        int start;
+        start = edge_count;
+        forever begin
+          read_status(status);
+          if (status[17] === 1'b1)
+            break;
+          if (status[16] !== 1'b1)
+            report_error($sformatf("STATUS %h during a capture", status));
+          if (edge_count - start > 2000) begin
+            report_error("capture not done 2000 ck_core cycles after CAPTURE_ARM");
+            break;
+          end
+          wait_cycles(16);
+        end
+      end
+      if (status[16] !== 1'b0)
+        report_error($sformatf("STATUS %h when the capture is done", status));
+      read_capture(0, CAPTURE_WORDS);
+      first = capture_alignment(low - 4, high + 4, 128);
+      if (first < 0) begin
+        first = capture_alignment(low - 4, high + 4, 1);
+        if (first < 0)
+          report_error($sformatf("captured frame 0 matches lane_out at no frame from %0d to %0d",
+                                 low - 4, high + 4));
+        else
+          report_error($sformatf("capture from frame %0d matches lane_out only in part", first));
+        shown = 0;
+        for (int s = 0; s < 4096 && shown < 6; s++)
+          if (first >= 0 && captured_sample(s) != lane_sample(32 * first + s)) begin
+            report_error($sformatf("captured sample %0d (frame %0d ring %0d) is %0d, expected %0d", s, s / 32,
+                                   s % 32, captured_sample(s), lane_sample(32 * first + s)));
+            shown++;
+          end
+      end else begin
+        note($sformatf("capture holds frames %0d to %0d", first, first + 127));
+        if (first < low || first > high)
+          report_error($sformatf("capture started at frame %0d, expected %0d to %0d", first, low, high));
+      end
+
+      // a short read at an odd place agrees
+      for (int i = 0; i < 8; i++)
+        saved[i] = capture_words[1037 + i];
+      send(request(OP_CAPTURE_READ, 0, 3, 1038));
+      expect_reply(OP_CAPTURE_READ, ST_OK, 3, 1038, "CAPTURE_READ of 3 words");
+      for (int i = 0; i < reply_data.size(); i++)
+        if (reply_data[i] !== saved[i + 1])
+          report_error($sformatf("capture word %0d reads %h, earlier %h", 1038 + i, reply_data[i], saved[i + 1]));
+
+      // a second capture clears done
+      send(request(OP_CAPTURE_ARM, 0, 0, 0));
+      accepted = edge_count;
+      send(request(OP_READ, 0, 0, REG_STATUS));
+      expect_reply(OP_CAPTURE_ARM, ST_OK, 0, 0, "second CAPTURE_ARM");
+      low = floor_div(accepted - 8 - lane_latency, 2);
+      high = floor_div(last_reply_edge - lane_latency, 2) + 1;
+      expect_read(REG_STATUS, 32'h0001_00FF, 32'h0003_FFFF, "STATUS after the second CAPTURE_ARM");
+      wait_cycles(300);
+      read_status(status);
+      if (status[17:16] !== 2'b10)
+        report_error($sformatf("STATUS %h after the second capture", status));
+      read_capture(1920, 128);
+      read_capture(0, 64);
+      first = capture_alignment(low - 4, high + 4, 2);
+      if (first < 0)
+        report_error("second capture matches lane_out at no frame");
+      else
+        for (int s = 3840; s < 4096; s++)
+          if (captured_sample(s) != lane_sample(32 * first + s))
+            report_error($sformatf("second capture sample %0d is %0d, expected %0d", s, captured_sample(s),
+                                   lane_sample(32 * first + s)));
+      track_frames(20);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // bands
+    // -------------------------------------------------------------------------
+
+    // Band values are drawn from the seed, so every DIFF_TAPS build can run.
+    static function automatic logic [15:0] band_value(int band, int address);
+      int unsigned hash;
+      hash = 32'h9E37_79B9 * (band + 1) ^ (32'h85EB_CA6B * (address + 7)) ^ seed;
+      hash ^= hash >> 15;
+      hash *= 32'h2C1B_3C6D;
+      hash ^= hash >> 12;
+      return hash[15:0];
+    endfunction
+
+    static function automatic bit in_band(int address);
+      return (address % 32 < 12) || ((address % 32) >= 16 && (address % 32) < 16 + taps_k && address < 32);
+    endfunction
+
+    static task automatic write_band_values(int band);
+      for (int address = 0; address < 256; address++)
+        if (in_band(address)) begin
+          send(request(OP_WRITE, 0, 0, (address < 32 && address >= 16) ? REG_BROADCAST + address : address));
+          send({16'h0000, band_value(band, address)});
+        end
+      for (int address = 0; address < 256; address++)
+        if (in_band(address)) begin
+          expect_reply(OP_WRITE, ST_OK, 0, (address < 32 && address >= 16) ? REG_BROADCAST + address : address,
+                       $sformatf("band %0d value %03h", band, address));
+          note_write((address < 32 && address >= 16) ? REG_BROADCAST + address : address,
+                     {16'h0000, band_value(band, address)});
+        end
+    endtask
+
+    static task automatic clear_lanes(logic [15:0] value);
+      for (int index = 0; index < 16 + taps_k; index++)
+        if (index != 13 && coef_is_register(index) && index != 12) begin
+          send(request(OP_WRITE, 0, 0, REG_BROADCAST + index));
+          send({16'h0000, value});
+        end
+      for (int index = 0; index < 16 + taps_k; index++)
+        if (index != 13 && coef_is_register(index) && index != 12) begin
+          expect_reply(OP_WRITE, ST_OK, 0, REG_BROADCAST + index, "clearing write");
+          note_write(REG_BROADCAST + index, {16'h0000, value});
+        end
+    endtask
+
+    static task automatic load_band_model(int band);
+      for (int address = 0; address < 256; address++)
+        if ((address % 32) < 12)
+          coef_model[address] = band_value(band, address);
+        else if ((address % 32) >= 16 && (address % 32) < 16 + taps_k)
+          coef_model[address] = band_value(band, address % 32);
+    endtask
+
+    static task automatic run_bands();
+      logic [31:0] value;
+      int          band;
+      start_up("", 0);
+
+      // load of a band never stored changes nothing
+      clear_lanes(16'h1357);
+      simple_packet(OP_BAND_LOAD, 5, 0, ST_EMPTY, "BAND_LOAD of an empty band");
+      check_coefs("after loading an empty band");
+
+      // store 16 bands
+      for (band = 0; band < 16; band++) begin
+        write_band_values(band);
+        simple_packet(OP_BAND_STORE, band, 0, ST_OK, $sformatf("BAND_STORE %0d", band));
+        check_register(REG_BAND_VALID, (32'h1 << (band + 1)) - 1, "BAND_VALID");
+      end
+
+      // overwrite band 9 with a later store of other values
+      clear_lanes(16'h0F0F);
+      simple_packet(OP_BAND_STORE, 9, 0, ST_OK, "second BAND_STORE 9");
+
+      // reload in another order, clearing the lanes in between
+      for (int i = 0; i < 16; i++) begin
+        band = (7 * i + 3) % 16;
+        clear_lanes(16'(i * 16'h1111));
+        simple_packet(OP_BAND_LOAD, band, 0, ST_OK, $sformatf("BAND_LOAD %0d", band));
+        if (band == 9) begin
+          for (int address = 0; address < 256; address++)
+            if (in_band(address) || ((address % 32) >= 16 && (address % 32) < 16 + taps_k))
+              coef_model[address] = 16'h0F0F;
+        end else begin
+          load_band_model(band);
+        end
+        check_coefs($sformatf("band %0d", band));
+      end
+
+      // a write right behind a load lands on the loaded values
+      send(request(OP_BAND_LOAD, 2, 0, 0));
+      send(request(OP_WRITE, 0, 0, 32 * 6 + 5));
+      send(32'h0000_2468);
+      expect_reply(OP_BAND_LOAD, ST_OK, 0, 0, "BAND_LOAD 2");
+      expect_reply(OP_WRITE, ST_OK, 0, 32 * 6 + 5, "WRITE after BAND_LOAD");
+      load_band_model(2);
+      coef_model[32 * 6 + 5] = 16'h2468;
+      check_coefs("write after a band load");
+      read_register(REG_BAND_VALID, value);
+      if (value !== 32'h0000_FFFF)
+        report_error($sformatf("BAND_VALID reads %h at the end", value));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // estimator and collision
+    // -------------------------------------------------------------------------
+
+    // -------------------------------------------------------------------------
+    // estimator prediction
+    // -------------------------------------------------------------------------
+    // With gains, skews and offsets at reset the vectors hold y = x = 4s, so
+    // s and from it y for any coefficients follow from lane_out.hex.
+
+    static function automatic int clamp(longint value, int low, int high);
+      if (value < longint'(low))
+        return low;
+      if (value > longint'(high))
+        return high;
+      return int'(value);
+    endfunction
+
+    static function automatic int sign(longint value);
+      return (value > 0) ? 1 : (value < 0) ? -1 : 0;
+    endfunction
+
+    static function automatic int est_x(int n);
+      int ring;
+      int v;
+      ring = int'(n - 32 * floor_div(n, 32));
+      v = lane_sample(n) / 4 * 8 - est_offset[ring];
+      return clamp((longint'(v) * est_gain[ring] + 16384) >>> 15, -32768, 32767);
+    endfunction
+
+    static function automatic int est_y(int n);
+      int     ring;
+      int     difference;
+      longint sum;
+      int     d;
+      ring = int'(n - 32 * floor_div(n, 32));
+      sum = 0;
+      for (int k = 1; k <= taps_k; k++) begin
+        difference = est_x(n + k) - est_x(n - k);
+        sum += longint'(sample16(TAP_RESET[taps_k - 3][k - 1])) * longint'(difference);
+      end
+      d = clamp((sum + 8192) >>> 14, -32768, 32767);
+      return clamp(longint'(est_x(n)) - ((longint'(est_skew[ring]) * d + 16384) >>> 15), -32768, 32767);
+    endfunction
+
+    static function automatic void est_round(logic [31:0] control, logic [31:0] step);
+      longint sum1 [32];
+      longint sum2 [32];
+      longint products [32];
+      longint total;
+      longint prefix;
+      int     y [33];
+      int     interval;
+      int     step_offset;
+      int     step_gain;
+      int     step_skew;
+      for (int ring = 0; ring < 32; ring++) begin
+        sum1[ring] = 0;
+        sum2[ring] = 0;
+        products[ring] = 0;
+      end
+      interval = 1 << ((control[11:8] < 7) ? 7 : int'(control[11:8]));
+
+      // sampled frames
+      for (int i = 0; i < (1 << ((control[15:12] < 4) ? 4 : (control[15:12] > 12) ? 12 : int'(control[15:12]))); i++) begin
+        for (int r = 0; r < 33; r++)
+          y[r] = est_y(32 * est_frame + r);
+        for (int r = 0; r < 32; r++) begin
+          sum1[r] += longint'(y[r]);
+          sum2[r] += longint'(y[r]) * y[r];
+          products[r] += longint'(y[r]) * y[r + 1];
+        end
+        est_frame += interval + (est_lfsr & 'h7F);
+        est_lfsr = ((est_lfsr << 1) & 'h7E) | (((est_lfsr >> 6) ^ (est_lfsr >> 5)) & 1);
+      end
+
+      // sign steps
+      step_offset = int'(step[7:0]);
+      step_gain = int'(step[15:8]);
+      step_skew = int'(step[23:16]);
+      for (int r = 0; r < 32; r++)
+        if (control[0])
+          est_offset[r] = clamp(longint'(est_offset[r]) + step_offset * sign(sum1[r]), -32768, 32767);
+      for (int r = 1; r < 32; r++)
+        if (control[1])
+          est_gain[r] = clamp(longint'(est_gain[r]) - step_gain * sign(sum2[r] - sum2[0]), 0, 65535);
+      total = 0;
+      for (int r = 0; r < 32; r++)
+        total += products[r];
+      prefix = 0;
+      for (int j = 1; j < 32; j++) begin
+        prefix += products[j - 1];
+        if (control[2])
+          est_skew[j] = clamp(longint'(est_skew[j]) - step_skew * sign(32 * prefix - j * total), -32768, 32767);
+      end
+    endfunction
+
+    // Predicted ring coefficients against the values read back, in the order
+    // offsets, gains and skews of rings 0 to 31.
+    static function automatic int est_mismatches(bit show);
+      int expected;
+      int count;
+      count = 0;
+      for (int i = 0; i < 96; i++) begin
+        expected = (i < 32) ? est_offset[i] : (i < 64) ? est_gain[i - 32] : est_skew[i - 64];
+        if ((expected & 'hFFFF) != seen_coefs[i]) begin
+          if (show && count < 6)
+            report_error($sformatf("%s of ring %0d reads %04h, predicted %04h",
+                                   (i < 32) ? "offset" : (i < 64) ? "gain" : "skew", i % 32,
+                                   seen_coefs[i], expected & 'hFFFF));
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    static function automatic int ring_address(int kind, int ring);
+      return 32 * (ring / 4) + 4 * kind + ring % 4;
+    endfunction
+
+    static task automatic read_ring_coefs();
+      for (int i = 0; i < 96; i++)
+        send(request(OP_READ, 0, 0, ring_address(i / 32, i % 32)));
+      for (int i = 0; i < 96; i++) begin
+        expect_reply(OP_READ, ST_OK, 1, ring_address(i / 32, i % 32), "READ ring coefficient");
+        seen_coefs[i] = (reply_data.size() == 1) ? int'(reply_data[0][15:0]) : -1;
+      end
+    endtask
+
+    // Runs one round from the coefficients read back after the last one, once
+    // for each candidate first frame, and keeps the candidates whose result
+    // is read back now. est_frames_left then holds the frames they would
+    // sample next.
+    static function automatic void est_filter(int round, int previous [96], bit show);
+      int kept [$];
+      int lasts [$];
+      int best;
+      int best_count;
+      int misses;
+      best = 0;
+      best_count = 97;
+      foreach (est_candidates[i]) begin
+        est_load(previous, est_candidates[i]);
+        est_round(est_ctrl_used[round], est_step_used[round]);
+        misses = est_mismatches(0);
+        if (misses == 0) begin
+          kept.push_back(est_candidates[i]);
+          lasts.push_back(est_frame);
+        end
+        if (misses < best_count) begin
+          best_count = misses;
+          best = est_candidates[i];
+        end
+      end
+      if (kept.size() == 0 && show) begin
+        report_error($sformatf("round %0d: no first sampled frame from %0d to %0d explains the coefficients; closest frame %0d with %0d of 96 differing",
+                               round, est_candidates[0], est_candidates[est_candidates.size() - 1],
+                               best, best_count));
+        est_load(previous, best);
+        est_round(est_ctrl_used[round], est_step_used[round]);
+        void'(est_mismatches(1));
+      end
+      est_candidates = kept;
+      est_frames_left = lasts;
+    endfunction
+
+    static function automatic void est_load(int values [96], int first);
+      for (int ring = 0; ring < 32; ring++) begin
+        est_offset[ring] = sample16(16'(values[ring]));
+        est_gain[ring] = values[32 + ring];
+        est_skew[ring] = sample16(16'(values[64 + ring]));
+      end
+      est_lfsr = est_lfsr_start;
+      est_frame = first;
+    endfunction
+
+    static function automatic void est_truth_errors(output int offset, output int gain, output int skew);
+      offset = 0;
+      gain = 0;
+      skew = 0;
+      for (int r = 0; r < 32; r++) begin
+        offset = max_int(offset, abs_int(sample16(16'(seen_coefs[r])) - sample16(truth_vec[r])));
+        if (r > 0) begin
+          gain = max_int(gain, abs_int(seen_coefs[32 + r] - int'(truth_vec[32 + r])));
+          skew = max_int(skew, abs_int(sample16(16'(seen_coefs[64 + r])) - sample16(truth_vec[64 + r])));
+        end
+      end
+    endfunction
+
+    static function automatic int max_int(int a, int b);
+      return (a > b) ? a : b;
+    endfunction
+
+    static function automatic int abs_int(int a);
+      return (a < 0) ? -a : a;
+    endfunction
+
+    // Polls EST_ROUNDS and gives the edges of the last poll before the
+    // target and of the poll that saw it.
+    static task automatic wait_rounds(int target, int limit_cycles, output int before_edge,
+                                      output int seen_edge);
+      logic [31:0] value;
+      int          start;
+      start = edge_count;
+      before_edge = edge_count;
+      forever begin
+        seen_edge = edge_count;
+        read_register(REG_EST_ROUNDS, value);
+        if (int'(value[15:0]) >= target)
+          break;
+        if (edge_count - start > limit_cycles) begin
+          report_error($sformatf("EST_ROUNDS still %0d %0d ck_core cycles into round %0d",
+                                 value[15:0], limit_cycles, target));
+          break;
+        end
+        before_edge = seen_edge;
+        wait_cycles(100);
+      end
+      if (int'(value[15:0]) != target)
+        report_error($sformatf("EST_ROUNDS reads %0d, expected %0d", value[15:0], target));
+    endtask
+
+    static function automatic int estimator_frame(int edge_index);
+      return floor_div(edge_index - lane_latency, 2);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // estimator
+    // -------------------------------------------------------------------------
+
+    static task automatic run_estimator();
+      logic [31:0] control;
+      logic [31:0] step;
+      logic [31:0] changed_step;
+      logic [31:0] value;
+      int          previous [96];
+      int          saved [$];
+      int          rounds;
+      int          round_cycles;
+      int          before_edge;
+      int          seen_edge;
+      int          low;
+      int          high;
+      int          error_offset;
+      int          error_gain;
+      int          error_skew;
+      start_up("estimator_t8", 0);
+      if (case_name != "estimator_t8" || frames == 0) begin
+        report_error("the estimator run needs estimator_t8 at DIFF_TAPS 8");
+        return;
+      end
+      for (int n = 0; n < 32 * frames; n++)
+        if (lane_sample(n) % 4 != 0) begin
+          report_error($sformatf("estimator_t8 lane_out sample %0d is not 4 s", n));
+          return;
+        end
+      rounds = (estimator_rounds > 255) ? 255 : estimator_rounds;
+      if ($sscanf(meta_text(case_name, "est_ctrl"), "%h", control) != 1)
+        control = 32'h4707;
+      if ($sscanf(meta_text(case_name, "est_step"), "%h", step) != 1)
+        step = 32'h10_1010;
+      round_cycles = 2 * (1 << int'(control[15:12])) * ((1 << int'(control[11:8])) + 127);
+      read_ring_coefs();
+      previous = seen_coefs;
+      est_truth_errors(error_offset, error_gain, error_skew);
+      note($sformatf("errors against est_truth at reset: offset %0d gain %0d skew %0d",
+                     error_offset, error_gain, error_skew));
+      write_register(REG_EST_CTRL, control);
+      write_register(REG_EST_STEP, step);
+
+      // start, from some frame near the packet
+      send(request(OP_ESTIMATOR, 0, 0, 1));
+      low = estimator_frame(edge_count) - 8;
+      expect_reply(OP_ESTIMATOR, ST_OK, 0, 1, "ESTIMATOR start");
+      high = estimator_frame(last_reply_edge) + 24;
+      est_candidates.delete();
+      for (int frame = low; frame <= high; frame++)
+        est_candidates.push_back(frame);
+      est_lfsr_start = 'h7F;
+      read_register(REG_STATUS, value);
+      if (value[18] !== 1'b1)
+        report_error($sformatf("STATUS %h with the estimator started", value));
+
+      // Each round against the prediction. The step written after round 1
+      // may apply from round 2 or round 3, so round 2 tries both. A run long
+      // enough for the tolerances keeps the step they were set for.
+      changed_step = (rounds < meta_int(case_name, "est_rounds", 128)) ? 32'h05_2309 : step;
+      for (int round = 1; round <= rounds; round++) begin
+        est_ctrl_used[round] = control;
+        est_step_used[round] = (round >= 3) ? changed_step : step;
+        wait_rounds(round, 2 * round_cycles + 4000, before_edge, seen_edge);
+        if (round == 1)
+          write_register(REG_EST_STEP, changed_step);
+        read_ring_coefs();
+        saved = est_candidates;
+        est_filter(round, previous, round != 2);
+        if (round == 2 && est_candidates.size() == 0) begin
+          est_candidates = saved;
+          est_step_used[round] = changed_step;
+          est_filter(round, previous, 1);
+          if (est_candidates.size() > 0)
+            note("the step written during round 2 applied at the end of round 2");
+        end
+        if (est_candidates.size() == 0)
+          break;
+        note($sformatf("round %0d matches the prediction from first frame %0d (%0d candidates)",
+                       round, est_candidates[0], est_candidates.size()));
+        previous = seen_coefs;
+        est_lfsr_start = est_lfsr;
+
+        // next round: on schedule, or after the steps if they took longer
+        est_candidates.delete();
+        foreach (est_frames_left[i]) begin
+          est_candidates.push_back(est_frames_left[i]);
+          for (int frame = estimator_frame(before_edge) - 8; frame <= estimator_frame(seen_edge) + 16; frame++)
+            if (frame > est_frames_left[i])
+              est_candidates.push_back(frame);
+        end
+      end
+
+      // stop at once
+      simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop");
+      read_register(REG_STATUS, value);
+      if (value[18] !== 1'b0)
+        report_error($sformatf("STATUS %h with the estimator stopped", value));
+      read_register(REG_EST_ROUNDS, value);
+      wait_cycles(round_cycles + 1000);
+      check_register(REG_EST_ROUNDS, value, "EST_ROUNDS after stop");
+      read_ring_coefs();
+      est_truth_errors(error_offset, error_gain, error_skew);
+      note($sformatf("errors against est_truth after %0d rounds: offset %0d gain %0d skew %0d",
+                     rounds, error_offset, error_gain, error_skew));
+      if (rounds >= meta_int(case_name, "est_rounds", 128)) begin
+        if (error_offset > meta_int(case_name, "tolerance_offset", 0)
+            || error_gain > meta_int(case_name, "tolerance_gain", 0)
+            || error_skew > meta_int(case_name, "tolerance_skew", 0))
+          report_error("coefficients outside the tolerances of est_truth");
+      end else begin
+        note($sformatf("the tolerances of est_truth apply after %0d rounds, not checked",
+                       meta_int(case_name, "est_rounds", 128)));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // collision
+    // -------------------------------------------------------------------------
+
+    static function automatic bit step_apart(int seen, int written, int step);
+      return seen == written || seen == ((written + step) & 'hFFFF) || seen == ((written - step) & 'hFFFF);
+    endfunction
+
+    static task automatic run_collision();
+      logic [31:0] value;
+      logic [31:0] rounds_before;
+      logic [31:0] rounds_after;
+      int          written;
+      int          observed;
+      int          stored [96];
+      int          before_store [96];
+      int          after_store [96];
+      int          changed;
+      int          tries;
+      start_up("estimator_t8", 0);
+      write_register(REG_EST_CTRL, 32'h4701);
+      write_register(REG_EST_STEP, 32'h00_0025);
+      simple_packet(OP_ESTIMATOR, 0, 1, ST_OK, "ESTIMATOR start");
+
+      // broadcast writes of offset 0 against the steps, each read back in all lanes
+      observed = 0;
+      read_register(REG_EST_ROUNDS, rounds_before);
+      for (int i = 0; i < 4000; i++) begin
+        written = (i * 'h6F + 'h100) & 'hFFFF;
+        send(request(OP_WRITE, 0, 0, REG_BROADCAST));
+        send(written);
+        for (int lane = 0; lane < 8; lane++)
+          send(request(OP_READ, 0, 0, 32 * lane));
+        expect_reply(OP_WRITE, ST_OK, 0, REG_BROADCAST, "broadcast WRITE of offset 0");
+        for (int lane = 0; lane < 8; lane++) begin
+          expect_reply(OP_READ, ST_OK, 1, 32 * lane, "READ offset 0");
+          if (reply_data.size() == 1 && !step_apart(int'(reply_data[0]), written, 'h25))
+            report_error($sformatf("offset of ring %0d reads %h after a write of %h with steps of 25",
+                                   4 * lane, reply_data[0], written));
+          else if (reply_data.size() == 1 && int'(reply_data[0]) != written)
+            observed++;
+        end
+        if (i % 64 == 63) begin
+          read_register(REG_EST_ROUNDS, rounds_after);
+          if (rounds_after[15:0] >= rounds_before[15:0] + 2)
+            break;
+        end
+      end
+      note($sformatf("%0d steps seen between a write and its read", observed));
+
+      // band store against the steps: every stored value is the one before or after
+      changed = 0;
+      for (tries = 0; tries < 12 && changed == 0; tries++) begin
+        read_ring_coefs();
+        before_store = seen_coefs;
+        read_register(REG_EST_ROUNDS, rounds_before);
+        simple_packet(OP_BAND_STORE, 6, 0, ST_OK, "BAND_STORE 6");
+        read_register(REG_EST_ROUNDS, rounds_after);
+        read_ring_coefs();
+        after_store = seen_coefs;
+        for (int i = 0; i < 96; i++)
+          if (before_store[i] != after_store[i])
+            changed++;
+        if (changed == 0)
+          wait_cycles(1500);
+      end
+      simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop");
+      if (changed == 0)
+        report_error("no estimator step fell across a band store");
+      simple_packet(OP_BAND_LOAD, 6, 0, ST_OK, "BAND_LOAD 6");
+      read_ring_coefs();
+      stored = seen_coefs;
+      for (int i = 0; i < 96; i++)
+        if (stored[i] != before_store[i] && stored[i] != after_store[i])
+          report_error($sformatf("band value %0d is %04h, before the store %04h, after %04h",
+                                 i, stored[i], before_store[i], after_store[i]));
+      note($sformatf("band store across %0d changing coefficients", changed));
+
+      // write right behind a load with the estimator running
+      simple_packet(OP_ESTIMATOR, 0, 1, ST_OK, "ESTIMATOR start");
+      for (int i = 0; i < 20; i++) begin
+        send(request(OP_BAND_LOAD, 6, 0, 0));
+        send(request(OP_WRITE, 0, 0, 32 * 2 + 1));
+        send(32'h0000_0800 + i);
+        send(request(OP_READ, 0, 0, 32 * 2 + 1));
+        expect_reply(OP_BAND_LOAD, ST_OK, 0, 0, "BAND_LOAD 6");
+        expect_reply(OP_WRITE, ST_OK, 0, 32 * 2 + 1, "WRITE after BAND_LOAD");
+        expect_reply(OP_READ, ST_OK, 1, 32 * 2 + 1, "READ after BAND_LOAD and WRITE");
+        if (reply_data.size() == 1 && !step_apart(int'(reply_data[0]), 'h800 + i, 'h25))
+          report_error($sformatf("offset of ring 9 reads %h after BAND_LOAD and a write of %h",
+                                 reply_data[0], 'h800 + i));
+        wait_cycles(200);
+      end
+      simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop");
+
+      // capture requests meet
+      send(request(OP_CAPTURE_ARM, 0, 0, 0));
+      send(request(OP_CAPTURE_ARM, 0, 0, 0));
+      send(request(OP_CAPTURE_READ, 0, 1, 0));
+      expect_reply(OP_CAPTURE_ARM, ST_OK, 0, 0, "CAPTURE_ARM");
+      expect_reply(OP_CAPTURE_ARM, ST_BUSY, 0, 0, "CAPTURE_ARM while capturing");
+      expect_reply(OP_CAPTURE_READ, ST_BUSY, 0, 0, "CAPTURE_READ while capturing");
+      read_register(REG_STATUS, value);
+      if (value[16] !== 1'b1)
+        report_error($sformatf("STATUS %h while capturing", value));
+    endtask
+
+
+    static task automatic finish_run();
+      if (latency_measurements > 0)
+        $display("FIGURE latency_cycles %0d", latency);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+  endclass
+
+  // ck_core and frame_sync. Outputs are sampled just before each edge and
+  // inputs change just after it, so no update races the design.
+  initial begin : core_clock
+    real next_edge;
+    ck_core = 1'b0;
+    frame_sync = 1'b0;
+    edge_count = -1;
+    wait (bench_started);
+    forever begin
+      next_edge = bench::edge_time(edge_count + 1);
+      #(next_edge - skew_in - $realtime);
+      pre_cfg_in_ready = cfg_in_ready;
+      pre_cfg_out_valid = cfg_out_valid;
+      pre_cfg_out_data = cfg_out_data;
+      #(next_edge - $realtime);
+      ck_core = 1'b1;
+      edge_count++;
+      #(skew_out);
+      frame_sync = (edge_count % 2 == 0);
+      bench::core_edge();
+      if (ck_div2_out === 1'b1)
+        -> div2_tick;
+      -> core_tick;
+      #(next_edge + period / 2.0 - $realtime);
+      ck_core = 1'b0;
+    end
+  end
+
+  // One process a lane. Frame f's word is captured at phase_L after frame f's
+  // reference edge and changes SLICE_HOLD_NS after that edge. A phase move
+  // (only under slice reset) skips the frames whose edge would come too early.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_slice
+    initial begin : slice_clock
+      int  frame;
+      real rise;
+      ck_smp[lane] = 1'b0;
+      slice_data[lane] = '0;
+      frame = 0;
+      wait (bench_started);
+      forever begin
+        while (bench::reference_time(frame) + smp_phase[lane] < $realtime + 0.05)
+          frame++;
+        slice_data[lane] = bench::slice_word(frame, lane);
+        rise = bench::reference_time(frame) + smp_phase[lane];
+        #(rise - $realtime);
+        ck_smp[lane] = 1'b1;
+        #(SLICE_HOLD_NS);
+        frame++;
+        while (bench::reference_time(frame) + smp_phase[lane] < $realtime + period)
+          frame++;
+        slice_data[lane] = bench::slice_word(frame, lane);
+        #(rise + period - $realtime);
+        ck_smp[lane] = 1'b0;
+      end
+    end
+  end
+
+  // ck_tx runs on its own 1.0 ns period with an offset to ck_core.
+  initial begin : tx_clock
+    real next_edge;
+    ck_tx = 1'b0;
+    tx_in_data = '0;
+    tx_edge_count = 0;
+    wait (bench_started);
+    forever begin
+      next_edge = 0.37 + real'(tx_edge_count) * TX_PERIOD_NS;
+      #(next_edge - $realtime);
+      ck_tx = 1'b1;
+      #(0.1);
+      bench::tx_edge();
+      tx_history[tx_edge_count % 4] = bench::random_wide();
+      tx_in_data = tx_history[tx_edge_count % 4];
+      tx_edge_count++;
+      #(next_edge + TX_PERIOD_NS / 2.0 - $realtime);
+      ck_tx = 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  initial begin : main
+    errors = 0;
+    bench_started = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.94118;
+    if (!$value$plusargs("rounds=%d", estimator_rounds))
+      estimator_rounds = 6;
+    random_state = 32'h1234_5678 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 1;
+    t_zero = 2.0;
+    skew_in = period * 0.05;
+    skew_out = period * 0.1;
+
+    // ports
+    rst_core_n = 1'b0;
+    rst_tx_n = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      rst_smp_n[lane] = 1'b0;
+      smp_phase[lane] = 0.2 + 0.18 * lane;
+    end
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    cfg_out_ready = 1'b1;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    // bench state
+    frames = 0;
+    coef_lines = 0;
+    case_name = "";
+    case_taps = 0;
+    diff_taps = 8;
+    taps_k = 4;
+    lane_latency = 20;
+    align_check = 0;
+    last_div2_edge = -1;
+    div2_count = 0;
+    gap_count = 0;
+    gap_cycles = 0;
+    gap_edge = -1;
+    core_reset_watch = 1;
+    core_reset_div2_edges = 0;
+    outputs_defined = 0;
+    out_valid_armed = 0;
+    out_valid_waiting = 0;
+    out_valid_deadline = 0;
+    link_random = 0;
+    reply_stall = 0;
+    reply_was_stalled = 0;
+    words_accepted = 0;
+    last_reply_edge = -1;
+    first_ready_watch = 0;
+    first_ready_edge = -1;
+    first_accept_edge = -1;
+    stream_mode = STREAM_OFF;
+    latency = -1;
+    latency_measurements = 0;
+    frames_checked = 0;
+    first_check_edge = -1;
+    last_check_edge = -1;
+    frames_valid = 0;
+    recording = 0;
+    tx_state = TX_ASSERTING;
+    tx_edges_in_state = 0;
+    tx_zero_seen = 0;
+    tx_exact_count = 0;
+    pre_cfg_in_ready = 1'b0;
+    pre_cfg_out_valid = 1'b0;
+    pre_cfg_out_data = '0;
+    bench::reset_coef_model();
+    bench::set_phases(0);
+
+    case (test_name)
+      "estimator", "collision": void'(bench::load_case("estimator_t8"));
+      default: void'(bench::load_case("workload_t8"));
+    endcase
+    case (test_name)
+      "estimator": watchdog_ns = 100000.0 + 15000.0 * estimator_rounds;
+      "collision": watchdog_ns = 200000.0;
+      "bands":     watchdog_ns = 200000.0;
+      default:     watchdog_ns = 60000.0;
+    endcase
+    bench_started = 1;
+    fork
+      begin
+        #(watchdog_ns);
+        bench::report_error($sformatf("watchdog: run still going at %0.0f ns", watchdog_ns));
+        bench::finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":    bench::run_workload();
+      "reset_core":  bench::run_reset_core();
+      "reset_slice": bench::run_reset_slice();
+      "reset_tx":    bench::run_reset_tx();
+      "resync":      bench::run_resync();
+      "phase_sweep": bench::run_phase_sweep();
+      "link":        bench::run_link();
+      "collision":   bench::run_collision();
+      "capture":     bench::run_capture();
+      "estimator":   bench::run_estimator();
+      "bands":       bench::run_bands();
+      default:       bench::report_error($sformatf("unknown test %s", test_name));
+    endcase
+    if (tx_exact_count == 0)
+      bench::report_error("through-bus never carried a word");
+    bench::finish_run();
+  end
+
+endmodule

@@ -231,6 +231,54 @@ def estimator(root, trials, diff_taps):
 
 
 # -----------------------------------------------------------------------------
+# coherent_tK
+# -----------------------------------------------------------------------------
+
+class FixedSpacing(model.Estimator):
+    """The estimator with the random part of the interval removed."""
+
+    def next_interval(self, d_field):
+        return 1 << d_field
+
+
+def coherent(root, diff_taps):
+    # A tone at 1001 x 17 GHz / 4096 advances by whole cycles over 128 frames,
+    # so an estimator that took every 128th frame would see one value per ring.
+    frames = 1024
+    rng = np.random.default_rng(1001)
+    case = CaseWriter(root, f"coherent_t{diff_taps}")
+    tone_bin = 1001 * model.RINGS * frames // 4096
+    tones = [(tone_bin, 2000.0, 0.7)]
+    phases, samples = model.ring_stimulus(frames, tones, model.Mismatch(), rng=rng)
+    coefs = model.Coefficients(diff_taps)
+    y, z = stream_outputs(phases, coefs)
+    case.write_stream(phases, y, z)
+
+    # Offset drift over the rounds, with and without the random interval
+    ctrl = 0x4107
+    step = 0x000010
+    rounds = 32
+    drift = {}
+    for name, estimator in (("random", model.Estimator()), ("fixed", FixedSpacing())):
+        trial = model.Coefficients(diff_taps)
+        model.run_estimator(samples, trial, rounds, ctrl, step, 0, estimator)
+        drift[name] = int(np.abs(np.array(trial.offsets)).max())
+
+    case.add("diff_taps", diff_taps)
+    case.add("frames", frames)
+    case.add("tone_bin", tone_bin)
+    case.add("tone_amplitude_codes", 2000)
+    case.add("est_ctrl", f"{ctrl:04x}")
+    case.add("est_step", f"{step:06x}")
+    case.add("est_rounds", rounds)
+    case.add("model_offset_drift_random", drift["random"])
+    case.add("model_offset_drift_fixed", drift["fixed"])
+    case.add("tolerance_offset_drift", drift["random"] + 2 * step)
+    case.close()
+    return drift
+
+
+# -----------------------------------------------------------------------------
 # bands_tK
 # -----------------------------------------------------------------------------
 
@@ -283,6 +331,8 @@ def main():
         workload(arguments.out, diff_taps)
         initial, finals = estimator(arguments.out, arguments.trials, diff_taps)
         bands(arguments.out, diff_taps)
+        drift = coherent(arguments.out, diff_taps)
+        print(f"coherent tone at {diff_taps} taps, offset drift (random, fixed): {drift['random']}, {drift['fixed']}")
     for diff_taps in (8, 10, 12):
         ramp(arguments.out, diff_taps)
     print(f"estimator max errors (offset, gain, skew): initial {initial}, after rounds {finals}")

@@ -132,6 +132,7 @@ module adcbe_lane
     .write_toggle (write_toggle),
     .ck_div2      (ck_div2),
     .core_rst     (core_rst),
+    .restart      (restart),
     .read_entry   (read_entry),
     .read_valid   (read_valid),
     .step         (step),

@@ -11,6 +11,7 @@ module adcbe_lane_buffer (
 
   input  logic        ck_div2,
   input  logic        core_rst,
+  input  logic        restart,
   input  logic [2:0]  read_entry,
   input  logic        read_valid,
   output logic [51:0] step,
@@ -76,8 +77,11 @@ module adcbe_lane_buffer (
     end
   end
 
+  // The first ck_div2 edge after a resync loads a frame read from the entry
+  // chosen before the suppressed pulses. Its valid bit still comes from the
+  // old lock, so it is cleared with the restart that this edge sees.
   always_ff @(posedge ck_div2) begin
-    if (core_rst) begin
+    if (core_rst || restart) begin
       frame_valid_q <= 1'b0;
       prev_valid_q  <= 1'b0;
     end else begin

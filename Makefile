@@ -1,0 +1,302 @@
+# ============================================================================
+# Makefile              Build stages of both levels into build/
+# ============================================================================
+
+.DEFAULT_GOAL := help
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+
+BUILD        := build
+NUM_CORES    ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hash of a stage's inputs and is rewritten only when
+# that hash changes, so a stage reruns on a change of content, never on a
+# touch or a fresh checkout.
+
+FORCE:
+
+define stamp
+$(BUILD)/stamps/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(sort $(2)) /dev/null | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Sources and libraries
+# ----------------------------------------------------------------------------
+
+COMMON_RTL := rtl/common/adcbe_pkg.sv \
+              $(filter-out rtl/common/adcbe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL    := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv rtl/top/*.sv))
+
+LANE_SDC ?= constraints/adcbe_lane.func.sdc
+TOP_SDC  ?= constraints/adcbe.func.sdc
+
+CELL_LIBS_SLOW := $(filter-out %FAKE.lib,$(foreach vt,L R SL,\
+                  $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*))))
+CELL_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_NAMES     := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+SRAM_LEFS      := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS      := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+COMMON_FLOW := $(addprefix flow/common/,cell_area.tcl pin_util.tcl scan_swap.tcl scan_stitch.tcl \
+                 vt_report.tcl export_def.tcl)
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+
+LANE_SYNTH    := $(BUILD)/lane/synth
+LANE_NETLIST  := $(LANE_SYNTH)/adcbe_lane.v
+LANE_WORK     := $(CURDIR)/$(BUILD)/lane/flow
+LANE_RESULTS  := $(LANE_WORK)/results/asap7/adcbe_lane/base
+LANE_PLACED   := $(LANE_RESULTS)/3_place.def
+LANE_ABSTRACT := $(BUILD)/lane/abstract
+
+$(eval $(call stamp,lane-synth,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl))
+$(eval $(call stamp,lane-place,$(LANE_NETLIST) $(LANE_SDC) $(wildcard flow/lane/*) $(COMMON_FLOW)))
+$(eval $(call stamp,lane-abstract,$(LANE_PLACED) $(LANE_SDC) flow/common/abstract.tcl))
+
+.PHONY: lane-synth lane-place lane-abstract
+lane-synth:    $(LANE_NETLIST)
+lane-place:    $(LANE_PLACED)
+lane-abstract: $(LANE_ABSTRACT)/adcbe_lane.lef
+
+$(LANE_NETLIST): $(BUILD)/stamps/lane-synth.sha
+	$(call synthesis_run,adcbe_lane,$(LANE_SYNTH),$(LANE_RTL),$(LANE_SDC))
+
+$(LANE_PLACED): $(BUILD)/stamps/lane-place.sha
+	$(call layout_run,lane,$(LANE_WORK),$(LANE_RESULTS),$(LANE_NETLIST),$(LANE_SDC))
+
+$(LANE_ABSTRACT)/adcbe_lane.lef: $(BUILD)/stamps/lane-abstract.sha
+	$(call abstract_views,$(LANE_RESULTS)/3_place.odb,$(LANE_SDC),$(LANE_ABSTRACT),adcbe_lane)
+
+$(LANE_ABSTRACT)/adcbe_lane.slow.lib: $(LANE_ABSTRACT)/adcbe_lane.lef ;
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_SYNTH   := $(BUILD)/top/synth
+TOP_NETLIST := $(TOP_SYNTH)/adcbe.v
+TOP_WORK    := $(CURDIR)/$(BUILD)/top/flow
+TOP_RESULTS := $(TOP_WORK)/results/asap7/adcbe/base
+TOP_PLACED  := $(TOP_RESULTS)/3_place.def
+LANE_VIEWS  := $(LANE_ABSTRACT)/adcbe_lane.lef $(LANE_ABSTRACT)/adcbe_lane.slow.lib
+
+$(eval $(call stamp,top-synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE_VIEWS)))
+$(eval $(call stamp,top-place,$(TOP_NETLIST) $(TOP_SDC) $(wildcard flow/top/*) $(COMMON_FLOW) $(LANE_VIEWS)))
+
+.PHONY: top-synth top-place
+top-synth: $(TOP_NETLIST)
+top-place: $(TOP_PLACED)
+
+# The lane stays a black box, timed by its slow abstract view. Its RTL is
+# read only for the ports and the parameter that the top sets.
+$(TOP_NETLIST): $(BUILD)/stamps/top-synth.sha
+	$(call synthesis_run,adcbe,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),$(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib,adcbe_lane)
+
+$(TOP_PLACED): $(BUILD)/stamps/top-place.sha
+	$(call layout_run,top,$(TOP_WORK),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+define synthesis_run
+rm -rf $(2) && mkdir -p $(2)
+printf '%s\n' $(3) > $(2)/sources.f
+$(call synthesize,$(1),$(2),$(2)/sources.f,$(4),$(5),$(6)) > $(2)/synth.log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+# The netlist and SDC are copied into the flow's results as its synthesis
+# outputs, and -o keeps the flow from making them again.
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(2) \
+       NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARS) \
+       LANE_ABSTRACT=$(CURDIR)/$(LANE_ABSTRACT) \
+       SYNTH_NETLIST_FILES=$(CURDIR)/$(3) VERILOG_FILES=$(CURDIR)/$(3) \
+       SDC_FILE=$(CURDIR)/$(4)
+
+define layout_run
+rm -rf $(2) && mkdir -p $(3) $(2)/logs
+cp $(4) $(3)/1_2_yosys.v
+cp $(5) $(3)/1_2_yosys.sdc
+$(call ORFS,$(1),$(2),$(4),$(5)) -o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc place \
+  > $(2)/logs/flow.log 2>&1
+ODB_FILE=$(3)/3_place.odb DEF_FILE=$(3)/3_place.def \
+  $(LAYOUT_SESSION) flow/common/export_def.tcl > $(2)/logs/export_def.log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Abstract views
+# ----------------------------------------------------------------------------
+# LEF and each corner's Liberty come from separate sessions, and from an SDC
+# without set_driving_cell, whose slow cell would be counted into every arc.
+
+define abstract_views
+rm -rf $(3) && mkdir -p $(3)
+grep -v set_driving_cell $(2) > $(3)/abstract.sdc
+for view in lef slow fast typical; do \
+  VIEW=$$view ODB_FILE=$(1) SDC_FILE=$(3)/abstract.sdc OUT_DIR=$(3) \
+  DESIGN_NAME=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+    $(LAYOUT_SESSION) flow/common/abstract.tcl > $(3)/$$view.log 2>&1; \
+done
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# Each level's synthesized netlist, and its placed netlist with scan, against
+# the RTL. At the top the lanes and the SRAMs are compared at their pins.
+
+LANE_CLOCKS := 'ck_core', 'ck_smp'
+TOP_CLOCKS  := 'ck_core', 'ck_tx', 'scan_clk', $(foreach lane,0 1 2 3 4 5 6 7,'ck_smp$(lane)',)
+TOP_BOXES   := $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib
+
+$(eval $(call stamp,lane-equiv,$(LANE_NETLIST) $(LANE_RTL) $(EQUIV_JOB)))
+$(eval $(call stamp,lane-equiv-placed,$(LANE_PLACED) $(LANE_RTL) $(EQUIV_JOB)))
+$(eval $(call stamp,top-equiv,$(TOP_NETLIST) $(TOP_RTL) $(EQUIV_JOB)))
+$(eval $(call stamp,top-equiv-placed,$(TOP_PLACED) $(TOP_RTL) $(EQUIV_JOB)))
+
+.PHONY: lane-equiv lane-equiv-placed top-equiv top-equiv-placed
+lane-equiv:        $(BUILD)/lane/equiv/report.json
+lane-equiv-placed: $(BUILD)/lane/equiv_placed/report.json
+top-equiv:         $(BUILD)/top/equiv/report.json
+top-equiv-placed:  $(BUILD)/top/equiv_placed/report.json
+
+$(BUILD)/lane/equiv/report.json: $(BUILD)/stamps/lane-equiv.sha
+	$(call equivalence_setup,adcbe_lane,$(@D),$(LANE_RTL),,)
+	cp $(LANE_NETLIST) $(@D)/net/adcbe_lane.v
+	$(call equivalence_check,adcbe_lane,$(@D),$(LANE_SYNTH),$(LANE_CLOCKS),,)
+
+$(BUILD)/lane/equiv_placed/report.json: $(BUILD)/stamps/lane-equiv-placed.sha
+	$(call equivalence_setup,adcbe_lane,$(@D),$(LANE_RTL),,$(SCAN_REFERENCE_ARGS))
+	$(call placed_netlist,adcbe_lane,$(@D),$(LANE_RESULTS))
+	$(call equivalence_check,adcbe_lane,$(@D),$(LANE_SYNTH),$(LANE_CLOCKS),,$(SCAN_EQUIV_EXTRA))
+
+$(BUILD)/top/equiv/report.json: $(BUILD)/stamps/top-equiv.sha
+	$(call equivalence_setup,adcbe,$(@D),$(TOP_RTL),$(TOP_BOXES),--blackbox adcbe_lane)
+	cp $(TOP_NETLIST) $(@D)/net/adcbe.v
+	$(call equivalence_check,adcbe,$(@D),$(TOP_SYNTH),$(TOP_CLOCKS),$(TOP_BOXES),)
+
+$(BUILD)/top/equiv_placed/report.json: $(BUILD)/stamps/top-equiv-placed.sha
+	$(call equivalence_setup,adcbe,$(@D),$(TOP_RTL),$(TOP_BOXES),--blackbox adcbe_lane $(SCAN_REFERENCE_ARGS))
+	$(call placed_netlist,adcbe,$(@D),$(TOP_RESULTS))
+	$(call equivalence_check,adcbe,$(@D),$(TOP_SYNTH),$(TOP_CLOCKS),$(TOP_BOXES),$(SCAN_EQUIV_EXTRA))
+
+# Folder and RTL reference
+define equivalence_setup
+rm -rf $(2) && mkdir -p $(2)/ref $(2)/net
+$(call reference,$(1),$(2)/ref/$(1).ref.v,$(CELL_LIBS_SLOW) $(4),$(5) $(3)) > $(2)/reference.log 2>&1
+endef
+
+# Placed netlist, scan outputs taken off
+define placed_netlist
+ODB_FILE=$(3)/3_place.odb VERILOG_FILE=$(2)/placed.v \
+  $(LAYOUT_SESSION) flow/common/export_verilog.tcl > $(2)/export.log 2>&1
+$(call drop_scan_outputs,$(2)/placed.v,$(2)/net/$(1).v)
+endef
+
+# Job from the template, then the check in the real folder
+define equivalence_check
+cp -r $(3)/stages $(2)/net/
+sed -e 's|@TOP@|$(1)|g' -e "s|@CLOCKS@|$(4)|" -e 's|@THREADS@|$(NUM_CORES)|' \
+  -e "s|@LIBS@|$(foreach lib,$(CELL_LIBS_SLOW) $(5),'$(abspath $(lib))',)|" -e 's|,\]|]|' \
+  -e 's|@EXTRA@|$(6)|' $(EQUIV_JOB) > $(2)/job.yaml
+$(call equivalence,$$(readlink -f $(2)))
+endef
+
+# ----------------------------------------------------------------------------
+# Placement reports
+# ----------------------------------------------------------------------------
+
+.PHONY: lane-report top-report
+lane-report: $(LANE_PLACED)
+	$(call place_report,$(LANE_RESULTS),,,$(BUILD)/lane/place_report.txt)
+
+top-report: $(TOP_PLACED)
+	$(call place_report,$(TOP_RESULTS),$(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib,\
+	  $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.fast.lib,$(BUILD)/top/place_report.txt)
+
+define place_report
+ODB_FILE=$(1)/3_place.odb SDC_FILE=$(1)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  EXTRA_LIBS_SLOW="$(2)" EXTRA_LIBS_FAST="$(3)" REPORT_FILE=$(4) \
+  $(LAYOUT_SESSION) flow/common/report_place.tcl > $(4).log 2>&1
+cat $(4)
+endef
+
+# ----------------------------------------------------------------------------
+# Floorplan check and pictures
+# ----------------------------------------------------------------------------
+
+LANE_LEFS := $(CELL_LEFS)
+TOP_LEFS  := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/adcbe_lane.lef
+
+.PHONY: lane-check top-check images
+lane-check: $(LANE_PLACED)
+	$(call floorplan_check,lane,$<,flow/lane/config.mk,$(LANE_LEFS),$(BUILD)/lane/check_floorplan.log)
+
+top-check: $(TOP_PLACED)
+	$(call floorplan_check,top,$<,flow/top/config.mk,$(TOP_LEFS),$(BUILD)/top/check_floorplan.log)
+
+define floorplan_check
+LEVEL=$(1) DEF_FILE=$(2) CONFIG_FILE=$(3) LEF_FILES="$(4)" \
+  openroad -no_splash -exit flow/check_floorplan.tcl > $(5) 2>&1 || { grep -v '^\[INFO' $(5); exit 1; }
+grep -E '^(pass|FAIL|check_floorplan)' $(5)
+endef
+
+images: doc/images/adcbe_lane.png doc/images/adcbe.png
+
+doc/images/adcbe_lane.png: $(LANE_PLACED)
+	$(call picture,$<,$(LANE_LEFS),$@,300)
+
+doc/images/adcbe.png: $(TOP_PLACED)
+	$(call picture,$<,$(TOP_LEFS),$@,1200)
+
+define picture
+mkdir -p $(dir $(3))
+QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/runtime \
+  DEF_FILE=$(1) LEF_FILES="$(2)" IMAGE_FILE=$(CURDIR)/$(3) IMAGE_WIDTH=$(4) \
+  openroad -no_splash -exit flow/common/save_image.tcl > $(BUILD)/$(notdir $(3)).log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Sign-off's quick groups at both levels, the layout of both levels through
+# placement with the floorplan check, equivalence of the placed lane, and
+# sign-off's early checks on the placed layouts.
+
+.PHONY: ci
+ci:
+	signoff run signoff/adcbe_lane.toml --only lock,design,bench
+	signoff run signoff/adcbe.toml --only lock,design,bench
+	$(MAKE) lane-check lane-equiv-placed lane-abstract top-check top-equiv-placed
+	signoff run signoff/adcbe_lane.toml --early $(LANE_PLACED)
+	signoff run signoff/adcbe.toml --early $(TOP_PLACED)
+
+# ----------------------------------------------------------------------------
+# Help
+# ----------------------------------------------------------------------------
+
+.PHONY: help
+help:
+	@echo "Stages:   lane-synth lane-place lane-abstract top-synth top-place"
+	@echo "Checks:   lane-equiv lane-equiv-placed top-equiv top-equiv-placed"
+	@echo "          lane-check top-check lane-report top-report"
+	@echo "CI:       ci"
+	@echo "Pictures: images"

@@ -1,0 +1,19 @@
+# ============================================================================
+# pdn.tcl               Lane power grid, M1 to M5
+# ============================================================================
+
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Grid
+# The M5 straps are the lane's supply pins. The top lands its M6 straps on
+# them, so the lane needs nothing above M5.
+define_pdn_grid -name lane -voltage_domains CORE -pins M5
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}

@@ -1,0 +1,53 @@
+# ============================================================================
+# config.mk             Top level layout settings
+# ============================================================================
+
+# Design
+export DESIGN_NAME     = adcbe
+export DESIGN_NICKNAME = adcbe
+export PLATFORM        = asap7
+
+# Netlist and constraints come from the root Makefile
+export SYNTH_NETLIST_FILES ?= $(TOP_NETLIST)
+export SDC_FILE            ?= $(TOP_SDC)
+
+# Macros and the lane abstract
+# The SRAM models have one timing view, used at both corners.
+SRAM_NAMES  = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+SRAM_LEFS   = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS   = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_ABSTRACT)/adcbe_lane.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib
+export GDS_ALLOW_EMPTY = fake.*|adcbe_lane
+
+# Libraries
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.fast.lib
+
+# Floorplan
+# The outline follows the lane abstract (outline.tcl, dimensions.tcl).
+export PRE_FLOORPLAN_TCL    = $(DESIGN_DIR)/outline.tcl
+export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_TAPCELL_TCL     = $(DESIGN_DIR)/taps.tcl
+export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+export MACRO_PLACE_HALO     = 1 1
+export MACRO_ROWS_HALO_X    = 0.54
+export MACRO_ROWS_HALO_Y    = 0.54
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/../common/vt_report.tcl
+export SKIP_REPORT_METRICS           = 1

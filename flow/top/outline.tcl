@@ -1,0 +1,44 @@
+# ============================================================================
+# outline.tcl           Top die from the lanes and the top's cell area
+# ============================================================================
+
+# The width is eight lane widths and seven channels between two shoulders.
+# The height is the south rows, the lane height and a band that brings the
+# top's own region (the core less the lanes) to 52% utilization by its
+# cells, at scan size and with 8% for repair, and its macros. The band is
+# never under 10 um, the room that the north pins and the lane gathers need.
+
+source [file join [file dirname [info script]] dimensions.tcl]
+source [file join [file dirname [info script]] .. common cell_area.tcl]
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+
+# Targets
+set utilization  0.52
+set repair_share 0.08
+set least_band   10.0
+
+# Lanes
+set lane [[$block findInst u_lane0] getMaster]
+set lane_width  [expr {double([$lane getWidth]) / $unit}]
+set lane_height [expr {double([$lane getHeight]) / $unit}]
+set lane_area   [expr {8 * $lane_width * $lane_height}]
+
+# Width
+set core_width [expr {8 * $lane_width + 7 * $channel + 2 * $shoulder}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+
+# Height
+set region_area [expr {([scan_cell_area $block] * (1.0 + $repair_share) + \
+  [macro_area $block adcbe_lane]) / $utilization}]
+set core_height [expr {max(($region_area + $lane_area) / $core_width,
+  $south_rows * $row_height + $lane_height + $least_band)}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+
+set right [expr {$margin + $core_width}]
+set top   [expr {$margin + $rows * $row_height}]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $right $top]
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" [expr {$right + $margin}] [expr {$top + $margin}]]
+utl::info FLW 942 [format "top outline: region %.0f um2, %d sites by %d rows, die %s" \
+  $region_area $sites $rows $::env(DIE_AREA)]

@@ -1,0 +1,46 @@
+# ============================================================================
+# pins.tcl              Top pin sides by interface
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common pin_util.tcl]
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+
+# South: each slice below its own lane
+set south {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "adcbe_lane"} {
+    continue
+  }
+  regexp {(\d+)$} [$inst getName] -> index
+  set box  [$inst getBBox]
+  set low  [expr {double([$box xMin]) / $unit + 1.0}]
+  set high [expr {double([$box xMax]) / $unit - 1.0}]
+  set slice_pins [concat [port_names slice${index}_data*] [port_names ck_smp$index] \
+    [port_names rst_smp${index}_n]]
+  set_io_pin_constraint -pin_names $slice_pins -region bottom:$low-$high
+  lappend south {*}$slice_pins
+}
+
+# South centre: ck_core in the channel between lanes 3 and 4
+set lane3 [[$block findInst u_lane3] getBBox]
+set lane4 [[$block findInst u_lane4] getBBox]
+set channel_centre [expr {([$lane3 xMax] + [$lane4 xMin]) / 2.0 / $unit}]
+set_io_pin_constraint -pin_names [port_names ck_core] \
+  -region bottom:[expr {$channel_centre - 0.5}]-[expr {$channel_centre + 0.5}]
+lappend south {*}[port_names ck_core]
+
+# West and east: through-bus
+set west [concat [port_names ck_tx] [port_names rst_tx_n] [port_names tx_in_data*]]
+set east [port_names tx_out_data*]
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $east -region right:*
+
+# North: stream, link, resets and scan
+set north {}
+foreach name [port_names *] {
+  if {[lsearch -exact [concat $south $west $east] $name] < 0} {
+    lappend north $name
+  }
+}
+set_io_pin_constraint -pin_names $north -region top:*

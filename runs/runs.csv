@@ -1,0 +1,16 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+lane-01,2026-12-21,lane,detailed placement,0.0,0.0,-33.5,0.099,-,2328.4,14657
+top-01,2026-12-21,top,detailed placement,-876.0,-573141.0,-9.8,0.100,-,6807.7,50613
+top-02,2026-12-21,top,detailed placement,-903.2,-390318.0,-9.9,0.100,-,7072.8,57921
+top-03,2026-12-21,top,detailed placement,-345.5,-26401.9,-6.8,0.091,-,6646.7,52699
+top-04,2026-12-21,top,detailed placement,-866.8,-34587.0,-3.0,-,-,6767.2,51927
+top-05,2026-12-21,top,detailed placement,-660.9,-26569.1,2.2,0.092,-,6669.5,51107
+lane-02,2026-12-21,lane,detailed placement,0.0,0.0,-36.9,0.099,-,2363.1,14929
+top-06,2026-12-21,top,detailed placement,-1042.8,-760957.4,-5.8,0.096,-,6685.1,51667
+lane-03,2026-12-21,lane,detailed placement,-2.2,-3.7,-33.6,0.100,-,3058.9,19296
+top-07,2026-12-21,top,detailed placement,-696.8,-537213.4,-3.8,0.096,-,6722.0,52112
+top-08,2026-12-21,top,detailed placement,-1283.0,-1593810.7,-0.3,0.097,-,5760.8,43329
+lane-04,2026-12-21,lane,detailed placement,0.0,0.0,-33.4,0.100,-,3069.1,19441
+top-09,2026-12-21,top,detailed placement,-1131.7,-792775.7,-5.2,0.094,-,6818.6,53426
+lane-05,2026-12-21,lane,detailed placement,0.0,0.0,-36.9,0.100,-,2362.5,14925
+top-10,2026-12-21,top,detailed placement,-715.9,-553591.5,-1.5,0.094,-,6890.2,52562

@@ -4,6 +4,11 @@
 
 package adcbe_pkg;
 
+  // Differentiator length of this build, even, 6 to 12. It sets the lane
+  // default, which the top takes unchanged because a hardened lane is
+  // instantiated without a parameter override.
+  localparam int DIFF_TAPS_BUILD  = 12;
+
   // Array size
   localparam int LANES            = 8;
   localparam int RINGS            = 32;

@@ -5,7 +5,7 @@
 module adcbe_lane
   import adcbe_pkg::*;
 #(
-  parameter int DIFF_TAPS = 8
+  parameter int DIFF_TAPS = DIFF_TAPS_BUILD
 ) (
   input  logic                            ck_smp,
   input  logic [51:0]                     ring_data,

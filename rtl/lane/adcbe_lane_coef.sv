@@ -3,7 +3,7 @@
 // ============================================================================
 
 module adcbe_lane_coef #(
-  parameter int DIFF_TAPS = 8
+  parameter int DIFF_TAPS = adcbe_pkg::DIFF_TAPS_BUILD
 ) (
   input  logic                         ck_core,
   input  logic                         core_rst,

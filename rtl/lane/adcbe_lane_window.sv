@@ -5,7 +5,7 @@
 module adcbe_lane_window
   import adcbe_pkg::*;
 #(
-  parameter int DIFF_TAPS = 8
+  parameter int DIFF_TAPS = adcbe_pkg::DIFF_TAPS_BUILD
 ) (
   input  logic                                 ck_core,
   input  logic                                 core_rst,

@@ -2,9 +2,7 @@
 // adcbe.sv              Carrara-ADCBE top level
 // ============================================================================
 
-module adcbe #(
-  parameter int DIFF_TAPS = 8
-) (
+module adcbe (
   input  logic         ck_core,
   input  logic         frame_sync,
   input  logic         rst_core_n,
@@ -54,7 +52,8 @@ module adcbe #(
   output logic [55:0]  scan_out
 );
 
-  localparam int NBR_W = adcbe_pkg::nbr_width(DIFF_TAPS);
+  localparam int DIFF_TAPS = adcbe_pkg::DIFF_TAPS_BUILD;
+  localparam int NBR_W     = adcbe_pkg::nbr_width(DIFF_TAPS);
 
   // ==========================================================================
   // Clocks and resets
@@ -128,9 +127,7 @@ module adcbe #(
   // Neighbour links run flop to flop between lanes, lane 7 east to lane 0
   // west included. Only repeaters may be added on them.
 
-  adcbe_lane #(
-    .DIFF_TAPS (DIFF_TAPS)
-  ) u_lane0 (
+  adcbe_lane u_lane0 (
     .ck_smp       (ck_smp0),
     .ring_data    (slice0_data),
     .smp_rst_n    (rst_smp0_n),
@@ -157,9 +154,7 @@ module adcbe #(
     .scan_out     (scan_out[5:0])
   );
 
-  adcbe_lane #(
-    .DIFF_TAPS (DIFF_TAPS)
-  ) u_lane1 (
+  adcbe_lane u_lane1 (
     .ck_smp       (ck_smp1),
     .ring_data    (slice1_data),
     .smp_rst_n    (rst_smp1_n),
@@ -186,9 +181,7 @@ module adcbe #(
     .scan_out     (scan_out[11:6])
   );
 
-  adcbe_lane #(
-    .DIFF_TAPS (DIFF_TAPS)
-  ) u_lane2 (
+  adcbe_lane u_lane2 (
     .ck_smp       (ck_smp2),
     .ring_data    (slice2_data),
     .smp_rst_n    (rst_smp2_n),
@@ -215,9 +208,7 @@ module adcbe #(
     .scan_out     (scan_out[17:12])
   );
 
-  adcbe_lane #(
-    .DIFF_TAPS (DIFF_TAPS)
-  ) u_lane3 (
+  adcbe_lane u_lane3 (
     .ck_smp       (ck_smp3),
     .ring_data    (slice3_data),
     .smp_rst_n    (rst_smp3_n),
@@ -244,9 +235,7 @@ module adcbe #(
     .scan_out     (scan_out[23:18])
   );
 
-  adcbe_lane #(
-    .DIFF_TAPS (DIFF_TAPS)
-  ) u_lane4 (
+  adcbe_lane u_lane4 (
     .ck_smp       (ck_smp4),
     .ring_data    (slice4_data),
     .smp_rst_n    (rst_smp4_n),
@@ -273,9 +262,7 @@ module adcbe #(
     .scan_out     (scan_out[29:24])
   );
 
-  adcbe_lane #(
-    .DIFF_TAPS (DIFF_TAPS)
-  ) u_lane5 (
+  adcbe_lane u_lane5 (
     .ck_smp       (ck_smp5),
     .ring_data    (slice5_data),
     .smp_rst_n    (rst_smp5_n),
@@ -302,9 +289,7 @@ module adcbe #(
     .scan_out     (scan_out[35:30])
   );
 
-  adcbe_lane #(
-    .DIFF_TAPS (DIFF_TAPS)
-  ) u_lane6 (
+  adcbe_lane u_lane6 (
     .ck_smp       (ck_smp6),
     .ring_data    (slice6_data),
     .smp_rst_n    (rst_smp6_n),
@@ -331,9 +316,7 @@ module adcbe #(
     .scan_out     (scan_out[41:36])
   );
 
-  adcbe_lane #(
-    .DIFF_TAPS (DIFF_TAPS)
-  ) u_lane7 (
+  adcbe_lane u_lane7 (
     .ck_smp       (ck_smp7),
     .ring_data    (slice7_data),
     .smp_rst_n    (rst_smp7_n),

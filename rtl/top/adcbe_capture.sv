@@ -184,34 +184,46 @@ module adcbe_capture (
   // Read data
   // --------------------------------------------------------------------------
 
-  logic [2:0]   issue_slot_q;
-  logic         issue_q;
-  logic [2:0]   ready_slot_q;
-  logic         ready_q;
-  logic [127:0] ready_rdata;
-  logic [31:0]  word_q;
-  logic         word_toggle_q;
+  // The wrappers return a word three cycles after the macro port register.
+  // Each macro's word is narrowed to its 32-bit slot beside that macro before
+  // the two meet, so no cycle carries a macro word across the die.
+  localparam int READ_STAGES = 5;
+
+  logic [READ_STAGES-1:0] read_stage_q;
+  logic [2:0]             read_slot_q [READ_STAGES];
+  logic [31:0]            west_word_q;
+  logic [31:0]            east_word_q;
+  logic [31:0]            word_q;
+  logic                   word_toggle_q;
 
   always_ff @(posedge ck_core) begin
     if (core_rst) begin
-      issue_q       <= 1'b0;
-      ready_q       <= 1'b0;
+      read_stage_q  <= '0;
       word_toggle_q <= 1'b0;
     end else begin
-      issue_q <= read_strobe;
-      ready_q <= issue_q;
-      if (ready_q) begin
+      read_stage_q <= {read_stage_q[READ_STAGES-2:0], read_strobe};
+      if (read_stage_q[READ_STAGES-1]) begin
         word_toggle_q <= !word_toggle_q;
       end
     end
-    issue_slot_q <= request_addr_q[3:1];
-    ready_slot_q <= issue_slot_q;
-    if (ready_q) begin
-      word_q <= ready_rdata[32 * ready_slot_q[1:0] +: 32];
+  end
+
+  always_ff @(posedge ck_core) begin
+    read_slot_q[0] <= request_addr_q[3:1];
+    for (int stage = 1; stage < READ_STAGES; stage++) begin
+      read_slot_q[stage] <= read_slot_q[stage-1];
     end
   end
 
-  assign ready_rdata = ready_slot_q[2] ? east_rdata : west_rdata;
+  always_ff @(posedge ck_core) begin
+    if (read_stage_q[READ_STAGES-2]) begin
+      west_word_q <= west_rdata[32 * read_slot_q[READ_STAGES-2][1:0] +: 32];
+      east_word_q <= east_rdata[32 * read_slot_q[READ_STAGES-2][1:0] +: 32];
+    end
+    if (read_stage_q[READ_STAGES-1]) begin
+      word_q <= read_slot_q[READ_STAGES-1][2] ? east_word_q : west_word_q;
+    end
+  end
 
   // Back to ck_div2: one valid cycle for every word read
   logic        word_seen_q;

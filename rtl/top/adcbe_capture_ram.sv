@@ -11,13 +11,58 @@ module adcbe_capture_ram (
   output logic [127:0] rdata
 );
 
+  // The macros sit in the shoulders, far from the logic that drives and reads
+  // them. Every macro pin is registered here so that the placer keeps these
+  // flops beside the macro and no path runs macro to far logic in one cycle.
+  // A read therefore returns its word three cycles after ce.
+
+  // --------------------------------------------------------------------------
+  // Input registers
+  // --------------------------------------------------------------------------
+
+  logic         ce_q;
+  logic         we_q;
+  logic [7:0]   addr_q;
+  logic [127:0] wdata_q;
+
+  always_ff @(posedge clk) begin
+    ce_q    <= ce;
+    we_q    <= we;
+    addr_q  <= addr;
+    wdata_q <= wdata;
+  end
+
+  // --------------------------------------------------------------------------
+  // Macro
+  // --------------------------------------------------------------------------
+
+  logic [127:0] rd_out;
+
   fakeram_256x128 u_ram (
-    .rd_out  (rdata),
-    .addr_in (addr),
-    .we_in   (we),
-    .wd_in   (wdata),
+    .rd_out  (rd_out),
+    .addr_in (addr_q),
+    .we_in   (we_q),
+    .wd_in   (wdata_q),
     .clk     (clk),
-    .ce_in   (ce)
+    .ce_in   (ce_q)
   );
+
+  // --------------------------------------------------------------------------
+  // Read data register
+  // --------------------------------------------------------------------------
+
+  // Loaded only after a read, so it holds the word and never takes the
+  // macro's undefined output after an idle cycle
+  logic         read_q;
+  logic [127:0] rdata_q;
+
+  always_ff @(posedge clk) begin
+    read_q <= ce_q && !we_q;
+    if (read_q) begin
+      rdata_q <= rd_out;
+    end
+  end
+
+  assign rdata = rdata_q;
 
 endmodule

@@ -68,12 +68,25 @@ module adcbe_estimator (
 
   assign accept = (state_q == S_COLLECT);
 
+  // One more register on the lane samples, so the gather at the lanes and
+  // the sampler need not sit within one cycle of each other. The frame phase
+  // is delayed with them.
+  logic         frame_phase_q;
+  logic [255:0] smp_q;
+  logic [15:0]  smp_valid_q;
+
+  always_ff @(posedge ck_core) begin
+    frame_phase_q <= frame_phase;
+    smp_q         <= smp;
+    smp_valid_q   <= smp_valid;
+  end
+
   adcbe_estimator_sampler u_sampler (
     .ck_core       (ck_core),
     .core_rst      (core_rst),
-    .frame_phase   (frame_phase),
-    .smp           (smp),
-    .smp_valid     (smp_valid),
+    .frame_phase   (frame_phase_q),
+    .smp           (smp_q),
+    .smp_valid     (smp_valid_q),
     .accept        (accept),
     .restart       (restart_q),
     .frame_taken   (frame_seen_q),
@@ -99,8 +112,15 @@ module adcbe_estimator (
   logic [31:0] excluded_q;
   logic [5:0]  issue_q;
   logic        issue_active_q;
+  logic        factor_valid_q;
+  logic        product_valid_q;
+  logic        operand_valid_q;
+  logic        pair_valid_q;
+  logic        pair_sum_valid_q;
   logic        pass_finished;
   logic [6:0]  update_index_q;
+  logic        sweep_active_q;
+  logic [3:0]  sweep_count_q;
 
   logic        command_pending;
   logic        begin_round;
@@ -150,56 +170,83 @@ module adcbe_estimator (
 
   // Both macros read word i, add the new term and write it back. Macro 0
   // holds S2 (words 0-31) and C of rings 0-15, macro 1 holds S1 and C of
-  // rings 16-31. Word i of both macros is handled in the same cycle.
+  // rings 16-31. Word i of both macros is handled in the same cycle. The
+  // macro wrappers register every pin, so a read returns three cycles after
+  // issue and a write lands one cycle after it leaves the sum stage. The
+  // words of a pass are all different and the next pass starts long after,
+  // so no read can meet a write still in flight.
   logic [15:0] ring_sample [33];
 
   for (genvar r = 0; r < 33; r++) begin : g_ring_sample
     assign ring_sample[r] = samples[16 * r +: 16];
   end
 
-  logic [4:0]         issue_ring;
-  logic [3:0]         pair_ring;
-  logic               issue_pair;
+  // Operand select on ck_core
+  // The samples are ck_core flops, and a path from them to ck_div4 has one
+  // ck_core period. The 33-way select therefore runs on ck_core from a copy
+  // of issue_q. issue_q is held for a whole ck_div4 period and the samples
+  // for the whole pass, so the selected operands settle two ck_core cycles
+  // after issue_q changes and are taken unchanged on the next ck_div4 edge.
+  logic [5:0]         select_index_q;
+  logic [4:0]         select_ring;
+  logic [3:0]         select_pair_ring;
+  logic               select_pair;
+  logic signed [15:0] select0_a_q;
+  logic signed [15:0] select0_b_q;
+  logic signed [15:0] select1_a_q;
+  logic signed [15:0] select1_b_q;
+
+  assign select_ring      = select_index_q[4:0];
+  assign select_pair_ring = select_index_q[3:0];
+  assign select_pair      = select_index_q[5];
+
+  always_ff @(posedge ck_core) begin
+    select_index_q <= issue_q;
+    select0_a_q    <= ring_sample[{1'b0, select_ring}];
+    if (select_pair) begin
+      select0_b_q <= ring_sample[{2'b00, select_pair_ring} + 6'd1];
+      select1_a_q <= ring_sample[{2'b00, select_pair_ring} + 6'd16];
+      select1_b_q <= ring_sample[{2'b00, select_pair_ring} + 6'd17];
+    end else begin
+      select0_b_q <= ring_sample[{1'b0, select_ring}];
+      select1_a_q <= ring_sample[{1'b0, select_ring}];
+      select1_b_q <= 16'sd1;
+    end
+  end
+
+  // Stage 1: operands, macros addressed from issue_q
   logic signed [15:0] factor0_a_q;
   logic signed [15:0] factor0_b_q;
   logic signed [15:0] factor1_a_q;
   logic signed [15:0] factor1_b_q;
-
-  assign issue_ring = issue_q[4:0];
-  assign pair_ring  = issue_q[3:0];
-  assign issue_pair = issue_q[5];
-
-  // Stage 1: operands and read address
-  logic       read_enable_q;
-  logic [5:0] read_address_q;
+  logic [5:0]         factor_index_q;
 
   always_ff @(posedge ck_div4) begin
-    factor0_a_q <= ring_sample[{1'b0, issue_ring}];
-    if (issue_pair) begin
-      factor0_b_q <= ring_sample[{2'b00, pair_ring} + 6'd1];
-      factor1_a_q <= ring_sample[{2'b00, pair_ring} + 6'd16];
-      factor1_b_q <= ring_sample[{2'b00, pair_ring} + 6'd17];
-    end else begin
-      factor0_b_q <= ring_sample[{1'b0, issue_ring}];
-      factor1_a_q <= ring_sample[{1'b0, issue_ring}];
-      factor1_b_q <= 16'sd1;
-    end
-    read_address_q <= issue_q;
+    factor0_a_q    <= select0_a_q;
+    factor0_b_q    <= select0_b_q;
+    factor1_a_q    <= select1_a_q;
+    factor1_b_q    <= select1_b_q;
+    factor_index_q <= issue_q;
   end
 
-  // Stage 2: products, macros read
+  // Stages 2 and 3: products, held until the read data is back
   logic signed [31:0] product0_q;
   logic signed [31:0] product1_q;
-  logic               product_valid_q;
   logic [5:0]         product_index_q;
+  logic signed [31:0] operand0_q;
+  logic signed [31:0] operand1_q;
+  logic [5:0]         operand_index_q;
 
   always_ff @(posedge ck_div4) begin
     product0_q      <= factor0_a_q * factor0_b_q;
     product1_q      <= factor1_a_q * factor1_b_q;
-    product_index_q <= read_address_q;
+    product_index_q <= factor_index_q;
+    operand0_q      <= product0_q;
+    operand1_q      <= product1_q;
+    operand_index_q <= product_index_q;
   end
 
-  // Stage 3: sums, written back on the next edge
+  // Stage 4: sums, sent to the macros for write back
   logic [47:0]        read_data0;
   logic [47:0]        read_data1;
   logic signed [47:0] previous0;
@@ -213,9 +260,9 @@ module adcbe_estimator (
   assign previous1 = first_frame ? 48'sd0 : $signed(read_data1);
 
   always_ff @(posedge ck_div4) begin
-    sum0_q        <= previous0 + 48'(product0_q);
-    sum1_q        <= previous1 + 48'(product1_q);
-    write_index_q <= product_index_q;
+    sum0_q        <= previous0 + 48'(operand0_q);
+    sum1_q        <= previous1 + 48'(operand1_q);
+    write_index_q <= operand_index_q;
   end
 
   // The skew sweep reads C_i from macro 0 and C_(31-i) from macro 1
@@ -225,9 +272,9 @@ module adcbe_estimator (
   logic [5:0] ram_read_address0;
   logic [5:0] ram_read_address1;
 
-  assign ram_read_enable   = read_enable_q || sweep_read_q;
-  assign ram_read_address0 = sweep_read_q ? {2'b10, sweep_read_index_q} : read_address_q;
-  assign ram_read_address1 = sweep_read_q ? {2'b10, ~sweep_read_index_q} : read_address_q;
+  assign ram_read_enable   = issue_active_q || sweep_active_q;
+  assign ram_read_address0 = sweep_active_q ? {2'b10, sweep_count_q} : issue_q;
+  assign ram_read_address1 = sweep_active_q ? {2'b10, ~sweep_count_q} : issue_q;
 
   adcbe_estimator_ram u_ram0 (
     .clk           (ck_div4),
@@ -253,12 +300,19 @@ module adcbe_estimator (
   // Sign decisions
   // ------------------------------------------------------------------------
 
-  // Stage 4 subtracts S2 of ring 0 and stage 5 takes the sign, so no 48-bit
+  // Stage 5 subtracts S2 of ring 0 and stage 6 takes the sign, so no 48-bit
   // compare sits in one cycle with the adder. Only the last pass of a round
-  // is used.
+  // is used. The pair sums of the two macros are copied away from their
+  // macros, added, and only then accumulated, because the macros are a die
+  // apart and the synthesized adders are carry chains of about 55 ps a bit.
   logic signed [47:0] reference0_q;
   logic signed [48:0] difference0_q;
   logic signed [47:0] offset_sum_q;
+  logic signed [47:0] pair_sum0_q;
+  logic signed [47:0] pair_sum1_q;
+  logic               pair_first_q;
+  logic signed [48:0] pair_sum_q;
+  logic               pair_sum_first_q;
   logic signed [52:0] pair_total_q;
   logic               sign_valid_q;
   logic [5:0]         sign_index_q;
@@ -267,14 +321,19 @@ module adcbe_estimator (
     difference0_q <= 49'(sum0_q) - 49'(reference0_q);
     offset_sum_q  <= sum1_q;
     sign_index_q  <= write_index_q;
-    if (write_enable_q) begin
-      if (write_index_q == 6'd0) begin
-        reference0_q <= sum0_q;
-      end
-      if (write_index_q == 6'd32) begin
-        pair_total_q <= 53'(sum0_q) + 53'(sum1_q);
-      end else if (write_index_q[5]) begin
-        pair_total_q <= pair_total_q + 53'(sum0_q) + 53'(sum1_q);
+    pair_sum0_q   <= sum0_q;
+    pair_sum1_q   <= sum1_q;
+    pair_first_q  <= (write_index_q == 6'd32);
+    if (write_enable_q && (write_index_q == 6'd0)) begin
+      reference0_q <= sum0_q;
+    end
+    pair_sum_q       <= 49'(pair_sum0_q) + 49'(pair_sum1_q);
+    pair_sum_first_q <= pair_first_q;
+    if (pair_sum_valid_q) begin
+      if (pair_sum_first_q) begin
+        pair_total_q <= 53'(pair_sum_q);
+      end else begin
+        pair_total_q <= pair_total_q + 53'(pair_sum_q);
       end
     end
   end
@@ -313,13 +372,16 @@ module adcbe_estimator (
   // r < j, and also minus the sum over r >= j because the D_r add up to 0.
   // Rings 1-16 take the prefix of macro 0 (C_0 upwards) and rings 17-31 the
   // suffix of macro 1 (C_31 downwards), so 16 reads cover the round.
-  logic               sweep_active_q;
-  logic [3:0]         sweep_count_q;
+  logic               sweep_macro_q;
+  logic [3:0]         sweep_macro_index_q;
   logic               sweep_data_q;
   logic [3:0]         sweep_data_index_q;
+  logic signed [52:0] pair_total_low_q;
+  logic signed [52:0] pair_total_high_q;
   logic signed [53:0] term_low_q;
   logic signed [53:0] term_high_q;
   logic               term_valid_q;
+  logic               term_first_q;
   logic [3:0]         term_index_q;
   logic signed [57:0] balance_low_q;
   logic signed [57:0] balance_high_q;
@@ -334,15 +396,20 @@ module adcbe_estimator (
   assign low_ring  = {1'b0, balance_index_q} + 5'd1;
   assign high_ring = 5'd31 - {1'b0, balance_index_q};
 
+  // T is final two cycles before the first sweep data, so each end of the
+  // die takes its own copy of it and subtracts next to its macro.
   always_ff @(posedge ck_div4) begin
+    pair_total_low_q  <= pair_total_q;
+    pair_total_high_q <= pair_total_q;
     if (sweep_data_q) begin
-      term_low_q  <= 54'($signed({read_data0, 5'd0})) - 54'(pair_total_q);
-      term_high_q <= 54'($signed({read_data1, 5'd0})) - 54'(pair_total_q);
+      term_low_q  <= 54'($signed({read_data0, 5'd0})) - 54'(pair_total_low_q);
+      term_high_q <= 54'($signed({read_data1, 5'd0})) - 54'(pair_total_high_q);
     end
     term_index_q <= sweep_data_index_q;
+    term_first_q <= (sweep_data_index_q == 4'd0);
 
     if (term_valid_q) begin
-      if (term_index_q == 4'd0) begin
+      if (term_first_q) begin
         balance_low_q  <= 58'(term_low_q);
         balance_high_q <= 58'(term_high_q);
       end else begin
@@ -432,14 +499,19 @@ module adcbe_estimator (
       excluded_q          <= 32'd0;
       issue_q             <= 6'd0;
       issue_active_q      <= 1'b0;
-      read_enable_q       <= 1'b0;
+      factor_valid_q      <= 1'b0;
       product_valid_q     <= 1'b0;
+      operand_valid_q     <= 1'b0;
       write_enable_q      <= 1'b0;
       sign_valid_q        <= 1'b0;
+      pair_valid_q        <= 1'b0;
+      pair_sum_valid_q    <= 1'b0;
       sweep_active_q      <= 1'b0;
       sweep_count_q       <= 4'd0;
       sweep_read_q        <= 1'b0;
       sweep_read_index_q  <= 4'd0;
+      sweep_macro_q       <= 1'b0;
+      sweep_macro_index_q <= 4'd0;
       sweep_data_q        <= 1'b0;
       sweep_data_index_q  <= 4'd0;
       term_valid_q        <= 1'b0;
@@ -454,15 +526,20 @@ module adcbe_estimator (
       step_size           <= 8'd0;
     end else begin
       frame_seen_q     <= frame_ready;
-      read_enable_q    <= issue_active_q;
-      product_valid_q  <= read_enable_q;
-      write_enable_q   <= product_valid_q;
+      factor_valid_q   <= issue_active_q;
+      product_valid_q  <= factor_valid_q;
+      operand_valid_q  <= product_valid_q;
+      write_enable_q   <= operand_valid_q;
       sign_valid_q     <= write_enable_q;
+      pair_valid_q     <= write_enable_q && write_index_q[5];
+      pair_sum_valid_q <= pair_valid_q;
 
-      sweep_read_q       <= sweep_active_q;
-      sweep_read_index_q <= sweep_count_q;
-      sweep_data_q       <= sweep_read_q;
-      sweep_data_index_q <= sweep_read_index_q;
+      sweep_read_q        <= sweep_active_q;
+      sweep_read_index_q  <= sweep_count_q;
+      sweep_macro_q       <= sweep_read_q;
+      sweep_macro_index_q <= sweep_read_index_q;
+      sweep_data_q        <= sweep_macro_q;
+      sweep_data_index_q  <= sweep_macro_index_q;
       term_valid_q       <= sweep_data_q;
       balance_valid_q    <= term_valid_q;
       if (sweep_active_q) begin
@@ -481,12 +558,16 @@ module adcbe_estimator (
 
       if (stop_round || begin_round) begin
         issue_active_q   <= 1'b0;
-        read_enable_q    <= 1'b0;
+        factor_valid_q   <= 1'b0;
         product_valid_q  <= 1'b0;
+        operand_valid_q  <= 1'b0;
         write_enable_q   <= 1'b0;
         sign_valid_q     <= 1'b0;
+        pair_valid_q     <= 1'b0;
+        pair_sum_valid_q <= 1'b0;
         sweep_active_q   <= 1'b0;
         sweep_read_q     <= 1'b0;
+        sweep_macro_q    <= 1'b0;
         sweep_data_q     <= 1'b0;
         term_valid_q     <= 1'b0;
         balance_valid_q  <= 1'b0;

@@ -12,19 +12,62 @@ module adcbe_estimator_ram (
   input  logic [47:0] write_data
 );
 
+  // The two macros stand at opposite ends of the die. Every macro pin is
+  // registered beside its macro, so a read returns its word three cycles
+  // after read_enable and a write lands one cycle late.
+
+  // --------------------------------------------------------------------------
+  // Input registers
+  // --------------------------------------------------------------------------
+
+  logic        read_enable_q;
+  logic [5:0]  read_address_q;
+  logic        write_enable_q;
+  logic [5:0]  write_address_q;
+  logic [47:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    read_enable_q   <= read_enable;
+    read_address_q  <= read_address;
+    write_enable_q  <= write_enable;
+    write_address_q <= write_address;
+    write_data_q    <= write_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Macro
+  // --------------------------------------------------------------------------
+
   // Sums need 48 bits, the top 16 of each word stay 0
   logic [15:0] unused_read_bits;
+  logic [47:0] rd_out;
 
   fakeregfile_64x64 u_ram (
     .rclk      (clk),
-    .ren_in    (read_enable),
-    .raddr_in  (read_address),
-    .rdata_out ({unused_read_bits, read_data}),
+    .ren_in    (read_enable_q),
+    .raddr_in  (read_address_q),
+    .rdata_out ({unused_read_bits, rd_out}),
     .wclk      (clk),
-    .wen_in    (write_enable),
-    .waddr_in  (write_address),
-    .wdata_in  ({16'd0, write_data}),
+    .wen_in    (write_enable_q),
+    .waddr_in  (write_address_q),
+    .wdata_in  ({16'd0, write_data_q}),
     .wmask_in  ({64{1'b1}})
   );
+
+  // --------------------------------------------------------------------------
+  // Read data register
+  // --------------------------------------------------------------------------
+
+  logic        read_q;
+  logic [47:0] read_data_q;
+
+  always_ff @(posedge clk) begin
+    read_q <= read_enable_q;
+    if (read_q) begin
+      read_data_q <= rd_out;
+    end
+  end
+
+  assign read_data = read_data_q;
 
 endmodule

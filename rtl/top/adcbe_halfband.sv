@@ -46,44 +46,40 @@ module adcbe_halfband (
   //   -2976 = -2^11 - 2^10 + 2^6 + 2^5
   //    1323 = 2^10 + 2^8 + 2^5 + 2^4 - 2^2 - 2^0
   //    -554 = -2^9 - 2^5 - 2^3 - 2^1
-  // The terms are summed in three groups of at most eight. The centre group
-  // with the rounding term needs 32 bits and has its low four bits zero, the
-  // h[+-3] and h[+-7] group fits in 29 bits with bit 0 zero, and the h[+-5]
-  // group in 28 bits.
+  // The terms are summed in two groups of nine and ten, so that the last
+  // stage holds one add and the saturation ahead of the output register,
+  // which sits at the north edge. The centre, h[+-1] and h[+-3] group with
+  // the rounding term needs 32 bits, the h[+-5] and h[+-7] group 28 bits.
   localparam logic signed [31:0] ROUNDING = 32'sd16384;
 
   logic signed [31:0] centre;
   logic signed [31:0] pair1;
-  logic signed [28:0] pair3;
+  logic signed [31:0] pair3;
   logic signed [27:0] pair5;
-  logic signed [28:0] pair7;
+  logic signed [27:0] pair7;
   logic signed [31:0] inner;
-  logic signed [28:0] middle;
   logic signed [27:0] outer;
-  logic signed [27:0] inner_q;
-  logic signed [27:0] middle_q;
+  logic signed [31:0] inner_q;
   logic signed [27:0] outer_q;
 
   assign centre = 32'(centre_q);
   assign pair1  = 32'(pair1_q);
-  assign pair3  = 29'(pair3_q);
+  assign pair3  = 32'(pair3_q);
   assign pair5  = 28'(pair5_q);
-  assign pair7  = 29'(pair7_q);
+  assign pair7  = 28'(pair7_q);
 
   assign inner = (centre <<< 14)
                + (pair1 <<< 13) + (pair1 <<< 11) + (pair1 <<< 4)
+               - (pair3 <<< 11) - (pair3 <<< 10) + (pair3 <<< 6) + (pair3 <<< 5)
                + ROUNDING;
 
-  assign middle = - (pair3 <<< 11) - (pair3 <<< 10) + (pair3 <<< 6) + (pair3 <<< 5)
-                  - (pair7 <<< 9) - (pair7 <<< 5) - (pair7 <<< 3) - (pair7 <<< 1);
-
   assign outer = (pair5 <<< 10) + (pair5 <<< 8) + (pair5 <<< 5) + (pair5 <<< 4)
-               - (pair5 <<< 2) - pair5;
+               - (pair5 <<< 2) - pair5
+               - (pair7 <<< 9) - (pair7 <<< 5) - (pair7 <<< 3) - (pair7 <<< 1);
 
   always_ff @(posedge ck_core) begin
-    inner_q  <= 28'(inner >>> 4);
-    middle_q <= 28'(middle >>> 1);
-    outer_q  <= outer;
+    inner_q <= inner;
+    outer_q <= outer;
   end
 
   // --------------------------------------------------------------------------
@@ -93,7 +89,7 @@ module adcbe_halfband (
   logic signed [31:0] sum;
   logic [16:0]        scaled;
 
-  assign sum    = (32'(inner_q) <<< 4) + (32'(middle_q) <<< 1) + 32'(outer_q);
+  assign sum    = inner_q + 32'(outer_q);
   assign scaled = 17'(sum >>> 15);
 
   always_comb begin

@@ -11,13 +11,54 @@ module adcbe_profile_ram (
   output logic [63:0] read_data
 );
 
+  // Every macro pin is registered beside the macro, so a read returns its
+  // word three cycles after enable and a write lands one cycle late.
+
+  // --------------------------------------------------------------------------
+  // Input registers
+  // --------------------------------------------------------------------------
+
+  logic        enable_q;
+  logic        write_q;
+  logic [7:0]  address_q;
+  logic [63:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    enable_q     <= enable;
+    write_q      <= write;
+    address_q    <= address;
+    write_data_q <= write_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Macro
+  // --------------------------------------------------------------------------
+
+  logic [63:0] rd_out;
+
   fakeram_256x64 u_ram (
     .clk     (clk),
-    .ce_in   (enable),
-    .we_in   (write),
-    .addr_in (address),
-    .wd_in   (write_data),
-    .rd_out  (read_data)
+    .ce_in   (enable_q),
+    .we_in   (write_q),
+    .addr_in (address_q),
+    .wd_in   (write_data_q),
+    .rd_out  (rd_out)
   );
+
+  // --------------------------------------------------------------------------
+  // Read data register
+  // --------------------------------------------------------------------------
+
+  logic        read_q;
+  logic [63:0] read_data_q;
+
+  always_ff @(posedge clk) begin
+    read_q <= enable_q && !write_q;
+    if (read_q) begin
+      read_data_q <= rd_out;
+    end
+  end
+
+  assign read_data = read_data_q;
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module adcbe_profile_store #(
-  parameter int DIFF_TAPS = 8
+  parameter int DIFF_TAPS = adcbe_pkg::DIFF_TAPS_BUILD
 ) (
   input  logic        ck_div2,
   input  logic        core_rst,
@@ -82,6 +82,7 @@ module adcbe_profile_store #(
   } state_t;
 
   state_t     state_q;
+  logic [1:0] latch_wait_q;
   logic [3:0] band_q;
   logic [4:0] word_q;
   logic       last_word;
@@ -95,6 +96,7 @@ module adcbe_profile_store #(
   always_ff @(posedge ck_div2) begin
     if (core_rst) begin
       state_q          <= S_IDLE;
+      latch_wait_q     <= 2'd0;
       band_q           <= 4'd0;
       word_q           <= 5'd0;
       band_valid       <= 16'd0;
@@ -159,13 +161,18 @@ module adcbe_profile_store #(
           end
         end
 
+        // The macro wrapper returns the word three cycles after the enable
         S_LOAD_READ: begin
           ram_enable_q[band_q[3]] <= 1'b1;
+          latch_wait_q            <= 2'd2;
           state_q                 <= S_LOAD_LATCH;
         end
 
         S_LOAD_LATCH: begin
-          state_q <= S_LOAD_REQUEST;
+          latch_wait_q <= latch_wait_q - 2'd1;
+          if (latch_wait_q == 2'd0) begin
+            state_q <= S_LOAD_REQUEST;
+          end
         end
 
         // Taps are written to all eight lanes

@@ -41,7 +41,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_slice", "+test=reset_tx", "+test=resync", "+test=phase_sweep", "+test=link", "+test=collision", "+test=capture", "+test=estimator", "+test=bands"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_slice", "+test=reset_tx", "+test=resync", "+test=phase_sweep", "+test=link", "+test=collision", "+test=capture", "+test=estimator", "+test=bands", "+test=review"]
   },
   "spec": "doc/spec.rst",
   "model": "model/adcbe_model.py",

@@ -22,7 +22,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_slice", "+test=reset_tx", "+test=resync", "+test=phase_sweep", "+test=link", "+test=collision", "+test=capture", "+test=estimator", "+test=bands"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_slice", "+test=reset_tx", "+test=resync", "+test=phase_sweep", "+test=link", "+test=collision", "+test=capture", "+test=estimator", "+test=bands", "+test=review"]
   },
   "spec": "doc/spec.rst",
   "model": "model/adcbe_model.py",

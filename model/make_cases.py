@@ -254,15 +254,21 @@ def coherent(root, diff_taps):
     y, z = stream_outputs(phases, coefs)
     case.write_stream(phases, y, z)
 
-    # Offset drift over the rounds, with and without the random interval
+    # Offset drift over the rounds, with and without the random interval. With
+    # random spacing each ring's offset walks at random, about step * sqrt(rounds),
+    # and the first sampled frame is free, so the worst over several start frames
+    # sets the bound. With fixed spacing it runs away at one step a round.
     ctrl = 0x4107
     step = 0x000010
     rounds = 32
-    drift = {}
-    for name, estimator in (("random", model.Estimator()), ("fixed", FixedSpacing())):
-        trial = model.Coefficients(diff_taps)
-        model.run_estimator(samples, trial, rounds, ctrl, step, 0, estimator)
-        drift[name] = int(np.abs(np.array(trial.offsets)).max())
+    trials = 12
+    drift = {"random": 0, "fixed": 0}
+    for trial in range(trials):
+        start = int(rng.integers(0, frames))
+        for name, estimator in (("random", model.Estimator()), ("fixed", FixedSpacing())):
+            coefs_trial = model.Coefficients(diff_taps)
+            model.run_estimator(samples, coefs_trial, rounds, ctrl, step, start, estimator)
+            drift[name] = max(drift[name], int(np.abs(np.array(coefs_trial.offsets)).max()))
 
     case.add("diff_taps", diff_taps)
     case.add("frames", frames)
@@ -271,9 +277,16 @@ def coherent(root, diff_taps):
     case.add("est_ctrl", f"{ctrl:04x}")
     case.add("est_step", f"{step:06x}")
     case.add("est_rounds", rounds)
+    case.add("model_trials", trials)
     case.add("model_offset_drift_random", drift["random"])
     case.add("model_offset_drift_fixed", drift["fixed"])
-    case.add("tolerance_offset_drift", drift["random"] + 2 * step)
+    # The specification leaves the first sampled frame and the pause during an
+    # update free, and either can break the LFSR's even spread of phases that
+    # the model's schedule enjoys. The bound is therefore that of a random walk
+    # of one step a round (3.5 sigma, about 1.5% for the worst of 32 rings),
+    # which a fixed spacing, at one step every round, still far exceeds.
+    walk_bound = int(round(3.5 * step * np.sqrt(rounds)))
+    case.add("tolerance_offset_drift", walk_bound)
     case.close()
     return drift
 

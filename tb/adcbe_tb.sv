@@ -103,6 +103,7 @@ module adcbe_tb;
   localparam real GUARD_NS        = 0.2;
   localparam real SLICE_HOLD_NS   = 0.1;
   localparam real TX_PERIOD_NS    = 1.0;
+  localparam real DIV2_SLACK_NS   = 0.001;
 
   localparam int  HALFBAND [15] = '{-554, 0, 1323, 0, -2976, 0, 10256, 16384,
                                     10256, 0, -2976, 0, 1323, 0, -554};
@@ -141,6 +142,10 @@ module adcbe_tb;
   localparam int  STREAM_OFF      = 0;
   localparam int  STREAM_ACQUIRE  = 1;
   localparam int  STREAM_TRACK    = 2;
+
+  localparam int  ROUND_CLEAN     = 0;
+  localparam int  ROUND_DIRTY     = 1;
+  localparam int  ROUND_EITHER    = 2;
 
   localparam int  TX_EXACT        = 1;
   localparam int  TX_ASSERTING    = 2;
@@ -200,6 +205,9 @@ module adcbe_tb;
   int             gap_count;
   int             gap_edge;
   int             gap_cycles;
+  real            last_div2_rise;
+  real            div2_spacing_min;
+  int             div2_rises;
   bit             core_reset_watch;
   int             core_reset_div2_edges;
   bit             outputs_defined;
@@ -257,6 +265,7 @@ module adcbe_tb;
   logic [31:0]    est_step_used [256];
   int             est_candidates [$];
   int             seen_coefs [96];
+  logic [31:0]    est_frozen;
 
   // through-bus
   int             tx_state;
@@ -991,14 +1000,20 @@ module adcbe_tb;
     endtask
 
     // Sends a READ of ID during the reset, so its header is offered when
-    // cfg_in_ready first rises.
-    static task automatic core_reset_cycle(int hold_cycles);
+    // cfg_in_ready first rises. With parity 0 or 1 the first ck_core edge that
+    // sees the release is even (a frame reference edge) or odd.
+    static task automatic core_reset_cycle(int hold_cycles, int parity = -1);
       assert_core_reset();
       wait_cycles(hold_cycles / 2);
       send(request(OP_READ, 0, 0, REG_ID));
       reply_stall = 0;
       wait_cycles(hold_cycles - hold_cycles / 2);
+      while (parity >= 0 && (edge_count + 1) % 2 != parity)
+        @(core_tick);
       release_core_reset();
+      if (parity >= 0)
+        note($sformatf("core reset released before ck_core edge %0d (%s)", edge_count + 1,
+                       (parity == 0) ? "frame reference edge" : "odd edge"));
       expect_reply(OP_READ, ST_OK, 1, REG_ID, "READ ID after the core reset");
       if (reply_data.size() != 1 || reply_data[0] !== ID_VALUE)
         report_error("READ ID in the first cycle after the core reset returned a wrong value");
@@ -1015,18 +1030,21 @@ module adcbe_tb;
     // Start-up
     // =========================================================================
 
-    static task automatic pick_case(string name8);
+    // Takes KIND_tK for the design's K, or ramp_tK where no such case exists.
+    static task automatic pick_case(string kind);
       string name;
-      name = (diff_taps == 8) ? name8 : $sformatf("ramp_t%0d", diff_taps);
-      if (name8 == "" && diff_taps == 8)
+      if (kind == "")
         return;
+      name = $sformatf("%s_t%0d", kind, diff_taps);
+      if (!file_exists({"tests/cases/", name, "/meta.txt"}))
+        name = $sformatf("ramp_t%0d", diff_taps);
       if (case_name != name)
         void'(load_case(name));
       if (frames > 0 && case_taps != diff_taps)
         report_error($sformatf("case %s is for DIFF_TAPS %0d, the design has %0d", name, case_taps, diff_taps));
     endtask
 
-    static task automatic start_up(string name8, bit configure);
+    static task automatic start_up(string kind, bit configure);
       logic [31:0] value;
       wait_cycles(40);
       for (int lane = 0; lane < 8; lane++)
@@ -1049,7 +1067,7 @@ module adcbe_tb;
       taps_k = diff_taps / 2;
       lane_latency = (diff_taps <= 8) ? 20 : 22;
       reset_coef_model();
-      pick_case(name8);
+      pick_case(kind);
       wait_locked(1000);
       if (configure)
         program_coefs();
@@ -1178,7 +1196,7 @@ module adcbe_tb;
       int cycles;
       int produced;
       int start_valid;
-      start_up("workload_t8", 1);
+      start_up("workload", 1);
       acquire_stream();
       first_check_edge = -1;
       frames_checked = 0;
@@ -1200,7 +1218,7 @@ module adcbe_tb;
 
     static task automatic run_reset_core();
       int start;
-      start_up("workload_t8", 1);
+      start_up("workload", 1);
       acquire_stream();
       track_frames(40);
 
@@ -1214,18 +1232,20 @@ module adcbe_tb;
       if (pre_cfg_out_valid !== 1'b1)
         report_error("READ reply never offered");
       wait_div2(5);
-      core_reset_cycle(40);
+      core_reset_cycle(40, 1);
       wait_locked(1000);
       program_coefs();
       acquire_stream();
       track_frames(40);
 
-      // reset while streaming
-      core_reset_cycle(36);
+      // reset while streaming, released on the other parity
+      core_reset_cycle(36, 0);
       wait_locked(1000);
       program_coefs();
       acquire_stream();
       track_frames(60);
+      if (latency_measurements != 3)
+        report_error($sformatf("latency measured %0d times over three core resets", latency_measurements));
     endtask
 
     // Compares a capture that starts at frame first with lane_out, where the
@@ -1301,7 +1321,7 @@ module adcbe_tb;
       int          last_bad;
       logic [7:0]  mask;
       logic [31:0] status;
-      start_up("workload_t8", 1);
+      start_up("workload", 1);
       acquire_stream();
       track_frames(30);
       lane = (seed * 5 + 3) % 8;
@@ -1375,7 +1395,7 @@ module adcbe_tb;
 
     static task automatic run_reset_tx();
       logic [31:0] value;
-      start_up("workload_t8", 1);
+      start_up("workload", 1);
       acquire_stream();
       track_frames(30);
       tx_zero_seen = 0;
@@ -1490,7 +1510,7 @@ module adcbe_tb;
       int first;
       int first_bad;
       int last_bad;
-      start_up("workload_t8", 1);
+      start_up("workload", 1);
       acquire_stream();
       track_frames(40);
       resync_cycle();
@@ -1547,7 +1567,7 @@ module adcbe_tb;
     endfunction
 
     static task automatic run_phase_sweep();
-      start_up("workload_t8", 1);
+      start_up("workload", 1);
       note({"phases", phase_list()});
       acquire_stream();
       track_frames(30);
@@ -1793,7 +1813,7 @@ module adcbe_tb;
       logic [31:0] status;
       logic [31:0] saved [8];
       int          shown;
-      start_up("workload_t8", 1);
+      start_up("workload", 1);
       acquire_stream();
       track_frames(20);
 
@@ -2068,10 +2088,10 @@ module adcbe_tb;
       step_gain = int'(step[15:8]);
       step_skew = int'(step[23:16]);
       for (int r = 0; r < 32; r++)
-        if (control[0])
+        if (control[0] && !est_frozen[r])
           est_offset[r] = clamp(longint'(est_offset[r]) + step_offset * sign(sum1[r]), -32768, 32767);
       for (int r = 1; r < 32; r++)
-        if (control[1])
+        if (control[1] && !est_frozen[r] && !est_frozen[0])
           est_gain[r] = clamp(longint'(est_gain[r]) - step_gain * sign(sum2[r] - sum2[0]), 0, 65535);
       total = 0;
       for (int r = 0; r < 32; r++)
@@ -2079,7 +2099,7 @@ module adcbe_tb;
       prefix = 0;
       for (int j = 1; j < 32; j++) begin
         prefix += products[j - 1];
-        if (control[2])
+        if (control[2] && est_frozen == 0)
           est_skew[j] = clamp(longint'(est_skew[j]) - step_skew * sign(32 * prefix - j * total), -32768, 32767);
       end
     endfunction
@@ -2233,14 +2253,14 @@ module adcbe_tb;
       int          error_offset;
       int          error_gain;
       int          error_skew;
-      start_up("estimator_t8", 0);
-      if (case_name != "estimator_t8" || frames == 0) begin
-        report_error("the estimator run needs estimator_t8 at DIFF_TAPS 8");
+      start_up("estimator", 0);
+      if (case_name != $sformatf("estimator_t%0d", diff_taps) || frames == 0) begin
+        report_error($sformatf("the estimator run needs estimator_t%0d", diff_taps));
         return;
       end
       for (int n = 0; n < 32 * frames; n++)
         if (lane_sample(n) % 4 != 0) begin
-          report_error($sformatf("estimator_t8 lane_out sample %0d is not 4 s", n));
+          report_error($sformatf("%s lane_out sample %0d is not 4 s", case_name, n));
           return;
         end
       rounds = (estimator_rounds > 255) ? 255 : estimator_rounds;
@@ -2349,7 +2369,7 @@ module adcbe_tb;
       int          after_store [96];
       int          changed;
       int          tries;
-      start_up("estimator_t8", 0);
+      start_up("estimator", 0);
       write_register(REG_EST_CTRL, 32'h4701);
       write_register(REG_EST_STEP, 32'h00_0025);
       simple_packet(OP_ESTIMATOR, 0, 1, ST_OK, "ESTIMATOR start");
@@ -2438,7 +2458,347 @@ module adcbe_tb;
     endtask
 
 
+    // -------------------------------------------------------------------------
+    // review
+    // -------------------------------------------------------------------------
+
+    static function automatic int est_round_cycles(logic [31:0] control);
+      logic [31:0] used;
+      used = est_ctrl_read(control);
+      return 2 * (1 << int'(used[15:12])) * ((1 << int'(used[11:8])) + 127);
+    endfunction
+
+    // Next round: on schedule, or after the steps if they took longer
+    static function automatic void next_candidates(int before_edge, int seen_edge);
+      int lasts [$];
+      bit taken [int];
+      lasts = est_frames_left;
+      est_candidates.delete();
+      foreach (lasts[i]) begin
+        taken[lasts[i]] = 1;
+        for (int frame = estimator_frame(before_edge) - 8; frame <= estimator_frame(seen_edge) + 16; frame++)
+          if (frame > lasts[i])
+            taken[frame] = 1;
+      end
+      foreach (taken[frame])
+        est_candidates.push_back(frame);
+    endfunction
+
+    // Holds the core reset while the slices switch to the case for KIND.
+    static task automatic restart_with(string kind);
+      stream_mode = STREAM_OFF;
+      assert_core_reset();
+      wait_cycles(20);
+      pick_case(kind);
+      wait_cycles(20);
+      send(request(OP_READ, 0, 0, REG_ID));
+      release_core_reset();
+      expect_reply(OP_READ, ST_OK, 1, REG_ID, "READ ID after the core reset");
+      first_ready_watch = 0;
+      wait_locked(1000);
+    endtask
+
+    static task automatic review_entry();
+      real shared_phase;
+      shared_phase = smp_phase[2];
+
+      // lanes 2 and 5 on one phase, released three ck_smp periods apart
+      stream_mode = STREAM_OFF;
+      rst_smp_n[2] = 1'b0;
+      rst_smp_n[5] = 1'b0;
+      wait_cycles(4);
+      smp_phase[5] = shared_phase;
+      note($sformatf("lanes 2 and 5 at %0.3f ns, released three ck_smp periods apart", shared_phase));
+      wait_cycles(8);
+      #(random_fraction() * period);
+      rst_smp_n[2] = 1'b1;
+      #(6.0 * period);
+      rst_smp_n[5] = 1'b1;
+      wait_cycles(20);
+      wait_locked(1000);
+      acquire_stream();
+      track_frames(40);
+
+      // lane 5 alone in mid-traffic
+      stream_mode = STREAM_OFF;
+      #(random_fraction() * 2.0 * period);
+      rst_smp_n[5] = 1'b0;
+      #(2.0 * period * real'(3 + seed % 9));
+      rst_smp_n[5] = 1'b1;
+      wait_cycles(20);
+      wait_locked(1000);
+      acquire_stream();
+      track_frames(40);
+    endtask
+
+    // Resyncs on each of four ck_div2 cycles and core resets on each of four
+    // ck_core edges of a ck_div4 period, with the stream checked after each.
+    static task automatic review_phases();
+      for (int phase = 0; phase < 4; phase++) begin
+        wait_div2(phase + 1);
+        resync_cycle();
+        acquire_stream();
+        track_frames(20);
+      end
+      for (int phase = 0; phase < 4; phase++) begin
+        stream_mode = STREAM_OFF;
+        while (edge_count % 4 != phase)
+          @(core_tick);
+        core_reset_cycle(40);
+        wait_locked(1000);
+        program_coefs();
+        acquire_stream();
+        track_frames(20);
+      end
+    endtask
+
+    static task automatic review_coherent();
+      logic [31:0] control;
+      logic [31:0] step;
+      int          rounds;
+      int          tolerance;
+      int          round_cycles;
+      int          before_edge;
+      int          seen_edge;
+      int          worst;
+      int          worst_ring;
+      int          worst_seen;
+      int          previous [96];
+      int          low;
+      int          high;
+      int          first_frame;
+      restart_with("coherent");
+      if (case_name != $sformatf("coherent_t%0d", diff_taps)) begin
+        report_error($sformatf("no coherent_t%0d case", diff_taps));
+        return;
+      end
+      acquire_stream();
+      track_frames(20);
+      stream_mode = STREAM_OFF;
+      if ($sscanf(meta_text(case_name, "est_ctrl"), "%h", control) != 1
+          || $sscanf(meta_text(case_name, "est_step"), "%h", step) != 1) begin
+        report_error($sformatf("%s gives no est_ctrl or est_step", case_name));
+        return;
+      end
+      rounds = meta_int(case_name, "est_rounds", 0);
+      tolerance = meta_int(case_name, "tolerance_offset_drift", 0);
+      round_cycles = est_round_cycles(control);
+      read_ring_coefs();
+      previous = seen_coefs;
+      write_register(REG_EST_CTRL, control);
+      write_register(REG_EST_STEP, step);
+      send(request(OP_ESTIMATOR, 0, 0, 1));
+      low = estimator_frame(edge_count) - 8;
+      expect_reply(OP_ESTIMATOR, ST_OK, 0, 1, "ESTIMATOR start");
+      high = estimator_frame(last_reply_edge) + 24;
+      est_candidates.delete();
+      for (int frame = low; frame <= high; frame++)
+        est_candidates.push_back(frame);
+      est_lfsr_start = 'h7F;
+      worst_seen = 0;
+      for (int round = 1; round <= rounds; round++) begin
+        est_ctrl_used[round] = control;
+        est_step_used[round] = step;
+        wait_rounds(round, 2 * round_cycles + 4000, before_edge, seen_edge);
+        read_ring_coefs();
+        for (int ring = 0; ring < 32; ring++)
+          worst_seen = max_int(worst_seen, abs_int(sample16(16'(seen_coefs[ring]))));
+        est_filter(round, previous, 1);
+        if (est_candidates.size() == 0 || errors > 0)
+          break;
+        if (round == 1)
+          first_frame = est_candidates[0];
+        previous = seen_coefs;
+        est_lfsr_start = est_lfsr;
+        next_candidates(before_edge, seen_edge);
+      end
+      if (est_candidates.size() > 0)
+        note($sformatf("coherent tone: every round as the update rules predict from first sampled frame %0d",
+                       first_frame));
+      simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop");
+      worst = 0;
+      worst_ring = 0;
+      for (int ring = 0; ring < 32; ring++)
+        if (abs_int(sample16(16'(seen_coefs[ring]))) > worst) begin
+          worst = abs_int(sample16(16'(seen_coefs[ring])));
+          worst_ring = ring;
+        end
+      note($sformatf("coherent tone: largest offset %0d (ring %0d) after %0d rounds, %0d at any round, tolerance %0d",
+                     worst, worst_ring, rounds, worst_seen, tolerance));
+      if (tolerance <= 0 || worst > tolerance)
+        report_error($sformatf("coherent tone: offset of ring %0d drifted to %0d after %0d rounds, tolerance %0d",
+                               worst_ring, sample16(16'(seen_coefs[worst_ring])), rounds, tolerance));
+      for (int i = 32; i < 96; i++)
+        if (seen_coefs[i] != int'(coef_reset_value(4 * (i / 32) + (i % 4))))
+          report_error($sformatf("coherent tone: %s of ring %0d moved to %04h with a step of 0",
+                                 (i < 64) ? "gain" : "skew", i % 32, seen_coefs[i]));
+    endtask
+
+    static task automatic review_estimator_reset();
+      logic [31:0] control;
+      logic [31:0] step;
+      logic [31:0] dirty_mask;
+      int          previous [96];
+      int          held_values [96];
+      int          round_cycles;
+      int          before_edge;
+      int          seen_edge;
+      int          low;
+      int          high;
+      int          kind;
+      int          held_from;
+      int          moved;
+      int          moved_ring;
+      int          moved_kind;
+      int          steps [3];
+      restart_with("estimator");
+      if (case_name != $sformatf("estimator_t%0d", diff_taps)) begin
+        report_error($sformatf("no estimator_t%0d case", diff_taps));
+        return;
+      end
+      if ($sscanf(meta_text(case_name, "est_ctrl"), "%h", control) != 1
+          || $sscanf(meta_text(case_name, "est_step"), "%h", step) != 1) begin
+        report_error($sformatf("%s gives no est_ctrl or est_step", case_name));
+        return;
+      end
+      steps = '{int'(step[7:0]), int'(step[15:8]), int'(step[23:16])};
+      round_cycles = est_round_cycles(control);
+
+      // ring coefficients at est_truth
+      for (int i = 0; i < 96; i++) begin
+        send(request(OP_WRITE, 0, 0, ring_address(i / 32, i % 32)));
+        send({16'h0000, truth_vec[i]});
+      end
+      for (int i = 0; i < 96; i++)
+        expect_reply(OP_WRITE, ST_OK, 0, ring_address(i / 32, i % 32), "WRITE of est_truth");
+      read_ring_coefs();
+      for (int i = 0; i < 96; i++)
+        if (seen_coefs[i] != int'(truth_vec[i]))
+          report_error($sformatf("coefficient %0d reads %04h after writing est_truth %04h", i, seen_coefs[i],
+                                 truth_vec[i]));
+      previous = seen_coefs;
+
+      // Rings of lane 3 and those within K of them are excluded together.
+      dirty_mask = '0;
+      for (int ring = 12 - taps_k; ring <= 15 + taps_k; ring++)
+        dirty_mask[ring] = 1'b1;
+
+      write_register(REG_EST_CTRL, control);
+      write_register(REG_EST_STEP, step);
+      send(request(OP_ESTIMATOR, 0, 0, 1));
+      low = estimator_frame(edge_count) - 8;
+      expect_reply(OP_ESTIMATOR, ST_OK, 0, 1, "ESTIMATOR start");
+      high = estimator_frame(last_reply_edge) + 24;
+      est_candidates.delete();
+      for (int frame = low; frame <= high; frame++)
+        est_candidates.push_back(frame);
+      est_lfsr_start = 'h7F;
+
+      // Rounds 1 and 2 clean, lane 3 held from round 3 to 5, round 6 spans
+      // the release and round 8 is clean again.
+      held_from = 3;
+      moved = 0;
+      moved_ring = -1;
+      moved_kind = 0;
+      for (int round = 1; round <= 8; round++) begin
+        est_ctrl_used[round] = control;
+        est_step_used[round] = step;
+        wait_rounds(round, 2 * round_cycles + 4000, before_edge, seen_edge);
+        read_ring_coefs();
+        if (round == held_from - 1)
+          held_values = seen_coefs;
+
+        if (round < held_from || round == 8)
+          kind = ROUND_CLEAN;
+        else if (round == held_from || round == 7)
+          kind = ROUND_EITHER;
+        else
+          kind = ROUND_DIRTY;
+
+        // the prediction, with the excluded rings frozen where the round saw the reset
+        begin
+          int saved [$];
+          saved = est_candidates;
+          est_frozen = (kind == ROUND_CLEAN) ? '0 : dirty_mask;
+          est_filter(round, previous, kind != ROUND_EITHER);
+          if (kind == ROUND_EITHER && est_candidates.size() == 0) begin
+            est_candidates = saved;
+            est_frozen = '0;
+            est_filter(round, previous, 1);
+          end
+          if (est_candidates.size() == 0)
+            note($sformatf("slice reset case: round %0d explained neither way", round));
+          else if (est_frozen != 0)
+            note($sformatf("slice reset case: round %0d as predicted with rings %0d to %0d excluded", round,
+                           12 - taps_k, 15 + taps_k));
+          else
+            note($sformatf("slice reset case: round %0d as predicted with every ring included", round));
+        end
+
+        // no skew step in a round that saw invalid rings
+        if (est_frozen != 0)
+          for (int ring = 1; ring < 32; ring++)
+            if (seen_coefs[64 + ring] != previous[64 + ring])
+              report_error($sformatf("skew of ring %0d moved from %04h to %04h in round %0d, which saw lane 3 in reset",
+                                     ring, previous[64 + ring], seen_coefs[64 + ring], round));
+        est_frozen = '0;
+
+        // Offsets and gains outside lane 3 against their values before the
+        // reset. The neighbours' rings share lane 3's invalid frames and must
+        // stay within two steps. Rings further away take a step in every round
+        // by the update rules, so their largest move is reported only.
+        if (round >= held_from && round <= 7)
+          for (int i = 0; i < 64; i++)
+            if ((i % 32) / 4 != 3 && dirty_mask[i % 32]
+                && abs_int(sample16(16'(seen_coefs[i])) - sample16(16'(held_values[i]))) > 2 * steps[i / 32])
+              report_error($sformatf("%s of ring %0d moved from %04h to %04h by round %0d, over two steps",
+                                     (i < 32) ? "offset" : "gain", i % 32, held_values[i], seen_coefs[i], round));
+        if (round >= held_from && round <= 7)
+          for (int i = 0; i < 64; i++)
+            if ((i % 32) / 4 != 3 && abs_int(sample16(16'(seen_coefs[i])) - sample16(16'(held_values[i])))
+                                     > moved * steps[i / 32]) begin
+              moved = (abs_int(sample16(16'(seen_coefs[i])) - sample16(16'(held_values[i]))) + steps[i / 32] - 1)
+                      / steps[i / 32];
+              moved_ring = i % 32;
+              moved_kind = i / 32;
+            end
+
+        if (est_candidates.size() == 0)
+          break;
+        previous = seen_coefs;
+        est_lfsr_start = est_lfsr;
+        next_candidates(before_edge, seen_edge);
+
+        // lane 3 held through rounds 3 to 5
+        if (round == held_from - 1) begin
+          #(random_fraction() * 2.0 * period);
+          rst_smp_n[3] = 1'b0;
+          note($sformatf("lane 3 slice reset after round %0d", round));
+        end
+        if (round == 5) begin
+          #(random_fraction() * 2.0 * period);
+          rst_smp_n[3] = 1'b1;
+          note("lane 3 slice reset released");
+          wait_locked(1000);
+        end
+      end
+      simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop");
+      note($sformatf("slice reset case: offsets and gains outside lane 3 moved at most %0d steps from their values before the reset (%s of ring %0d)",
+                     moved, (moved_kind == 0) ? "offset" : "gain", moved_ring));
+    endtask
+
+    static task automatic run_review();
+      start_up("workload", 1);
+      acquire_stream();
+      track_frames(30);
+      review_entry();
+      review_phases();
+      review_coherent();
+      review_estimator_reset();
+    endtask
+
     static task automatic finish_run();
+      note($sformatf("%0d ck_div2_out rising edges, closest %0.4f ns apart", div2_rises, div2_spacing_min));
       if (latency_measurements > 0)
         $display("FIGURE latency_cycles %0d", latency);
       if (errors == 0)
@@ -2528,6 +2888,19 @@ module adcbe_tb;
     end
   end
 
+  // Divided period never shortened
+  always @(posedge ck_div2_out) begin
+    if (last_div2_rise >= 0.0) begin
+      if ($realtime - last_div2_rise < div2_spacing_min)
+        div2_spacing_min = $realtime - last_div2_rise;
+      assert ($realtime - last_div2_rise >= 2.0 * period - DIV2_SLACK_NS)
+      else bench::report_error($sformatf("ck_div2_out rose %0.4f ns after its previous rising edge",
+                                         $realtime - last_div2_rise));
+    end
+    last_div2_rise = $realtime;
+    div2_rises++;
+  end
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2578,6 +2951,9 @@ module adcbe_tb;
     gap_count = 0;
     gap_cycles = 0;
     gap_edge = -1;
+    last_div2_rise = -1.0;
+    div2_spacing_min = 1.0e9;
+    div2_rises = 0;
     core_reset_watch = 1;
     core_reset_div2_edges = 0;
     outputs_defined = 0;
@@ -2607,6 +2983,7 @@ module adcbe_tb;
     pre_cfg_in_ready = 1'b0;
     pre_cfg_out_valid = 1'b0;
     pre_cfg_out_data = '0;
+    est_frozen = '0;
     bench::reset_coef_model();
     bench::set_phases(0);
 
@@ -2618,6 +2995,7 @@ module adcbe_tb;
       "estimator": watchdog_ns = 100000.0 + 15000.0 * estimator_rounds;
       "collision": watchdog_ns = 200000.0;
       "bands":     watchdog_ns = 200000.0;
+      "review":    watchdog_ns = 500000.0;
       default:     watchdog_ns = 60000.0;
     endcase
     bench_started = 1;
@@ -2641,6 +3019,7 @@ module adcbe_tb;
       "capture":     bench::run_capture();
       "estimator":   bench::run_estimator();
       "bands":       bench::run_bands();
+      "review":      bench::run_review();
       default:       bench::report_error($sformatf("unknown test %s", test_name));
     endcase
     if (tx_exact_count == 0)

@@ -24,10 +24,10 @@ the bench at the given DIFF_TAPS. The findings are listed below.
 |                | and 4 one frame apart, and latency moved |          | guard band, guard flag and frame offset  | tb/run_sync_random.sh      |
 |                | between 25 and 27 cycles across resyncs. |          | register.                                |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| R2             | The core reset stopped the dividers, so  | High     | Dividers never held. div_sync at         | +test=reset_core;          |
-|                | no ck_div2 or ck_div4 flop saw it. The   |          | assertion, release and resync. Link and  | four-state divider         |
-|                | link controls stayed X and the first     |          | stream controls low by the fourth        | simulation (not yet        |
-|                | word after release was lost.             |          | ck_div2 edge.                            | existing)                  |
+| R2             | The core reset stopped the dividers, so  | High     | Dividers never held. div_sync at         | +test=reset_core; four-    |
+|                | no ck_div2 or ck_div4 flop saw it. The   |          | assertion, release and resync. Link and  | state divider simulation   |
+|                | link controls stayed X and the first     |          | stream controls low by the fourth        | (not yet existing)         |
+|                | word after release was lost.             |          | ck_div2 edge.                            |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R3             | A slice reset alone made the Gray        | High     | Slice reset synchronized into the read   | +test=reset_slice          |
 |                | pointer jump, fed stale entries          |          | side. Samples 0 and invalid, lane locks  |                            |
@@ -39,13 +39,12 @@ the bench at the given DIFF_TAPS. The findings are listed below.
 |                | used stale values.                       |          |                                          |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R5             | Eight lane images need 2,304 of 2,048    | Medium   | Taps stored once a band, 26 words at 12  | Elaboration check;         |
-|                | words at 12 taps, so only 14 bands fit.  |          | taps.                                    | +test=bands;               |
-|                |                                          |          |                                          | tb/run_taps.sh (DIFF_TAPS  |
-|                |                                          |          |                                          | 12)                        |
+|                | words at 12 taps, so only 14 bands fit.  |          | taps.                                    | +test=bands at 12 taps     |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| R6             | At 12 taps lane 6 took frame k instead   | Medium   | Static lane_index. 28 cycles above 8     | tb/run_taps.sh (DIFF_TAPS  |
-|                | of k+1 through lane 7's relay, and the   |          | taps.                                    | 10 and 12)                 |
-|                | relay cycle was not budgeted.            |          |                                          |                            |
+| R6             | At 12 taps lane 6 took frame k instead   | Medium   | Static lane_index. 28 cycles above 8     | Bench at 12 taps           |
+|                | of k+1 through lane 7's relay, and the   |          | taps.                                    | (+test=workload, review);  |
+|                | relay cycle was not budgeted.            |          |                                          | tb/run_taps.sh (DIFF_TAPS  |
+|                |                                          |          |                                          | 8 and 10)                  |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R7             | Flop dividers put ck_div2 about 855 ps   | High     | Dividers gate the ck_core tree, balanced | Skew and insertion script  |
 |                | from the port and 300 ps after ck_core   |          | with ck_core.                            | (not yet existing)         |
@@ -59,40 +58,44 @@ the bench at the given DIFF_TAPS. The findings are listed below.
 |                | over the lanes had 360 ps slew against   |          | lanes above 150 um.                      | report (not yet existing); |
 |                | 320 ps.                                  |          |                                          | sign-off electrical check  |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| R10            | Liberty macro areas put the top at 53%   | Medium   | LEF footprints, south rows, die about    | Floorplan check of the     |
-|                | and left no rows for south port buffers. |          | 500 x 124 um, resized after synthesis.   | placed design (not yet     |
-|                |                                          |          |                                          | existing)                  |
+| R10            | Liberty macro areas put the top at 53%   | Medium   | LEF footprints, south rows, die about    | flow/check_floorplan.tcl   |
+|                | and left no rows for south port buffers. |          | 500 x 124 um, resized after synthesis.   | (make lane-check, top-     |
+|                |                                          |          |                                          | check)                     |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| Second review, | After a core reset the dividers          | High     | Input frame_sync. div_sync timed from it | +test=reset_core, resync,  |
-| case 1         | restarted wherever div_sync arrived, so  |          | so that phase 0 starts on a frame        | phase_sweep                |
-|                | ck_div2 phase 0 could sit half a frame   |          | reference edge.                          |                            |
-|                | off the slices' frames.                  |          |                                          |                            |
+| Second review, | After a core reset the dividers          | High     | Input frame_sync. div_sync timed from it | +test=reset_core (release  |
+| case 1         | restarted wherever div_sync arrived, so  |          | so that phase 0 starts on a frame        | on odd and even edges),    |
+|                | ck_div2 phase 0 could sit half a frame   |          | reference edge.                          | resync, phase_sweep,       |
+|                | off the slices' frames.                  |          |                                          | review                     |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| Second review, | The half-period measurement alone cannot | High     | Gray pointer sampled on the reference    | +test=phase_sweep,         |
-| case 2         | tell which entry the free-running write  |          | edge, entry = sample + (k - m) + frame   | reset_slice;               |
-|                | pointer gave frame k.                    |          | offset. Not the farthest edge, because   | tb/run_sync_random.sh      |
-|                |                                          |          | two rising ck_core edges per ck_div2     |                            |
-|                |                                          |          | period can only tell the half of the     |                            |
-|                |                                          |          | period, and the reference edge is the    |                            |
+| Second review, | The half-period measurement alone cannot | High     | Gray pointer sampled on the reference    | +test=review (two lanes on |
+| case 2         | tell which entry the free-running write  |          | edge, entry = sample + (k - m) + frame   | one phase, slice resets    |
+|                | pointer gave frame k.                    |          | offset. Not the farthest edge, because   | released three periods     |
+|                |                                          |          | two rising ck_core edges per ck_div2     | apart), reset_slice,       |
+|                |                                          |          | period can only tell the half of the     | phase_sweep;               |
+|                |                                          |          | period, and the reference edge is the    | tb/run_sync_random.sh      |
 |                |                                          |          | one the slice contract keeps a guard     |                            |
 |                |                                          |          | band from.                               |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| Second review, | A div_sync in mid-period gave a divided  | High     | Pulses suppressed for four ck_core       | +test=resync; four-state   |
-| case 3         | period as short as one ck_core cycle.    |          | cycles before phase 0, so a period only  | divider simulation (not    |
-|                |                                          |          | lengthens.                               | yet existing)              |
+| Second review, | A div_sync in mid-period gave a divided  | High     | Pulses suppressed for four ck_core       | ck_div2_out period         |
+| case 3         | period as short as one ck_core cycle.    |          | cycles before phase 0, so a period only  | assertion in every run;    |
+|                |                                          |          | lengthens.                               | four-state divider         |
+|                |                                          |          |                                          | simulation (not yet        |
+|                |                                          |          |                                          | existing)                  |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| Second review, | A tone at a multiple of the frame rate   | Medium   | Interval 2^D + R, R from a 7-bit LFSR.   | +test=estimator            |
-| case 4         | over 2^D has the same phase in every     |          |                                          |                            |
-|                | sampled frame and biases the statistics. |          |                                          |                            |
+| Second review, | A tone at a multiple of the frame rate   | Medium   | Interval 2^D + R, R from a 7-bit LFSR.   | +test=review (coherent     |
+| case 4         | over 2^D has the same phase in every     |          |                                          | tone, 32 rounds, offset    |
+|                | sampled frame and biases the statistics. |          |                                          | drift bound)               |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| Second review, | The zero samples of a lane in slice      | Medium   | Validity covers the neighbour samples    | +test=reset_slice,         |
-| case 5         | reset fed its neighbours'                |          | used. Estimator excludes such rings and  | estimator                  |
-|                | differentiators and biased their         |          | pairs.                                   |                            |
+| Second review, | The zero samples of a lane in slice      | Medium   | Validity covers the neighbour samples    | +test=review (slice reset  |
+| case 5         | reset fed its neighbours'                |          | used. Estimator excludes such rings and  | during estimation),        |
+|                | differentiators and biased their         |          | pairs.                                   | reset_slice                |
 |                | statistics.                              |          |                                          |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| Second review, | An asynchronous assertion reached        | Medium   | Assertion synchronized too, plus two     | +test=reset_core,          |
-| case 6         | synchronous-reset flops untimed, on      |          | flops in every domain.                   | reset_slice, reset_tx;     |
-|                | different edges.                         |          |                                          | tb/run_sync_random.sh      |
+| Second review, | An asynchronous assertion reached        | Medium   | Assertion synchronized too, plus two     | +test=bands (core reset    |
+| case 6         | synchronous-reset flops untimed, on      |          | flops in every domain.                   | during a band store);      |
+|                | different edges.                         |          |                                          | sign-off crossings (raw    |
+|                |                                          |          |                                          | reset reaches only         |
+|                |                                          |          |                                          | synchronizers)             |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 
 The estimator needs D of at least 7 so that the read-modify-writes of a

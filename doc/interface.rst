@@ -115,8 +115,8 @@ cycle. There is no back-pressure.
 ``out_valid`` is 1 on every ck_div2 cycle from the first output frame whose
 whole decimator history (y from 14 samples back) was produced after the core
 reset release, until the next core reset. Samples of invalid lanes are 0 but do
-not clear ``out_valid``. After a resync one output frame is dropped and the
-lanes lock again, during which the stream carries zero samples and
+not clear ``out_valid``. After a resync two output frames are dropped, because
+the four suppressed ck_core edges hold two ck_div2 edges, and the lanes lock again, during which the stream carries zero samples and
 ``out_valid`` stays 1.
 
 3.2 Decimator
@@ -311,13 +311,20 @@ Index         Name            Format                            Reset
 others        reserved        reads 0, writes ignored
 ============  ==============  ================================  ================
 
-The taps reset to h_k = (-1)^(k+1)/k, rounded, as listed below.
+The taps reset to the maximally flat central-difference differentiator of the
+build's K, h_k = (-1)^(k+1) (K!)^2 / (k (K-k)! (K+k)!), rounded to Q2.14, as
+listed below. The sum of 2k h_k is 1, so a ramp of slope a gives d = a. The
+truncated series (-1)^(k+1)/k was not used because it has no ramp response at
+even K.
 
-======  ======  ======  ======  ======  ======
-h_1     h_2     h_3     h_4     h_5     h_6
-======  ======  ======  ======  ======  ======
-0x4000  0xE000  0x1555  0xF000  0x0CCD  0xF555
-======  ======  ======  ======  ======  ======
+=====  ======  ======  ======  ======  ======  ======
+K      h_1     h_2     h_3     h_4     h_5     h_6
+=====  ======  ======  ======  ======  ======  ======
+3      0x3000  0xF666  0x0111
+4      0x3333  0xF333  0x0270  0xFFC5
+5      0x3555  0xF0C3  0x03CF  0xFF5D  0x000D
+6      0x36DB  0xEEDB  0x0514  0xFEDB  0x002B  0xFFFD
+=====  ======  ======  ======  ======  ======  ======
 
 A change of the frame offset moves the read entry from the next frame on and
 does not affect lock or the guard flag. The samples of that lane in the two
@@ -475,7 +482,9 @@ confirms the capacity for DIFF_TAPS 6 to 12.
 
 The estimator runs on ck_div4 from ESTIMATOR start until ESTIMATOR stop or a
 core reset, and is stopped after reset. It takes y of frame f (all 32 rings)
-plus ring 0 of frame f+1, and its next sampled frame is f + 2^D + R. R (0 to
+plus ring 0 of frame f+1, and its next sampled frame is f + 2^D + R, or the
+first frame after the update of a round has finished if that is later (sampling
+pauses while a round's steps are issued). R (0 to
 127) is the state of a 7-bit LFSR (x^7 + x^6 + 1), taken before the LFSR
 advances once per sampled frame. The state steps from s[6:0] to {s[5:0],
 s[6] xor s[5]}, and it is seeded with 0x7F by the core reset only. The first
@@ -521,16 +530,28 @@ Offset      o_r += step_o * sgn(S1_r)                every included ring r,
                                                      0 to 31
 Gain        g_r -= step_g * sgn(S2_r - S2_0)         r = 1 to 31, when r and
                                                      ring 0 are included
-Skew        c_r += step_c * sgn(C_r - C_(r-1))       r = 1 to 31, when pairs
-                                                     (r-1, r) and (r, r+1)
-                                                     are included
+Skew        c_j -= step_c * sgn(32 P_j - j T)        j = 1 to 31, when every
+                                                     pair is included
 ==========  =======================================  ========================
 
+In the skew update P_j is the sum of C_r over r = 0 to j-1 and T the sum of all
+32 C_r. With y_r sampled late by t_r, C_r changes by about R'(T_s)(t_(r+1) - t_r),
+so 32 P_j - j T is about 32 R'(T_s) times t_j - t_0 less the mean slope of t
+around the ring. R'(T_s) is negative for an input band-limited to half the
+sample rate, so each c_j moves toward t_j relative to ring 0. A rule on the local difference
+C_r - C_(r-1) was studied first with the reference model. It stalled at about a
+third of the initial skew error, because its smoothest error mode is about 100
+times weaker than a single ring's. A round with any excluded ring applies no
+skew step, because every prefix sum crosses every pair.
+
 Each step is a read-modify-write through the coefficient arbiter, and a step
-of 0 is not issued. The order of the steps within an update is free, because
-each touches a different coefficient. The accumulators are then cleared,
+of 0 is not issued. Steps are issued as offsets 0 to 31, gains 1 to 31 and
+skews 1 to 31, each touching a different coefficient. The accumulators are then cleared,
 EST_ROUNDS increments and the next round starts. D of at least 7 leaves room
-for the 96 read-modify-writes of a sampled frame before the next one arrives.
+for the 96 accumulator read-modify-writes of a sampled frame (48 a macro, one a
+ck_div4 cycle) before the next sampled frame arrives. The update of a round takes
+longer, up to about 700 frames with every step issued, which is why sampling
+pauses during it.
 
 
 11. Where Requests Meet

@@ -44,8 +44,8 @@ Rings                              32, four a lane
 Input rate                         16 samples per ck_core cycle (17 GS/s)
 Output rate                        8 samples per ck_core cycle (8.5 GS/s)
 Output stream                      256 bits on ck_div2
-Latency, reference edge to output  26 ck_core cycles (28 above 8 taps)
-Differentiator length              ``DIFF_TAPS``, even, 6 to 12, planned 8
+Latency, reference edge to output  28 ck_core cycles at 12 taps (26 at 8)
+Differentiator length              ``DIFF_TAPS`` = 12 (accepted 6 to 12)
 Profile store                      16 bands
 Capture                            4,096 samples (128 frames)
 =================================  ===========================================
@@ -57,9 +57,18 @@ The ports, registers, packet formats and numerics are given in
 2. Partitions and Parameters
 ============================
 
-The design has one parameter, ``DIFF_TAPS``, set on ``adcbe`` and passed down
-to every lane. The derived sizes below follow from it, with K = DIFF_TAPS/2
+The design has one size constant, ``DIFF_TAPS``, set in ``adcbe_pkg`` as
+``DIFF_TAPS_BUILD``. It is the default of ``adcbe_lane``, and the top
+instantiates the hardened lanes without a parameter override, so both levels
+always agree. The derived sizes below follow from it, with K = DIFF_TAPS/2
 differentiator taps h_1 to h_K.
+
+The build uses 12 taps. The plan named 8, but the first synthesis gave 13,804
+cells a lane at 8 taps against the 22,000 instances that the floorplan was
+drawn for, and 17,983 at 12 taps, which placed as 19,441 instances (run
+lane-04). Twelve taps is therefore the size nearest 22,000 within the
+accepted range, and it uses the two cycles of latency that the limit of 28
+leaves.
 
 ==========================  ======================  ===========  ============
 Item                        Rule                    6 or 8 taps  10 or 12 taps
@@ -249,8 +258,8 @@ ck_core cycles and then restarts at phase 0 (count 0 of 0 to 1 for ck_div2,
 and 0 of 0 to 3 for ck_div4). Four cycles is the longest divided period, so a
 restart can never come sooner than one full period after the last pulse. A
 divided period can therefore only lengthen, and no ck_div2 or ck_div4 flop
-sees a short cycle. After a resync the four suppressed cycles drop one output
-frame, the lanes lock again, and the stream carries about 20 frames of zero
+sees a short cycle. After a resync the four suppressed cycles hold two ck_div2
+edges, so two output frames are dropped, the lanes lock again, and the stream carries about 20 frames of zero
 samples while ``out_valid`` stays high.
 
 4.5 Elastic buffer and lock
@@ -452,16 +461,25 @@ section 6.2 apply.
 =========================  =============  =================  ================
 Item                       Estimate       Measured           Source
 =========================  =============  =================  ================
-Lane instances             22,000         pending            synthesis
-Lane flops                 not estimated  pending            synthesis
-Lane SLVT share            <= 25%         pending            synthesis
-Lane outline, um           48 x 111       pending            floorplan
-Top instances              20,000         pending            synthesis
-Top flops                  not estimated  pending            synthesis
-Top SLVT share             <= 25%         pending            synthesis
-Top utilization            39%            pending            placement
-Die, um                    500 x 124      pending            floorplan
+Lane cells, 8 taps         22,000         13,804             first synthesis
+Lane cells, 12 taps        22,000         17,983             synthesis
+Lane instances, 12 taps    22,000         19,441             run lane-04
+Lane flops, 12 taps        not estimated  3,453              synthesis
+Lane SLVT share            <= 25%         17.6% (8 taps)     run lane-05
+Lane outline, um           48 x 111       48.0 x 122.0       run lane-04
+Top cells (own logic)      20,000         26,013             first synthesis
+Top flops                  not estimated  6,248              first synthesis
+Top SLVT share             <= 25%         16.0% (8 taps)     run top-10
+Top utilization            39%            58.0% to 64.7%     runs top-09/10
+Die, um                    500 x 124      502.3 x 136.6      run top-09
 =========================  =============  =================  ================
+
+The top's own logic is larger than planned, mostly because the decimator
+computes eight outputs a cycle in eight filter units (about 11,200 cells).
+Its placed utilization is over the 52% target because repair buffers the
+paths that crossed the die in one cycle. The RTL has since registered every
+macro beside its macro, and the figures are taken again at the next
+placement.
 
 6.4 Channels and long wires
 ---------------------------
@@ -564,23 +582,32 @@ of the ``slice*``, ``out_*``, ``cfg_*`` and ``tx_*`` patterns by their names.
 7.6 Lane port budgets
 ---------------------
 
-The lane's port budgets are split from the top's cycle budgets after the first
-top placement, when the wire delay from each lane pin is known. The table
-below is filled then.
+The lane's port budgets are shares of the top's cycle, which is 941.18 ps less
+28.24 ps of setup uncertainty, or 912.94 ps. They are listed below with their
+derivation, and every minimum is 0 ps unless given.
 
 ======================================================  ========  ===========  ============
 Ports                                                   Clock     Input delay  Output delay
 ======================================================  ========  ===========  ============
-``ring_data``                                           ck_smp    pending
-``core_rst``, ``div_sync``                              ck_core   pending
-``coef_we``, ``coef_re``, ``coef_addr``, ``coef_data``  ck_core   pending
-``coef_rdata``                                          ck_core                pending
-``smp_out``, ``stat_*``                                 ck_core                pending
-``nbr_*_in``                                            ck_core   pending
-``nbr_*_out``                                           ck_core                pending
-``scan_en``, ``scan_in``                                scan_clk  pending
-``scan_out``                                            scan_clk               pending
+``ring_data``                                           ck_smp    -50 to 850
+``core_rst``, ``div_sync``, ``lane_index``              ck_core   500
+``coef_we``, ``coef_re``, ``coef_addr``, ``coef_data``  ck_core   500
+``coef_rdata``, ``smp_out``, ``stat_*``                 ck_core                500
+``nbr_*_in``                                            ck_core   680
+``nbr_*_out``                                           ck_core                680
+all synchronous ports, shift mode                       scan_clk  4,000        4,000
 ======================================================  ========  ===========  ============
+
+The top ports on ck_core take 500 ps for the top's own flop and the route
+over the band, up to about 250 um from a central unit, and leave the lane
+413 ps. The neighbour links sum to 1,360 ps of outside delay, so the top's
+wire between two lanes may take up to 447 ps. The longest is the lane 7 to
+lane 0 wrap of about 450 um of repeated M6 and M7, about 210 ps, plus 40 ps of
+pin skew, and each lane keeps 233 ps for its clock-to-output or its setup.
+``ring_data`` takes the top's 750 ps and up to 100 ps of extra data delay in
+the south rows, and its minimum of -50 ps covers up to 50 ps more clock delay
+than data delay there. In shift mode the top's ports take 3.0 ns and leave
+1 ns between a top port and a lane pin.
 
 
 8. References

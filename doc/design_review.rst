@@ -78,9 +78,9 @@ the bench at the given DIFF_TAPS. The findings are listed below.
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | Second review, | A div_sync in mid-period gave a divided  | High     | Pulses suppressed for four ck_core       | ck_div2_out period         |
 | case 3         | period as short as one ck_core cycle.    |          | cycles before phase 0, so a period only  | assertion in every run;    |
-|                |                                          |          | lengthens.                               | four-state divider         |
-|                |                                          |          |                                          | simulation (not yet        |
-|                |                                          |          |                                          | existing)                  |
+|                |                                          |          | lengthens.                               | tools/run_divider_sim.sh   |
+|                |                                          |          |                                          | (four-state divider        |
+|                |                                          |          |                                          | simulation)                |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | Second review, | A tone at a multiple of the frame rate   | Medium   | Interval 2^D + R, R from a 7-bit LFSR.   | +test=review (coherent     |
 | case 4         | over 2^D has the same phase in every     |          |                                          | tone, 32 rounds, offset    |

@@ -24,10 +24,10 @@ the bench at the given DIFF_TAPS. The findings are listed below.
 |                | and 4 one frame apart, and latency moved |          | guard band, guard flag and frame offset  | tb/run_sync_random.sh      |
 |                | between 25 and 27 cycles across resyncs. |          | register.                                |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| R2             | The core reset stopped the dividers, so  | High     | Dividers never held. div_sync at         | +test=reset_core; four-    |
-|                | no ck_div2 or ck_div4 flop saw it. The   |          | assertion, release and resync. Link and  | state divider simulation   |
-|                | link controls stayed X and the first     |          | stream controls low by the fourth        | (not yet existing)         |
-|                | word after release was lost.             |          | ck_div2 edge.                            |                            |
+| R2             | The core reset stopped the dividers, so  | High     | Dividers never held. div_sync at         | +test=reset_core;          |
+|                | no ck_div2 or ck_div4 flop saw it. The   |          | assertion, release and resync. Link and  | tools/run_divider_sim.sh   |
+|                | link controls stayed X and the first     |          | stream controls low by the fourth        | (four-state divider        |
+|                | word after release was lost.             |          | ck_div2 edge.                            | simulation)                |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R3             | A slice reset alone made the Gray        | High     | Slice reset synchronized into the read   | +test=reset_slice          |
 |                | pointer jump, fed stale entries          |          | side. Samples 0 and invalid, lane locks  |                            |

@@ -233,6 +233,7 @@ module adcbe_tb;
 
   // coefficient model, by link address 0x000 to 0x0FF
   logic [15:0]    coef_model [256];
+  logic [15:0]    band_image [16][256];
 
   // output stream
   int                      stream_mode;
@@ -932,17 +933,22 @@ module adcbe_tb;
       return index < 13 || (index >= 16 && index < 16 + taps_k);
     endfunction
 
-    // Writes the case's coefficient lines back to back, then takes the replies.
-    static task automatic program_coefs();
-      for (int i = 0; i < coef_lines; i++) begin
+    // Writes coefficient lines first to last back to back, then takes the
+    // replies.
+    static task automatic program_lines(int first, int last);
+      for (int i = first; i <= last; i++) begin
         send(request(OP_WRITE, 0, 0, int'(coef_vec[i][47:32])));
-      send(coef_vec[i][31:0]);
+        send(coef_vec[i][31:0]);
       end
-      for (int i = 0; i < coef_lines; i++) begin
+      for (int i = first; i <= last; i++) begin
         expect_reply(OP_WRITE, ST_OK, 0, int'(coef_vec[i][47:32]),
                      $sformatf("coefficient line %0d", i));
         note_write(int'(coef_vec[i][47:32]), coef_vec[i][31:0]);
       end
+    endtask
+
+    static task automatic program_coefs();
+      program_lines(0, coef_lines - 1);
     endtask
 
     // Reads every lane register and compares it with the model.
@@ -1907,34 +1913,31 @@ module adcbe_tb;
     // bands
     // -------------------------------------------------------------------------
 
-    // Band values are drawn from the seed, so every DIFF_TAPS build can run.
-    static function automatic logic [15:0] band_value(int band, int address);
-      int unsigned hash;
-      hash = 32'h9E37_79B9 * (band + 1) ^ (32'h85EB_CA6B * (address + 7)) ^ seed;
-      hash ^= hash >> 15;
-      hash *= 32'h2C1B_3C6D;
-      hash ^= hash >> 12;
-      return hash[15:0];
+    static function automatic int band_line(int band, string edge_name);
+      return meta_int(case_name, $sformatf("band_%0d_%s", band, edge_name), -1);
     endfunction
 
-    static function automatic bit in_band(int address);
-      return (address % 32 < 12) || ((address % 32) >= 16 && (address % 32) < 16 + taps_k && address < 32);
-    endfunction
-
-    static task automatic write_band_values(int band);
-      for (int address = 0; address < 256; address++)
-        if (in_band(address)) begin
-          send(request(OP_WRITE, 0, 0, (address < 32 && address >= 16) ? REG_BROADCAST + address : address));
-          send({16'h0000, band_value(band, address)});
-        end
-      for (int address = 0; address < 256; address++)
-        if (in_band(address)) begin
-          expect_reply(OP_WRITE, ST_OK, 0, (address < 32 && address >= 16) ? REG_BROADCAST + address : address,
-                       $sformatf("band %0d value %03h", band, address));
-          note_write((address < 32 && address >= 16) ? REG_BROADCAST + address : address,
-                     {16'h0000, band_value(band, address)});
-        end
+    // The bench keeps the lane values at each store, since a band holds
+    // whatever the lanes held then, and lane 0's taps for all lanes.
+    static task automatic store_band(int band, output int cycles);
+      int start;
+      send(request(OP_BAND_STORE, band, 0, 0));
+      start = edge_count;
+      while (link_queue.size() > 0 && edge_count - start < REPLY_TIMEOUT)
+        @(core_tick);
+      start = edge_count;
+      expect_reply(OP_BAND_STORE, ST_OK, 0, 0, $sformatf("BAND_STORE %0d", band));
+      cycles = last_reply_edge - start;
+      band_image[band] = coef_model;
     endtask
+
+    static function automatic void load_band_model(int band);
+      for (int address = 0; address < 256; address++)
+        if (address % 32 < 12)
+          coef_model[address] = band_image[band][address];
+        else if (address % 32 >= 16 && address % 32 < 16 + taps_k)
+          coef_model[address] = band_image[band][address % 32];
+    endfunction
 
     static task automatic clear_lanes(logic [15:0] value);
       for (int index = 0; index < 16 + taps_k; index++)
@@ -1949,47 +1952,57 @@ module adcbe_tb;
         end
     endtask
 
-    static task automatic load_band_model(int band);
-      for (int address = 0; address < 256; address++)
-        if ((address % 32) < 12)
-          coef_model[address] = band_value(band, address);
-        else if ((address % 32) >= 16 && (address % 32) < 16 + taps_k)
-          coef_model[address] = band_value(band, address % 32);
-    endtask
-
     static task automatic run_bands();
       logic [31:0] value;
       int          band;
-      start_up("", 0);
+      int          stream_band;
+      int          overwritten;
+      int          cycles;
+      int          store_min;
+      int          store_max;
+      int          start;
+      int          hit;
+      start_up("bands", 0);
+      if (case_name != $sformatf("bands_t%0d", diff_taps)) begin
+        report_error($sformatf("no bands_t%0d case", diff_taps));
+        return;
+      end
+      stream_band = meta_int(case_name, "stream_band", -1);
+      if (meta_int(case_name, "bands", 0) != 16 || stream_band < 0 || stream_band > 15
+          || band_line(0, "first") != 0 || band_line(15, "last") != coef_lines - 1) begin
+        report_error($sformatf("%s: meta.txt does not describe 16 bands over %0d coefficient lines",
+                               case_name, coef_lines));
+        return;
+      end
 
       // load of a band never stored changes nothing
       clear_lanes(16'h1357);
-      simple_packet(OP_BAND_LOAD, 5, 0, ST_EMPTY, "BAND_LOAD of an empty band");
+      simple_packet(OP_BAND_LOAD, stream_band, 0, ST_EMPTY, "BAND_LOAD of an empty band");
       check_coefs("after loading an empty band");
 
-      // store 16 bands
+      // store the 16 sets of the case
+      store_min = REPLY_TIMEOUT;
+      store_max = 0;
       for (band = 0; band < 16; band++) begin
-        write_band_values(band);
-        simple_packet(OP_BAND_STORE, band, 0, ST_OK, $sformatf("BAND_STORE %0d", band));
+        program_lines(band_line(band, "first"), band_line(band, "last"));
+        store_band(band, cycles);
+        store_min = (cycles < store_min) ? cycles : store_min;
+        store_max = (cycles > store_max) ? cycles : store_max;
         check_register(REG_BAND_VALID, (32'h1 << (band + 1)) - 1, "BAND_VALID");
       end
+      note($sformatf("BAND_STORE takes %0d to %0d ck_core cycles from request to reply", store_min, store_max));
 
-      // overwrite band 9 with a later store of other values
+      // overwrite one band with a later store of other values
+      overwritten = (stream_band + 4) % 16;
       clear_lanes(16'h0F0F);
-      simple_packet(OP_BAND_STORE, 9, 0, ST_OK, "second BAND_STORE 9");
+      store_band(overwritten, cycles);
 
       // reload in another order, clearing the lanes in between
       for (int i = 0; i < 16; i++) begin
         band = (7 * i + 3) % 16;
         clear_lanes(16'(i * 16'h1111));
         simple_packet(OP_BAND_LOAD, band, 0, ST_OK, $sformatf("BAND_LOAD %0d", band));
-        if (band == 9) begin
-          for (int address = 0; address < 256; address++)
-            if (in_band(address) || ((address % 32) >= 16 && (address % 32) < 16 + taps_k))
-              coef_model[address] = 16'h0F0F;
-        end else begin
-          load_band_model(band);
-        end
+        load_band_model(band);
         check_coefs($sformatf("band %0d", band));
       end
 
@@ -2002,9 +2015,53 @@ module adcbe_tb;
       load_band_model(2);
       coef_model[32 * 6 + 5] = 16'h2468;
       check_coefs("write after a band load");
-      read_register(REG_BAND_VALID, value);
-      if (value !== 32'h0000_FFFF)
-        report_error($sformatf("BAND_VALID reads %h at the end", value));
+      check_register(REG_BAND_VALID, 32'h0000_FFFF, "BAND_VALID after every store");
+
+      // stream of the case with its band loaded
+      clear_lanes(16'h0000);
+      simple_packet(OP_BAND_LOAD, stream_band, 0, ST_OK, $sformatf("BAND_LOAD %0d", stream_band));
+      load_band_model(stream_band);
+      check_coefs($sformatf("band %0d before the stream", stream_band));
+      acquire_stream();
+      start = frames_checked;
+      track_frames(frames);
+      stream_mode = STREAM_OFF;
+      if (frames_checked - start < frames)
+        report_error($sformatf("band %0d: %0d of %0d stream frames bit-exact", stream_band,
+                               frames_checked - start, frames));
+      else
+        note($sformatf("band %0d: %0d stream frames bit-exact", stream_band, frames));
+
+      // Core reset at a random point of a store, between a quarter and three
+      // quarters of its shortest time, so the band is never complete.
+      clear_lanes(16'h5A5A);
+      send(request(OP_BAND_STORE, overwritten, 0, 0));
+      start = edge_count;
+      while (link_queue.size() > 0 && edge_count - start < REPLY_TIMEOUT)
+        @(core_tick);
+      hit = store_min / 4 + int'(next_random() % (store_min / 2 + 1));
+      wait_cycles(hit);
+      if (link_replies.size() != 0)
+        report_error("BAND_STORE replied before the core reset that was to interrupt it");
+      note($sformatf("core reset asserted %0d ck_core cycles into a BAND_STORE", hit));
+      core_reset_cycle(40);
+      check_register(REG_BAND_VALID, 32'h0000_0000, "BAND_VALID after a core reset during BAND_STORE");
+
+      // every band now reads as empty and loads nothing
+      clear_lanes(16'h3C3C);
+      for (band = 0; band < 16; band++)
+        simple_packet(OP_BAND_LOAD, band, 0, ST_EMPTY, $sformatf("BAND_LOAD %0d after the core reset", band));
+      check_coefs("BAND_LOAD of every band after the core reset");
+      check_register(REG_BAND_VALID, 32'h0000_0000, "BAND_VALID after loading empty bands");
+
+      // a store after the reset loads back
+      program_lines(band_line(stream_band, "first"), band_line(stream_band, "last"));
+      store_band(stream_band, cycles);
+      check_register(REG_BAND_VALID, 32'h1 << stream_band, "BAND_VALID after one store");
+      clear_lanes(16'h0000);
+      simple_packet(OP_BAND_LOAD, stream_band, 0, ST_OK, $sformatf("BAND_LOAD %0d after the core reset", stream_band));
+      load_band_model(stream_band);
+      check_coefs($sformatf("band %0d stored after the core reset", stream_band));
     endtask
 
     // -------------------------------------------------------------------------
@@ -2104,6 +2161,16 @@ module adcbe_tb;
       end
     endfunction
 
+    // Named in a function, since a conditional of string literals pads the
+    // shorter one with spaces.
+    static function automatic string coef_kind(int i);
+      if (i < 32)
+        return "offset";
+      if (i < 64)
+        return "gain";
+      return "skew";
+    endfunction
+
     // Predicted ring coefficients against the values read back, in the order
     // offsets, gains and skews of rings 0 to 31.
     static function automatic int est_mismatches(bit show);
@@ -2115,7 +2182,7 @@ module adcbe_tb;
         if ((expected & 'hFFFF) != seen_coefs[i]) begin
           if (show && count < 6)
             report_error($sformatf("%s of ring %0d reads %04h, predicted %04h",
-                                   (i < 32) ? "offset" : (i < 64) ? "gain" : "skew", i % 32,
+                                   coef_kind(i), i % 32,
                                    seen_coefs[i], expected & 'hFFFF));
           count++;
         end
@@ -2752,7 +2819,7 @@ module adcbe_tb;
             if ((i % 32) / 4 != 3 && dirty_mask[i % 32]
                 && abs_int(sample16(16'(seen_coefs[i])) - sample16(16'(held_values[i]))) > 2 * steps[i / 32])
               report_error($sformatf("%s of ring %0d moved from %04h to %04h by round %0d, over two steps",
-                                     (i < 32) ? "offset" : "gain", i % 32, held_values[i], seen_coefs[i], round));
+                                     coef_kind(i), i % 32, held_values[i], seen_coefs[i], round));
         if (round >= held_from && round <= 7)
           for (int i = 0; i < 64; i++)
             if ((i % 32) / 4 != 3 && abs_int(sample16(16'(seen_coefs[i])) - sample16(16'(held_values[i])))
@@ -2784,7 +2851,7 @@ module adcbe_tb;
       end
       simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop");
       note($sformatf("slice reset case: offsets and gains outside lane 3 moved at most %0d steps from their values before the reset (%s of ring %0d)",
-                     moved, (moved_kind == 0) ? "offset" : "gain", moved_ring));
+                     moved, coef_kind(32 * moved_kind), moved_ring));
     endtask
 
     static task automatic run_review();
@@ -2888,17 +2955,26 @@ module adcbe_tb;
     end
   end
 
-  // Divided period never shortened
-  always @(posedge ck_div2_out) begin
-    if (last_div2_rise >= 0.0) begin
-      if ($realtime - last_div2_rise < div2_spacing_min)
-        div2_spacing_min = $realtime - last_div2_rise;
-      assert ($realtime - last_div2_rise >= 2.0 * period - DIV2_SLACK_NS)
-      else bench::report_error($sformatf("ck_div2_out rose %0.4f ns after its previous rising edge",
-                                         $realtime - last_div2_rise));
+  // Divided period never shortened. Only a rise from a known 0 is an edge:
+  // until the first div_sync after power-up the dividers are unknown and the
+  // forwarded clock toggles through X, which restarts the spacing.
+  logic div2_level = 1'bx;
+
+  always @(ck_div2_out) begin
+    if (div2_level === 1'b0 && ck_div2_out === 1'b1) begin
+      if (last_div2_rise >= 0.0) begin
+        if ($realtime - last_div2_rise < div2_spacing_min)
+          div2_spacing_min = $realtime - last_div2_rise;
+        assert ($realtime - last_div2_rise >= 2.0 * period - DIV2_SLACK_NS)
+        else bench::report_error($sformatf("ck_div2_out rose %0.4f ns after its previous rising edge",
+                                           $realtime - last_div2_rise));
+      end
+      last_div2_rise = $realtime;
+      div2_rises++;
+    end else if ($isunknown(ck_div2_out)) begin
+      last_div2_rise = -1.0;
     end
-    last_div2_rise = $realtime;
-    div2_rises++;
+    div2_level = ck_div2_out;
   end
 
   // ===========================================================================

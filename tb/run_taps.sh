@@ -40,9 +40,10 @@ for value in "${values[@]}"; do
     continue
   fi
 
-  # Only ramp_t10 exists at 10 taps, so the estimator runs need 8 or 12.
-  tests=(workload reset_core reset_slice resync capture link bands)
-  [ "$value" = 10 ] || tests+=(collision estimator review)
+  # Only ramp_t10 exists at 10 taps, so the estimator and band runs need 8
+  # or 12.
+  tests=(workload reset_core reset_slice resync capture link)
+  [ "$value" = 10 ] || tests+=(collision estimator bands review)
   for test in "${tests[@]}"; do
     bench_run "taps$value.$test" +test=$test || failed=1
   done

@@ -231,6 +231,30 @@ def estimator(root, trials, diff_taps):
 
 
 # -----------------------------------------------------------------------------
+# taps_tK
+# -----------------------------------------------------------------------------
+
+def wide_taps(root, diff_taps):
+    # Taps over their whole range make every relayed and wrapped sample, and
+    # every bit of it, visible in y; the reset taps hide the far samples.
+    frames = 128
+    rng = np.random.default_rng(100 + diff_taps)
+    case = CaseWriter(root, f"taps_t{diff_taps}")
+    tones = [(b, 700.0, float(rng.uniform(0, 2 * np.pi))) for b in (389, 1187, 1713)]
+    phases, _ = model.ring_stimulus(frames, tones, model.Mismatch(), rng=rng)
+    coefs = model.Coefficients(diff_taps)
+    coefs.taps = [int(v) for v in rng.integers(-0x3000, 0x3000, diff_taps // 2)]
+    coefs.skews = [int(v) for v in rng.integers(-0x4000, 0x4000, model.RINGS)]
+    y, z = stream_outputs(phases, coefs)
+    case.write_coefs(coefs.register_writes(include_taps=True))
+    case.write_stream(phases, y, z)
+    case.add("diff_taps", diff_taps)
+    case.add("frames", frames)
+    case.add("taps", " ".join(f"{t & 0xFFFF:04x}" for t in coefs.taps))
+    case.close()
+
+
+# -----------------------------------------------------------------------------
 # coherent_tK
 # -----------------------------------------------------------------------------
 
@@ -344,6 +368,7 @@ def main():
         workload(arguments.out, diff_taps)
         initial, finals = estimator(arguments.out, arguments.trials, diff_taps)
         bands(arguments.out, diff_taps)
+        wide_taps(arguments.out, diff_taps)
         drift = coherent(arguments.out, diff_taps)
         print(f"coherent tone at {diff_taps} taps, offset drift (random, fixed): {drift['random']}, {drift['fixed']}")
     for diff_taps in (8, 10, 12):

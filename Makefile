@@ -50,6 +50,7 @@ SRAM_LIBS      := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).
 
 COMMON_FLOW := $(addprefix flow/common/,cell_area.tcl pin_util.tcl scan_swap.tcl scan_stitch.tcl \
                  vt_report.tcl export_def.tcl)
+ROUTE_FLOW  := $(addprefix flow/common/,pre_cts.tcl post_cts.tcl shift_hold.tcl export_def.tcl)
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -60,15 +61,30 @@ LANE_NETLIST  := $(LANE_SYNTH)/adcbe_lane.v
 LANE_WORK     := $(CURDIR)/$(BUILD)/lane/flow
 LANE_RESULTS  := $(LANE_WORK)/results/asap7/adcbe_lane/base
 LANE_PLACED   := $(LANE_RESULTS)/3_place.def
+LANE_FINAL    := $(BUILD)/lane/final
+LANE_ROUTED   := $(LANE_FINAL)/adcbe_lane.def
 LANE_ABSTRACT := $(BUILD)/lane/abstract
+
+# The hand-off views come from the routed lane. CI has no routed lane and
+# takes them from the placed one (LANE_VIEW_STAGE=place).
+LANE_VIEW_STAGE ?= final
+ifeq ($(LANE_VIEW_STAGE),place)
+LANE_VIEW_SOURCE := $(LANE_PLACED)
+LANE_VIEW_ARGS    = ODB_FILE=$(LANE_RESULTS)/3_place.odb
+else
+LANE_VIEW_SOURCE := $(LANE_ROUTED)
+LANE_VIEW_ARGS    = ODB_FILE=$(LANE_RESULTS)/6_final.odb SPEF_FILE=$(LANE_RESULTS)/6_final.spef
+endif
 
 $(eval $(call stamp,lane-synth,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl))
 $(eval $(call stamp,lane-place,$(LANE_NETLIST) $(LANE_SDC) $(wildcard flow/lane/*) $(COMMON_FLOW)))
-$(eval $(call stamp,lane-abstract,$(LANE_PLACED) $(LANE_SDC) flow/common/abstract.tcl))
+$(eval $(call stamp,lane-route,$(LANE_PLACED) $(LANE_SDC) $(wildcard flow/lane/*) $(ROUTE_FLOW)))
+$(eval $(call stamp,lane-abstract,$(LANE_VIEW_SOURCE) $(LANE_SDC) flow/common/abstract.tcl))
 
-.PHONY: lane-synth lane-place lane-abstract
+.PHONY: lane-synth lane-place lane-route lane-abstract
 lane-synth:    $(LANE_NETLIST)
 lane-place:    $(LANE_PLACED)
+lane-route:    $(LANE_ROUTED)
 lane-abstract: $(LANE_ABSTRACT)/adcbe_lane.lef
 
 $(LANE_NETLIST): $(BUILD)/stamps/lane-synth.sha
@@ -77,8 +93,11 @@ $(LANE_NETLIST): $(BUILD)/stamps/lane-synth.sha
 $(LANE_PLACED): $(BUILD)/stamps/lane-place.sha
 	$(call layout_run,lane,$(LANE_WORK),$(LANE_RESULTS),$(LANE_NETLIST),$(LANE_SDC))
 
+$(LANE_ROUTED): $(BUILD)/stamps/lane-route.sha
+	$(call route_run,lane,$(LANE_WORK),$(LANE_RESULTS),$(LANE_NETLIST),$(LANE_SDC),$(LANE_FINAL),adcbe_lane)
+
 $(LANE_ABSTRACT)/adcbe_lane.lef: $(BUILD)/stamps/lane-abstract.sha
-	$(call abstract_views,$(LANE_RESULTS)/3_place.odb,$(LANE_SDC),$(LANE_ABSTRACT),adcbe_lane)
+	$(call abstract_views,$(LANE_VIEW_ARGS),$(LANE_SDC),$(LANE_ABSTRACT),adcbe_lane)
 
 $(LANE_ABSTRACT)/adcbe_lane.slow.lib: $(LANE_ABSTRACT)/adcbe_lane.lef ;
 
@@ -141,6 +160,20 @@ ODB_FILE=$(3)/3_place.odb DEF_FILE=$(3)/3_place.def \
   $(LAYOUT_SESSION) flow/common/export_def.tcl > $(2)/logs/export_def.log 2>&1
 endef
 
+# Clock tree to GDS
+# The stages after placement are cleared so that the flow redoes them from
+# the placed database. The final DEF is written from the database, because
+# the flow's own DEF is made by another session.
+define route_run
+rm -f $(3)/[456]_* $(2)/logs/asap7/*/base/[456]_* $(2)/reports/asap7/*/base/[456]_*
+$(call ORFS,$(1),$(2),$(4),$(5)) -o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc finish \
+  > $(2)/logs/route.log 2>&1
+rm -rf $(6) && mkdir -p $(6)
+ODB_FILE=$(3)/6_final.odb DEF_FILE=$(6)/$(7).def \
+  $(LAYOUT_SESSION) flow/common/export_def.tcl > $(6)/export_def.log 2>&1
+cp $(3)/6_final.gds $(6)/$(7).gds
+endef
+
 # ----------------------------------------------------------------------------
 # Abstract views
 # ----------------------------------------------------------------------------
@@ -151,7 +184,7 @@ define abstract_views
 rm -rf $(3) && mkdir -p $(3)
 grep -v set_driving_cell $(2) > $(3)/abstract.sdc
 for view in lef slow fast typical; do \
-  VIEW=$$view ODB_FILE=$(1) SDC_FILE=$(3)/abstract.sdc OUT_DIR=$(3) \
+  VIEW=$$view $(1) SDC_FILE=$(3)/abstract.sdc OUT_DIR=$(3) \
   DESIGN_NAME=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
     $(LAYOUT_SESSION) flow/common/abstract.tcl > $(3)/$$view.log 2>&1; \
 done
@@ -224,16 +257,22 @@ endef
 # Placement reports
 # ----------------------------------------------------------------------------
 
-.PHONY: lane-report top-report
+.PHONY: lane-report lane-route-report top-report
 lane-report: $(LANE_PLACED)
 	$(call place_report,$(LANE_RESULTS),,,$(BUILD)/lane/place_report.txt)
+
+lane-route-report: $(LANE_ROUTED)
+	$(call place_report,$(LANE_RESULTS),,,$(BUILD)/lane/route_report.txt,6_final,\
+	  SPEF_FILE=$(LANE_RESULTS)/6_final.spef,$(LANE_SDC))
 
 top-report: $(TOP_PLACED)
 	$(call place_report,$(TOP_RESULTS),$(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib,\
 	  $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.fast.lib,$(BUILD)/top/place_report.txt)
 
+# Arguments after the report file: the stage (3_place by default), extra
+# settings and the SDC, for a routed database.
 define place_report
-ODB_FILE=$(1)/3_place.odb SDC_FILE=$(1)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+ODB_FILE=$(1)/$(or $(5),3_place).odb SDC_FILE=$(or $(7),$(1)/3_place.sdc) $(6) PLATFORM_DIR=$(PLATFORM_DIR) \
   EXTRA_LIBS_SLOW="$(2)" EXTRA_LIBS_FAST="$(3)" REPORT_FILE=$(4) \
   $(LAYOUT_SESSION) flow/common/report_place.tcl > $(4).log 2>&1
 cat $(4)
@@ -252,6 +291,21 @@ lane-check: $(LANE_PLACED)
 
 top-check: $(TOP_PLACED)
 	$(call floorplan_check,top,$<,flow/top/config.mk,$(TOP_LEFS),$(BUILD)/top/check_floorplan.log)
+
+# Placement check
+# Constraints read in every stage, timing setup, placement legality and
+# macros. Supplies are left to the floorplan check.
+LANE_CHECK_SDC ?= $(LANE_SDC)
+
+.PHONY: lane-place-check
+lane-place-check: $(LANE_PLACED)
+	$(call place_check,$(LANE_RESULTS)/3_place.odb,$(LANE_CHECK_SDC),$(LANE_WORK)/logs/asap7/adcbe_lane/base,,$(BUILD)/lane/check_place.log)
+
+define place_check
+ODB_FILE=$(1) SDC_FILE=$(2) LOG_DIR=$(3) EXTRA_LIBS="$(4)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(LAYOUT_SESSION) flow/common/check_place.tcl > $(5) 2>&1 || { grep -E '^(pass|FAIL|check_place|\[ERROR)' $(5); exit 1; }
+grep -E '^(pass|FAIL|check_place)' $(5)
+endef
 
 define floorplan_check
 LEVEL=$(1) DEF_FILE=$(2) CONFIG_FILE=$(3) LEF_FILES="$(4)" \
@@ -277,17 +331,41 @@ endef
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Sign-off's quick groups at both levels, the layout of both levels through
-# placement with the floorplan check, equivalence of the placed lane, and
-# sign-off's early checks on the placed layouts.
+# Every step runs even when an earlier one failed, so one landing shows all
+# its faults. A step whose inputs failed fails too. Logs go to build/ci/.
+
+CI_DIR := $(BUILD)/ci
 
 .PHONY: ci
 ci:
-	signoff run signoff/adcbe_lane.toml --only lock,design,bench
-	signoff run signoff/adcbe.toml --only lock,design,bench
-	$(MAKE) lane-check lane-equiv-placed lane-abstract top-check top-equiv-placed
-	signoff run signoff/adcbe_lane.toml --early $(LANE_PLACED)
-	signoff run signoff/adcbe.toml --early $(TOP_PLACED)
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@step() { \
+	  name=$$1; shift; begin=$$SECONDS; \
+	  if "$$@" > $(CI_DIR)/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  printf '%-4s  %-24s %5d s\n' $$result $$name $$((SECONDS - begin)) | tee -a $(CI_DIR)/steps.txt; \
+	}; \
+	begin_all=$$SECONDS; \
+	step lane-signoff-quick signoff run signoff/adcbe_lane.toml --only lock,design,bench \
+	  --out $(CI_DIR)/signoff_lane; \
+	step top-signoff-quick signoff run signoff/adcbe.toml --only lock,design,bench \
+	  --out $(CI_DIR)/signoff_top; \
+	step lane-place $(MAKE) --no-print-directory lane-place; \
+	step lane-place-check $(MAKE) --no-print-directory lane-place-check; \
+	step lane-check $(MAKE) --no-print-directory lane-check; \
+	step lane-equiv-placed $(MAKE) --no-print-directory lane-equiv-placed; \
+	step lane-abstract $(MAKE) --no-print-directory lane-abstract LANE_VIEW_STAGE=place; \
+	step top-synth $(MAKE) --no-print-directory top-synth LANE_VIEW_STAGE=place; \
+	step top-equiv $(MAKE) --no-print-directory top-equiv LANE_VIEW_STAGE=place; \
+	step lane-signoff-early signoff run signoff/adcbe_lane.toml --early $(LANE_PLACED) \
+	  --out $(CI_DIR)/signoff_lane_early; \
+	step top-signoff-early signoff run signoff/adcbe.toml --early $(TOP_NETLIST) \
+	  --out $(CI_DIR)/signoff_top_early; \
+	step model-checks python3 model/test_model.py; \
+	passed=$$(grep -c '^pass' $(CI_DIR)/steps.txt || true); \
+	failed=$$(grep -c '^FAIL' $(CI_DIR)/steps.txt || true); \
+	echo "ci took $$((SECONDS - begin_all)) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test "$$failed" -eq 0
 
 # ----------------------------------------------------------------------------
 # Help
@@ -295,8 +373,8 @@ ci:
 
 .PHONY: help
 help:
-	@echo "Stages:   lane-synth lane-place lane-abstract top-synth top-place"
+	@echo "Stages:   lane-synth lane-place lane-route lane-abstract top-synth top-place"
 	@echo "Checks:   lane-equiv lane-equiv-placed top-equiv top-equiv-placed"
-	@echo "          lane-check top-check lane-report top-report"
+	@echo "          lane-check top-check lane-place-check lane-report top-report"
 	@echo "CI:       ci"
 	@echo "Pictures: images"

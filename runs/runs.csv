@@ -14,3 +14,5 @@ lane-04,2026-12-21,lane,detailed placement,0.0,0.0,-33.4,0.100,-,3069.1,19441
 top-09,2026-12-21,top,detailed placement,-1131.7,-792775.7,-5.2,0.094,-,6818.6,53426
 lane-05,2026-12-21,lane,detailed placement,0.0,0.0,-36.9,0.100,-,2362.5,14925
 top-10,2026-12-21,top,detailed placement,-715.9,-553591.5,-1.5,0.094,-,6890.2,52562
+lane-06,2026-12-21,lane,GDS,0.0,0.0,-2.4,0.000,0,3153.9,20223
+lane-07,2026-12-21,lane,GDS,0.0,0.0,12.7,0.000,0,3154.6,20235

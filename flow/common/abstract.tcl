@@ -31,8 +31,17 @@ if {$view eq "lef"} {
 }
 
 # Timing view
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed lane has its tree, so the port budgets count from the mean
+# register arrival and the clock arcs carry the insertion delay.
+if {[info exists ::env(SPEF_FILE)]} {
+  read_spef $::env(SPEF_FILE)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$view -cell_name $design $out/$design.$view.lib

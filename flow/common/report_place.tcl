@@ -1,9 +1,11 @@
 # ============================================================================
-# report_place.tcl      Timing and size of a placed database
+# report_place.tcl      Timing and size of a placed or routed database
 # ============================================================================
 
-# Setup at the slow corner and hold at the fast one, with ideal clocks and
-# placement parasitics. The summary line goes into the run table.
+# Setup at the slow corner and hold at the fast one. A placed database is
+# timed with ideal clocks and placement parasitics, a routed one (SPEF_FILE
+# set) with its tree and extracted parasitics. The summary goes into the
+# run table.
 
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
@@ -21,9 +23,17 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)]} {
+  read_spef -corner slow $::env(SPEF_FILE)
+  read_spef -corner fast $::env(SPEF_FILE)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Figures
 set wns  [worst_slack -corner slow -max]

@@ -38,3 +38,26 @@ export PLACE_DENSITY                 = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/../common/vt_report.tcl
 export SKIP_REPORT_METRICS           = 1
+
+# Clock tree
+# The tree builder balances the ck_div2 branch behind the divider gate with
+# ck_core's own sinks. Clock wires are estimated on M5 (19 ohm/um) instead
+# of the platform's 51 ohm/um, which overstated the insertion delay.
+export PRE_CTS_TCL            = $(DESIGN_DIR)/../common/pre_cts.tcl
+export CTS_ARGS               = -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/../common/post_cts.tcl
+export BLOCK_SDC_FILE         = $(SDC_FILE)
+
+# Repair
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/shift_hold.tcl
+export BLOCK_SHIFT_SDC_FILE  = $(SDC_FILE:.func.sdc=.shift.sdc)
+
+# Finishing
+# Filler cells close the rows after detailed routing. The platform has no
+# metal density rules, so no metal fill is drawn.
+export USE_FILL = 0

@@ -331,8 +331,9 @@ endef
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Every step runs even when an earlier one failed, so one landing shows all
-# its faults. A step whose inputs failed fails too. Logs go to build/ci/.
+# Mutants and coverage run at both levels because the bench passes. Every
+# step runs even when an earlier one failed, so one landing shows all its
+# faults. A step whose inputs failed fails too. Logs go to build/ci/.
 
 CI_DIR := $(BUILD)/ci
 
@@ -345,9 +346,9 @@ ci:
 	  printf '%-4s  %-24s %5d s\n' $$result $$name $$((SECONDS - begin)) | tee -a $(CI_DIR)/steps.txt; \
 	}; \
 	begin_all=$$SECONDS; \
-	step lane-signoff-quick signoff run signoff/adcbe_lane.toml --only lock,design,bench \
+	step lane-signoff-quick signoff run signoff/adcbe_lane.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/signoff_lane; \
-	step top-signoff-quick signoff run signoff/adcbe.toml --only lock,design,bench \
+	step top-signoff-quick signoff run signoff/adcbe.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/signoff_top; \
 	step lane-place $(MAKE) --no-print-directory lane-place; \
 	step lane-place-check $(MAKE) --no-print-directory lane-place-check; \

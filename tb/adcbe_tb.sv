@@ -101,8 +101,10 @@ module adcbe_tb;
   localparam int  REPLY_TIMEOUT   = 40000;
   localparam int  CAPTURE_WORDS   = 2048;
   localparam real GUARD_NS        = 0.2;
+  localparam real JITTER_NS       = 0.18;
   localparam real SLICE_HOLD_NS   = 0.1;
   localparam real TX_PERIOD_NS    = 1.0;
+  localparam real TX_OFFSET_NS    = 0.37;
   localparam real DIV2_SLACK_NS   = 0.001;
 
   localparam int  HALFBAND [15] = '{-554, 0, 1323, 0, -2976, 0, 10256, 16384,
@@ -192,6 +194,7 @@ module adcbe_tb;
 
   // slices
   real            smp_phase [8];
+  int             jitter_frame [8];
 
   // pre-edge samples of the outputs
   logic           pre_cfg_in_ready;
@@ -254,6 +257,10 @@ module adcbe_tb;
   // capture
   logic [31:0]    capture_words [CAPTURE_WORDS];
 
+  // lock after a resync
+  int             poll_edges [$];
+  logic [7:0]     poll_locked [$];
+
   // estimator prediction
   int             est_offset [32];
   int             est_gain [32];
@@ -267,6 +274,8 @@ module adcbe_tb;
   int             est_candidates [$];
   int             seen_coefs [96];
   logic [31:0]    est_frozen;
+  bit             busy_reads;
+  logic [15:0]    model_taps [6];
 
   // through-bus
   int             tx_state;
@@ -275,6 +284,9 @@ module adcbe_tb;
   logic [383:0]   tx_history [4];
   bit             tx_zero_seen;
   int             tx_exact_count;
+  bit             tx_window_check;
+  int             tx_low_edges;
+  int             tx_zero_edges;
 
   // ===========================================================================
   // Bench procedures
@@ -506,11 +518,28 @@ module adcbe_tb;
       return t_zero + 2.0 * real'(frame) * period;
     endfunction
 
+    // A jittered edge lands JITTER_NS from the nearest reference edge, before
+    // frame f's own edge in the first ck_core cycle and after frame f+1's in
+    // the second. Either way the pointer sample on that edge disagrees.
+    static function automatic real smp_edge_time(int frame, int lane);
+      if (frame != jitter_frame[lane])
+        return reference_time(frame) + smp_phase[lane];
+      if (smp_phase[lane] < period)
+        return reference_time(frame) - JITTER_NS;
+      return reference_time(frame + 1) + JITTER_NS;
+    endfunction
+
+    static function automatic bit near_jitter(int frame, int lane);
+      return frame == jitter_frame[lane] || frame == jitter_frame[lane] + 1;
+    endfunction
+
     // =========================================================================
     // Through-bus check
     // =========================================================================
     // After ck_tx edge m the bus carries the word driven after edge m-2, or 0
-    // while its stages are in reset.
+    // while its stages are in reset. Both stages see rst_tx_n through the same
+    // synchronizer, so a reset seen on edges a to r-1 gives 0 after edges a+R
+    // to r+R: one edge more than rst_tx_n was low, since stage 1 still holds 0.
 
 
     static function automatic void tx_edge();
@@ -521,11 +550,18 @@ module adcbe_tb;
       exact = (tx_edge_count >= 2) && (tx_out_data === expected);
       zero = (tx_out_data === '0);
       tx_edges_in_state++;
+      if (rst_tx_n !== 1'b1)
+        tx_low_edges++;
+      if (zero && tx_state != TX_EXACT)
+        tx_zero_edges++;
       case (tx_state)
         TX_EXACT: begin
           if (rst_tx_n !== 1'b1) begin
             tx_state = TX_ASSERTING;
             tx_edges_in_state = 0;
+            tx_window_check = 1;
+            tx_low_edges = 1;
+            tx_zero_edges = 0;
           end else if (!exact) begin
             report_error($sformatf("through-bus word %0d differs from the word sent two ck_tx cycles before",
                                    tx_edge_count));
@@ -558,6 +594,13 @@ module adcbe_tb;
           if (exact) begin
             tx_state = TX_EXACT;
             tx_exact_count++;
+            if (tx_window_check && tx_zero_edges != tx_low_edges + 1)
+              report_error($sformatf("through-bus 0 for %0d ck_tx cycles around a reset seen on %0d edges, expected %0d",
+                                     tx_zero_edges, tx_low_edges, tx_low_edges + 1));
+            else if (tx_window_check)
+              note($sformatf("through-bus 0 for %0d ck_tx cycles around a reset seen on %0d edges",
+                             tx_zero_edges, tx_low_edges));
+            tx_window_check = 0;
           end else if (!zero) begin
             report_error("through-bus carried a word that was neither sent nor 0 after rst_tx_n rose");
           end else if (tx_edges_in_state > TX_RELEASE_EDGES) begin
@@ -1072,6 +1115,7 @@ module adcbe_tb;
       end
       taps_k = diff_taps / 2;
       lane_latency = (diff_taps <= 8) ? 20 : 22;
+      model_taps = TAP_RESET[taps_k - 3];
       reset_coef_model();
       pick_case(kind);
       wait_locked(1000);
@@ -1222,6 +1266,60 @@ module adcbe_tb;
     // reset_core
     // -------------------------------------------------------------------------
 
+    // Lane status against the ck_smp phases. The measured half is checked
+    // only where the phase is over the guard band away from the middle
+    // ck_core edge, since a synchronizer may resolve either way closer in.
+    static task automatic check_lane_status(logic [7:0] guard, string what);
+      logic [31:0] expected;
+      logic [31:0] mask;
+      int          address;
+      for (int lane = 0; lane < 8; lane++)
+        send(request(OP_READ, 0, 0, 32 * lane + 13));
+      for (int lane = 0; lane < 8; lane++) begin
+        address = 32 * lane + 13;
+        expected = {28'h0, 1'b0, smp_phase[lane] > period, guard[lane], 1'b1};
+        mask = (smp_phase[lane] > period - GUARD_NS && smp_phase[lane] < period + GUARD_NS)
+               ? 32'hFFFF_FFFB : 32'hFFFF_FFFF;
+        expect_reply(OP_READ, ST_OK, 1, address, $sformatf("READ lane %0d status", lane));
+        if (reply_data.size() != 1 || (reply_data[0] & mask) !== (expected & mask))
+          report_error($sformatf("%s: lane %0d status reads %h, expected %h with ck_smp at %0.3f ns",
+                                 what, lane, (reply_data.size() == 1) ? reply_data[0] : 'x, expected & mask,
+                                 smp_phase[lane]));
+      end
+    endtask
+
+    // One ck_smp edge of each lane in lane_mask moves into the guard band,
+    // each on its own frame. The guard flags must set and hold until a
+    // resync clears them.
+    static task automatic jitter_lanes(logic [7:0] lane_mask);
+      logic [31:0] status;
+      int          frame;
+      stream_mode = STREAM_OFF;
+      frame = floor_div(edge_count, 2) + 6;
+      for (int lane = 0; lane < 8; lane++)
+        if (lane_mask[lane])
+          jitter_frame[lane] = frame + 3 * lane;
+      wait_cycles(6 * 8 + 40);
+      read_status(status);
+      if (status[15:0] !== {lane_mask, 8'hFF})
+        report_error($sformatf("STATUS %h after one ck_smp edge in the guard band in lanes %b, expected %h",
+                               status, lane_mask, {lane_mask, 8'hFF}));
+      check_lane_status(lane_mask, "one ck_smp edge in the guard band");
+      for (int lane = 0; lane < 8; lane++)
+        jitter_frame[lane] = -1;
+      wait_cycles(200);
+      read_status(status);
+      if (status[15:0] !== {lane_mask, 8'hFF})
+        report_error($sformatf("STATUS %h 200 ck_core cycles after the edges in the guard band, expected %h",
+                               status, {lane_mask, 8'hFF}));
+      simple_packet(OP_RESYNC, 0, 0, ST_OK, "RESYNC after edges in the guard band");
+      wait_cycles(40);
+      wait_locked(1000);
+      check_lane_status(8'h00, "after the resync");
+      acquire_stream();
+      track_frames(40);
+    endtask
+
     static task automatic run_reset_core();
       int start;
       start_up("workload", 1);
@@ -1252,6 +1350,10 @@ module adcbe_tb;
       track_frames(60);
       if (latency_measurements != 3)
         report_error($sformatf("latency measured %0d times over three core resets", latency_measurements));
+
+      // guard band after the core reset
+      check_lane_status(8'h00, "after the core reset");
+      jitter_lanes(8'hFF);
     endtask
 
     // Compares a capture that starts at frame first with lane_out, where the
@@ -1315,9 +1417,10 @@ module adcbe_tb;
     // reset_slice
     // -------------------------------------------------------------------------
 
-    static task automatic run_reset_slice();
-      int          lane;
-      int          cycles;
+    // Slice reset of one lane during a capture. Only the samples that the
+    // lane's x reaches may be 0, in one run of frames, and the output must
+    // agree with that window.
+    static task automatic slice_reset_capture(int lane, int cycles);
       int          low;
       int          high;
       int          first;
@@ -1327,11 +1430,6 @@ module adcbe_tb;
       int          last_bad;
       logic [7:0]  mask;
       logic [31:0] status;
-      start_up("workload", 1);
-      acquire_stream();
-      track_frames(30);
-      lane = (seed * 5 + 3) % 8;
-      cycles = 1 + (seed * 7) % 16;
       note($sformatf("slice reset of lane %0d for %0d ck_smp cycles", lane, cycles));
 
       // capture around the slice reset
@@ -1347,10 +1445,15 @@ module adcbe_tb;
           #(2.0 * period * real'(cycles));
           rst_smp_n[lane] = 1'b1;
           release_frame = floor_div(edge_count, 2) + 1;
+
+          // The lane is valid again long before this, so the rest of the
+          // capture is held to the plain stream.
+          wait_cycles(200);
+          recording = 0;
+          stream_mode = STREAM_TRACK;
         end
       join
       wait_locked(1000);
-      recording = 0;
 
       first = capture_alignment(low - 4, high + 4, 4);
       if (first < 0) begin
@@ -1392,12 +1495,53 @@ module adcbe_tb;
       read_status(status);
       if (status[15:0] !== 16'h00FF)
         report_error($sformatf("STATUS %h after the slice reset", status));
-      check_coefs("after the slice reset");
+    endtask
+
+    // The taps case reaches K rings to either side with large taps, so the
+    // relayed and wrapped neighbour samples reach the output. The second lane
+    // is six lanes on, which leaves a ring of the first lane invalid through
+    // its outermost tap alone at K = 6.
+    static task automatic run_reset_slice();
+      int lane;
+      start_up("taps", 1);
+      acquire_stream();
+      track_frames(frames + 30);
+      lane = (seed * 5 + 3) % 8;
+      slice_reset_capture(lane, 1 + (seed * 7) % 16);
+
+      // second lane, from the output alone
+      lane = (lane + 6) % 8;
+      note($sformatf("slice reset of lane %0d", lane));
+      stream_mode = STREAM_OFF;
+      start_recording();
+      #(random_fraction() * 2.0 * period);
+      rst_smp_n[lane] = 1'b0;
+      #(2.0 * period * real'(2 + (seed * 3) % 15));
+      rst_smp_n[lane] = 1'b1;
+      wait_cycles(200);
+      recording = 0;
+      check_invalid_window(8'h01 << lane, "slice reset");
+      wait_locked(1000);
+      acquire_stream();
+      track_frames(40);
+      check_coefs("after the slice resets");
     endtask
 
     // -------------------------------------------------------------------------
     // reset_tx
     // -------------------------------------------------------------------------
+
+    // Moves to halfway between two ck_tx rising edges, so the edges that see
+    // rst_tx_n low are known.
+    static task automatic tx_between_edges();
+      real phase;
+      phase = $realtime - TX_OFFSET_NS;
+      phase = phase - TX_PERIOD_NS * $floor(phase / TX_PERIOD_NS);
+      if (phase < 0.5 * TX_PERIOD_NS)
+        #(0.5 * TX_PERIOD_NS - phase);
+      else
+        #(1.5 * TX_PERIOD_NS - phase);
+    endtask
 
     static task automatic run_reset_tx();
       logic [31:0] value;
@@ -1405,12 +1549,13 @@ module adcbe_tb;
       acquire_stream();
       track_frames(30);
       tx_zero_seen = 0;
-      #(random_fraction() * TX_PERIOD_NS);
+      tx_between_edges();
       rst_tx_n = 1'b0;
       read_register(REG_ID, value);
       if (value !== ID_VALUE)
         report_error("ID read during rst_tx_n is wrong");
       #(14.0 * TX_PERIOD_NS + random_fraction());
+      tx_between_edges();
       rst_tx_n = 1'b1;
       track_frames(60);
       if (!tx_zero_seen)
@@ -1423,7 +1568,7 @@ module adcbe_tb;
     // resync
     // -------------------------------------------------------------------------
 
-    static task automatic check_resync_window();
+    static task automatic check_invalid_window(logic [7:0] lane_mask, string what);
       string verdict;
       int    first_bad;
       int    last_bad;
@@ -1440,7 +1585,7 @@ module adcbe_tb;
           last_bad = record_frame[i];
         end
       if (first_bad < 0) begin
-        report_error("the lanes never lost lock after the resync");
+        report_error($sformatf("%s: every output frame as out.hex", what));
         return;
       end
 
@@ -1454,7 +1599,7 @@ module adcbe_tb;
             continue;
           misses = 0;
           for (int i = 0; i < record_frame.size(); i++)
-            if (record_data[i] !== model_out_frame(record_frame[i], 8'hFF, first, last))
+            if (record_data[i] !== model_out_frame(record_frame[i], lane_mask, first, last))
               misses++;
           if (misses < best_misses) begin
             best_misses = misses;
@@ -1463,29 +1608,29 @@ module adcbe_tb;
           end
         end
       if (best_misses == 0) begin
-        note($sformatf("resync: lanes invalid in frames %0d to %0d", best_first, best_last));
+        note($sformatf("%s: lanes %b invalid in frames %0d to %0d", what, lane_mask, best_first, best_last));
         return;
       end
-      report_error($sformatf("resync: output frames %0d to %0d differ; frames %0d to %0d invalid in every lane explains all but %0d of them",
-                             first_bad, last_bad, best_first, best_last, best_misses));
+      report_error($sformatf("%s: output frames %0d to %0d differ; frames %0d to %0d invalid in lanes %b explains all but %0d of them",
+                             what, first_bad, last_bad, best_first, best_last, lane_mask, best_misses));
       for (int i = 0; i < record_frame.size(); i++)
         if (record_frame[i] >= first_bad - 3 && record_frame[i] <= first_bad + 6) begin
           if (record_data[i] === out_frame(record_frame[i]))
             verdict = "as out.hex";
           else if (record_data[i] === '0)
             verdict = "all zero";
-          else if (record_data[i] === model_out_frame(record_frame[i], 8'hFF, best_first, best_last))
+          else if (record_data[i] === model_out_frame(record_frame[i], lane_mask, best_first, best_last))
             verdict = "as the window";
           else
             verdict = "neither";
-          note($sformatf("resync: output frame %0d on ck_div2 edge %0d: %s", record_frame[i], record_edge[i],
+          note($sformatf("%s: output frame %0d on ck_div2 edge %0d: %s", what, record_frame[i], record_edge[i],
                          verdict));
         end
       misses = 0;
       for (int i = 0; i < record_frame.size() && misses < 4; i++)
-        if (record_data[i] !== model_out_frame(record_frame[i], 8'hFF, best_first, best_last)) begin
-          report_error({"resync: ", frame_difference(record_frame[i],
-                                                     model_out_frame(record_frame[i], 8'hFF, best_first, best_last),
+        if (record_data[i] !== model_out_frame(record_frame[i], lane_mask, best_first, best_last)) begin
+          report_error({what, ": ", frame_difference(record_frame[i],
+                                                     model_out_frame(record_frame[i], lane_mask, best_first, best_last),
                                                      record_data[i])});
           misses++;
         end
@@ -1497,7 +1642,7 @@ module adcbe_tb;
       start_recording();
       gaps_before = gap_count;
       simple_packet(OP_RESYNC, 0, 0, ST_OK, "RESYNC");
-      wait_cycles(40);
+      poll_lock();
       wait_locked(1000);
       wait_cycles(60);
       recording = 0;
@@ -1507,8 +1652,58 @@ module adcbe_tb;
         note($sformatf("resync: ck_div2 period of %0d ck_core cycles once, ending on edge %0d", gap_cycles, gap_edge));
       if (gap_count == gaps_before + 1 && gap_cycles != 4 && gap_cycles != 6)
         report_error($sformatf("resync gap of %0d ck_core cycles", gap_cycles));
-      check_resync_window();
+      if (gap_count == gaps_before + 1)
+        check_lock_polls(gap_edge);
+      check_invalid_window(8'hFF, "resync");
     endtask
+
+    // Reads STATUS back to back until every lane is locked, keeping the
+    // edge of each reply.
+    static task automatic poll_lock();
+      int start;
+      poll_edges.delete();
+      poll_locked.delete();
+      start = edge_count;
+      forever begin
+        for (int i = 0; i < 4; i++)
+          send(request(OP_READ, 0, 0, REG_STATUS));
+        for (int i = 0; i < 4; i++) begin
+          expect_reply(OP_READ, ST_OK, 1, REG_STATUS, "READ STATUS while locking");
+          poll_edges.push_back(last_reply_edge);
+          poll_locked.push_back((reply_data.size() == 1) ? reply_data[0][7:0] : 8'h00);
+        end
+        if (poll_locked[poll_locked.size() - 1] === 8'hFF || edge_count - start > 1000)
+          break;
+      end
+    endtask
+
+    // A lane takes 16 pointer samples from the restart edge on before it
+    // locks, so no reply before the 15th reference edge after the restart
+    // may show it locked. The polls must be dense enough to see that.
+    static function automatic void check_lock_polls(int restart_edge);
+      int early;
+      int unlocked;
+      early = 0;
+      unlocked = 0;
+      foreach (poll_edges[i]) begin
+        if (poll_edges[i] < restart_edge + 30 && poll_locked[i] != 8'h00) begin
+          if (early == 0)
+            report_error($sformatf("STATUS shows lanes %b locked %0d ck_core cycles after the restart, before 16 pointer samples",
+                                   poll_locked[i], poll_edges[i] - restart_edge));
+          early++;
+        end
+        if (poll_edges[i] >= restart_edge + 16 && poll_edges[i] < restart_edge + 30 && poll_locked[i] == 8'h00)
+          unlocked++;
+      end
+      if (unlocked == 0)
+        report_error("no STATUS read fell between 16 and 30 ck_core cycles after the restart");
+      foreach (poll_edges[i])
+        if (poll_locked[i] == 8'hFF) begin
+          note($sformatf("lanes locked by the STATUS reply %0d ck_core cycles after the restart, %0d polls before it",
+                         poll_edges[i] - restart_edge, i));
+          break;
+        end
+    endfunction
 
     static task automatic run_resync();
       int low;
@@ -1577,6 +1772,7 @@ module adcbe_tb;
       note({"phases", phase_list()});
       acquire_stream();
       track_frames(30);
+      check_lane_status(8'h00, {"phases", phase_list()});
 
       // new phases under slice reset, rejoin without resync
       stream_mode = STREAM_OFF;
@@ -1594,6 +1790,7 @@ module adcbe_tb;
       wait_locked(1000);
       acquire_stream();
       track_frames(30);
+      check_lane_status(8'h00, {"phases", phase_list()});
 
       // new phases, then a resync
       stream_mode = STREAM_OFF;
@@ -1612,6 +1809,7 @@ module adcbe_tb;
       wait_locked(1000);
       acquire_stream();
       track_frames(30);
+      check_lane_status(8'h00, {"phases", phase_list()});
 
       // new phases across a core reset
       stream_mode = STREAM_OFF;
@@ -1633,11 +1831,13 @@ module adcbe_tb;
       program_coefs();
       acquire_stream();
       track_frames(30);
+      check_lane_status(8'h00, {"phases", phase_list()});
 
       // a last resync with the same phases
       resync_cycle();
       acquire_stream();
       track_frames(30);
+      check_lane_status(8'h00, {"phases", phase_list()});
     endtask
 
     // -------------------------------------------------------------------------
@@ -2103,7 +2303,7 @@ module adcbe_tb;
       sum = 0;
       for (int k = 1; k <= taps_k; k++) begin
         difference = est_x(n + k) - est_x(n - k);
-        sum += longint'(sample16(TAP_RESET[taps_k - 3][k - 1])) * longint'(difference);
+        sum += longint'(sample16(model_taps[k - 1])) * longint'(difference);
       end
       d = clamp((sum + 8192) >>> 14, -32768, 32767);
       return clamp(longint'(est_x(n)) - ((longint'(est_skew[ring]) * d + 16384) >>> 15), -32768, 32767);
@@ -2273,6 +2473,19 @@ module adcbe_tb;
 
     // Polls EST_ROUNDS and gives the edges of the last poll before the
     // target and of the poll that saw it.
+    // Reads taps of random lanes back to back. They keep the coefficient
+    // arbiter busy, so estimator steps wait for grants of varying length.
+    static task automatic tap_reads(int count);
+      int addresses [$];
+      for (int i = 0; i < count; i++) begin
+        addresses.push_back(32 * int'(next_random() % 8) + 16 + int'(next_random() % taps_k));
+        send(request(OP_READ, 0, 0, addresses[i]));
+      end
+      foreach (addresses[i])
+        expect_read(addresses[i], {16'h0000, coef_model[addresses[i]]}, '1,
+                    $sformatf("tap %0d of lane %0d during estimation", addresses[i] % 32 - 15, addresses[i] / 32));
+    endtask
+
     static task automatic wait_rounds(int target, int limit_cycles, output int before_edge,
                                       output int seen_edge);
       logic [31:0] value;
@@ -2290,7 +2503,10 @@ module adcbe_tb;
           break;
         end
         before_edge = seen_edge;
-        wait_cycles(100);
+        if (busy_reads)
+          tap_reads(16);
+        else
+          wait_cycles(100);
       end
       if (int'(value[15:0]) != target)
         report_error($sformatf("EST_ROUNDS reads %0d, expected %0d", value[15:0], target));
@@ -2336,6 +2552,9 @@ module adcbe_tb;
       if ($sscanf(meta_text(case_name, "est_step"), "%h", step) != 1)
         step = 32'h10_1010;
       round_cycles = 2 * (1 << int'(control[15:12])) * ((1 << int'(control[11:8])) + 127);
+      acquire_stream();
+      track_frames(20);
+      stream_mode = STREAM_OFF;
       read_ring_coefs();
       previous = seen_coefs;
       est_truth_errors(error_offset, error_gain, error_skew);
@@ -2361,6 +2580,8 @@ module adcbe_tb;
       // may apply from round 2 or round 3, so round 2 tries both. A run long
       // enough for the tolerances keeps the step they were set for.
       changed_step = (rounds < meta_int(case_name, "est_rounds", 128)) ? 32'h05_2309 : step;
+      link_random = 1;
+      busy_reads = 1;
       for (int round = 1; round <= rounds; round++) begin
         est_ctrl_used[round] = control;
         est_step_used[round] = (round >= 3) ? changed_step : step;
@@ -2415,6 +2636,118 @@ module adcbe_tb;
         note($sformatf("the tolerances of est_truth apply after %0d rounds, not checked",
                        meta_int(case_name, "est_rounds", 128)));
       end
+
+      // Core reset in mid-round, then a first round from reset values. The
+      // case holds y for reset coefficients, so the stream after the reset
+      // must be zero until the lanes lock and then follow out.hex.
+      write_register(REG_EST_CTRL, control);
+      simple_packet(OP_ESTIMATOR, 0, 1, ST_OK, "ESTIMATOR start");
+      wait_cycles(round_cycles / 4 + int'(next_random() % (round_cycles / 2)));
+      start_recording();
+      core_reset_cycle(40);
+      check_register(REG_EST_ROUNDS, 0, "EST_ROUNDS after a core reset in mid-round");
+      check_register(REG_EST_CTRL, 32'h0000_8707, "EST_CTRL after a core reset in mid-round");
+      check_register(REG_EST_STEP, 32'h0001_0101, "EST_STEP after a core reset in mid-round");
+      read_register(REG_STATUS, value);
+      if (value[18] !== 1'b0)
+        report_error($sformatf("STATUS %h after a core reset in mid-round", value));
+      wait_locked(1000);
+      acquire_stream();
+      recording = 0;
+      stream_mode = STREAM_OFF;
+      while (record_edge.size() > 0 && record_edge[0] <= release_edge) begin
+        void'(record_frame.pop_front());
+        void'(record_edge.pop_front());
+        void'(record_data.pop_front());
+      end
+      check_invalid_window(8'hFF, "after a core reset in mid-round");
+      read_ring_coefs();
+      for (int i = 0; i < 96; i++)
+        if (seen_coefs[i] != int'(coef_reset_value(4 * (i / 32) + (i % 4))))
+          report_error($sformatf("%s of ring %0d reads %04h after a core reset in mid-round", coef_kind(i), i % 32,
+                                 seen_coefs[i]));
+      previous = seen_coefs;
+      write_register(REG_EST_CTRL, control);
+      write_register(REG_EST_STEP, step);
+      send(request(OP_ESTIMATOR, 0, 0, 1));
+      low = estimator_frame(edge_count) - 8;
+      expect_reply(OP_ESTIMATOR, ST_OK, 0, 1, "ESTIMATOR start after the core reset");
+      high = estimator_frame(last_reply_edge) + 24;
+      est_candidates.delete();
+      for (int frame = low; frame <= high; frame++)
+        est_candidates.push_back(frame);
+      est_lfsr_start = 'h7F;
+      est_ctrl_used[1] = control;
+      est_step_used[1] = step;
+      wait_rounds(1, 2 * round_cycles + 4000, before_edge, seen_edge);
+      read_ring_coefs();
+      est_filter(1, previous, 1);
+      if (est_candidates.size() > 0)
+        note($sformatf("first round after a core reset in mid-round matches the prediction from first frame %0d",
+                       est_candidates[0]));
+      simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop");
+      busy_reads = 0;
+      link_random = 0;
+
+      // streams with the estimated coefficients and with random sets
+      stream_mode = STREAM_OFF;
+      derived_stream("the estimated coefficients");
+      for (int set = 0; set < 4; set++) begin
+        random_coefs(set >= 2);
+        derived_stream($sformatf("random coefficient set %0d", set));
+      end
+      void'(load_case(case_name));
+    endtask
+
+    // Writes random ring coefficients, and random taps in every lane when
+    // asked, after the bench model.
+    static task automatic random_coefs(bit taps);
+      for (int ring = 0; ring < 32; ring++) begin
+        coef_model[ring_address(0, ring)] = 16'(int'(next_random() % 8192) - 4096);
+        coef_model[ring_address(1, ring)] = 16'('h2000 + int'(next_random() % 'h4000));
+        coef_model[ring_address(2, ring)] = 16'(int'(next_random() % 'h6000) - 'h3000);
+      end
+      for (int i = 0; i < 96; i++) begin
+        send(request(OP_WRITE, 0, 0, ring_address(i / 32, i % 32)));
+        send({16'h0000, coef_model[ring_address(i / 32, i % 32)]});
+      end
+      for (int i = 0; i < 96; i++)
+        expect_reply(OP_WRITE, ST_OK, 0, ring_address(i / 32, i % 32), "WRITE of a random coefficient");
+      if (taps)
+        for (int k = 0; k < taps_k; k++) begin
+          model_taps[k] = 16'(int'(next_random() % 'h8000) - 'h4000);
+          write_register(REG_BROADCAST + 16 + k, {16'h0000, model_taps[k]});
+        end
+    endtask
+
+    // Replaces out.hex with the decimated y of the coefficients read back,
+    // computed from the case's y = 4 s, and checks one pass of the case.
+    // Sums within 32 of a rounding step are counted, since a fault in a low
+    // adder bit shows only there.
+    static task automatic derived_stream(string what);
+      int     window [46];
+      longint sum;
+      int     near_step;
+      read_ring_coefs();
+      est_load(seen_coefs, 0);
+      near_step = 0;
+      for (int frame = 0; frame < frames; frame++) begin
+        for (int i = 0; i < 46; i++)
+          window[i] = est_y(32 * (frame + frames) - 14 + i);
+        for (int i = 0; i < 16; i++) begin
+          sum = 0;
+          for (int j = 0; j < 15; j++)
+            sum += longint'(HALFBAND[j]) * window[2 * i + 14 - j];
+          out_vec[frame][16*i +: 16] = saturate16(int'((sum + 16384) >>> 15));
+          if (((sum + 16384) & 'h7FFF) < 32)
+            near_step++;
+        end
+      end
+      acquire_stream();
+      track_frames(frames);
+      stream_mode = STREAM_OFF;
+      note($sformatf("stream with %s: %0d frames bit-exact, %0d sums near a rounding step",
+                     what, frames, near_step));
     endtask
 
     // -------------------------------------------------------------------------
@@ -2908,27 +3241,33 @@ module adcbe_tb;
   // One process a lane. Frame f's word is captured at phase_L after frame f's
   // reference edge and changes SLICE_HOLD_NS after that edge. A phase move
   // (only under slice reset) skips the frames whose edge would come too early.
+  // Around a jittered edge the high time is cut to half the spacing.
   for (genvar lane = 0; lane < 8; lane++) begin : g_slice
     initial begin : slice_clock
       int  frame;
       real rise;
+      real next_rise;
       ck_smp[lane] = 1'b0;
       slice_data[lane] = '0;
       frame = 0;
       wait (bench_started);
       forever begin
-        while (bench::reference_time(frame) + smp_phase[lane] < $realtime + 0.05)
+        while (bench::smp_edge_time(frame, lane) < $realtime + 0.05)
           frame++;
         slice_data[lane] = bench::slice_word(frame, lane);
-        rise = bench::reference_time(frame) + smp_phase[lane];
+        rise = bench::smp_edge_time(frame, lane);
         #(rise - $realtime);
         ck_smp[lane] = 1'b1;
         #(SLICE_HOLD_NS);
         frame++;
-        while (bench::reference_time(frame) + smp_phase[lane] < $realtime + period)
+        while (bench::smp_edge_time(frame, lane) < $realtime + (bench::near_jitter(frame, lane) ? 0.05 : period))
           frame++;
         slice_data[lane] = bench::slice_word(frame, lane);
-        #(rise + period - $realtime);
+        next_rise = bench::smp_edge_time(frame, lane);
+        if (next_rise - rise < 2.0 * period)
+          #((rise + next_rise) / 2.0 - $realtime);
+        else
+          #(rise + period - $realtime);
         ck_smp[lane] = 1'b0;
       end
     end
@@ -2942,7 +3281,7 @@ module adcbe_tb;
     tx_edge_count = 0;
     wait (bench_started);
     forever begin
-      next_edge = 0.37 + real'(tx_edge_count) * TX_PERIOD_NS;
+      next_edge = TX_OFFSET_NS + real'(tx_edge_count) * TX_PERIOD_NS;
       #(next_edge - $realtime);
       ck_tx = 1'b1;
       #(0.1);
@@ -3004,6 +3343,7 @@ module adcbe_tb;
     for (int lane = 0; lane < 8; lane++) begin
       rst_smp_n[lane] = 1'b0;
       smp_phase[lane] = 0.2 + 0.18 * lane;
+      jitter_frame[lane] = -1;
     end
     cfg_in_valid = 1'b0;
     cfg_in_data = '0;
@@ -3056,10 +3396,14 @@ module adcbe_tb;
     tx_edges_in_state = 0;
     tx_zero_seen = 0;
     tx_exact_count = 0;
+    tx_window_check = 0;
+    tx_low_edges = 0;
+    tx_zero_edges = 0;
     pre_cfg_in_ready = 1'b0;
     pre_cfg_out_valid = 1'b0;
     pre_cfg_out_data = '0;
     est_frozen = '0;
+    busy_reads = 0;
     bench::reset_coef_model();
     bench::set_phases(0);
 
@@ -3072,6 +3416,7 @@ module adcbe_tb;
       "collision": watchdog_ns = 200000.0;
       "bands":     watchdog_ns = 200000.0;
       "review":    watchdog_ns = 500000.0;
+      "reset_slice": watchdog_ns = 120000.0;
       default:     watchdog_ns = 60000.0;
     endcase
     bench_started = 1;

@@ -51,7 +51,10 @@ top's own eight chains. ``ck_div2_out`` is the phase reference for ``out_*`` and
 
 The through-bus passes ``tx_in_data`` through stage 1 at the west end and stage
 2 at the east end to ``tx_out_data``, two ck_tx cycles in all. Both stages are
-reset to 0 by ``rst_tx_n``. The bus meets no other logic.
+reset to 0 by ``rst_tx_n`` through one synchronizer of equal depth, so
+``tx_out_data`` reads 0 for one ck_tx cycle more than the number of edges that
+sample the reset low, and no word taken in during the reset comes out after
+it. The bus meets no other logic.
 
 
 2. Slice Inputs
@@ -207,8 +210,16 @@ others                                    1      no data, status 1
 ================  ======================  =====  =================================
 
 ESTIMATOR clear (3) empties the accumulators and restarts the sampling
-interval. It does not start or stop the estimator. The reply to CAPTURE_ARM is sent once the
-capture is armed, and completion is seen in STATUS[17].
+interval. It does not start or stop the estimator. The reply to CAPTURE_ARM is
+sent once the capture is armed, and completion is seen in STATUS[17].
+
+A WRITE always takes two words, whatever its status, and every other opcode,
+an unknown one included, takes one. A reply with a status other than 0 carries
+no data words. CAPTURE_READ checks its arguments (status 2) before it checks
+for a running capture (status 3). BAND_STORE, BAND_LOAD and ESTIMATOR reply
+once the operation has been carried out. A WRITE to lane index 13, directly or
+by broadcast (0x10D), replies status 2 and changes nothing, while the reserved
+lane indices reply status 0, ignore writes and read 0.
 
 4.4 Status codes
 ----------------
@@ -345,6 +356,13 @@ Bit     Name              Meaning
                           cycle of the ck_div2 period
 3       slice in reset    the slice reset is seen on the read side
 ======  ================  ===================================================
+
+A lane locks once 16 consecutive pointer samples agree, so it never shows
+locked within 30 ck_core cycles of the restart after ``div_sync``. A single
+sample that disagrees with the locked base sets the guard flag. The measured
+half changes only after 16 consecutive ck_div2 periods disagree with it, and
+it is defined only for ck_smp edges more than the 0.2 ns guard band away from
+the middle ck_core edge of the period.
 
 
 7. Datapath Numerics

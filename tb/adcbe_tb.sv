@@ -685,7 +685,8 @@ module adcbe_tb;
       end
       if (first_ready_watch && first_ready_edge < 0 && pre_cfg_in_ready === 1'b1)
         first_ready_edge = edge_count;
-      if (pre_cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1) begin
+      // No reply is taken before the core reset has acted on the link
+      if (outputs_defined && pre_cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1) begin
         if ($isunknown(pre_cfg_out_data))
           report_error($sformatf("reply word with unknown bits %h", pre_cfg_out_data));
         link_replies.push_back(pre_cfg_out_data);

@@ -73,6 +73,7 @@ module adcbe_lane
   adcbe_lane_reset u_reset (
     .ck_smp    (ck_smp_root),
     .ck_core   (ck_core),
+    .core_rst  (core_rst),
     .smp_rst_n (smp_rst_n),
     .div_sync  (div_sync),
     .smp_rst   (smp_rst),

@@ -5,6 +5,7 @@
 module adcbe_lane_reset (
   input  logic ck_smp,
   input  logic ck_core,
+  input  logic core_rst,
   input  logic smp_rst_n,
   input  logic div_sync,
   output logic smp_rst,
@@ -65,7 +66,9 @@ module adcbe_lane_reset (
   end
 
   always_ff @(posedge ck_core) begin
-    if (div_sync_q) begin
+    if (core_rst) begin
+      restart_count_q <= 3'd0;
+    end else if (div_sync_q) begin
       restart_count_q <= 3'd4;
     end else if (restart_count_q != 3'd0) begin
       restart_count_q <= restart_count_q - 3'd1;

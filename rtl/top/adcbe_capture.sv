@@ -164,6 +164,7 @@ module adcbe_capture (
 
   adcbe_capture_ram u_capture_west (
     .clk   (ck_core),
+    .rst   (core_rst),
     .ce    (west_ce_q),
     .we    (west_we_q),
     .addr  (west_addr_q),
@@ -173,6 +174,7 @@ module adcbe_capture (
 
   adcbe_capture_ram u_capture_east (
     .clk   (ck_core),
+    .rst   (core_rst),
     .ce    (east_ce_q),
     .we    (east_we_q),
     .addr  (east_addr_q),

@@ -4,6 +4,7 @@
 
 module adcbe_capture_ram (
   input  logic         clk,
+  input  logic         rst,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -26,8 +27,16 @@ module adcbe_capture_ram (
   logic [127:0] wdata_q;
 
   always_ff @(posedge clk) begin
-    ce_q    <= ce;
-    we_q    <= we;
+    if (rst) begin
+      ce_q <= 1'b0;
+      we_q <= 1'b0;
+    end else begin
+      ce_q <= ce;
+      we_q <= we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     addr_q  <= addr;
     wdata_q <= wdata;
   end
@@ -57,7 +66,14 @@ module adcbe_capture_ram (
   logic [127:0] rdata_q;
 
   always_ff @(posedge clk) begin
-    read_q <= ce_q && !we_q;
+    if (rst) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= ce_q && !we_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (read_q) begin
       rdata_q <= rd_out;
     end

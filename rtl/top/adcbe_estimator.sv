@@ -278,6 +278,7 @@ module adcbe_estimator (
 
   adcbe_estimator_ram u_ram0 (
     .clk           (ck_div4),
+    .rst           (core_rst),
     .read_enable   (ram_read_enable),
     .read_address  (ram_read_address0),
     .read_data     (read_data0),
@@ -288,6 +289,7 @@ module adcbe_estimator (
 
   adcbe_estimator_ram u_ram1 (
     .clk           (ck_div4),
+    .rst           (core_rst),
     .read_enable   (ram_read_enable),
     .read_address  (ram_read_address1),
     .read_data     (read_data1),

@@ -4,6 +4,7 @@
 
 module adcbe_estimator_ram (
   input  logic        clk,
+  input  logic        rst,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [47:0] read_data,
@@ -27,9 +28,17 @@ module adcbe_estimator_ram (
   logic [47:0] write_data_q;
 
   always_ff @(posedge clk) begin
-    read_enable_q   <= read_enable;
+    if (rst) begin
+      read_enable_q  <= 1'b0;
+      write_enable_q <= 1'b0;
+    end else begin
+      read_enable_q  <= read_enable;
+      write_enable_q <= write_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     read_address_q  <= read_address;
-    write_enable_q  <= write_enable;
     write_address_q <= write_address;
     write_data_q    <= write_data;
   end
@@ -62,7 +71,14 @@ module adcbe_estimator_ram (
   logic [47:0] read_data_q;
 
   always_ff @(posedge clk) begin
-    read_q <= read_enable_q;
+    if (rst) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= read_enable_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (read_q) begin
       read_data_q <= rd_out;
     end

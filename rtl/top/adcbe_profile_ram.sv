@@ -4,6 +4,7 @@
 
 module adcbe_profile_ram (
   input  logic        clk,
+  input  logic        rst,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -24,8 +25,16 @@ module adcbe_profile_ram (
   logic [63:0] write_data_q;
 
   always_ff @(posedge clk) begin
-    enable_q     <= enable;
-    write_q      <= write;
+    if (rst) begin
+      enable_q <= 1'b0;
+      write_q  <= 1'b0;
+    end else begin
+      enable_q <= enable;
+      write_q  <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     address_q    <= address;
     write_data_q <= write_data;
   end
@@ -53,7 +62,14 @@ module adcbe_profile_ram (
   logic [63:0] read_data_q;
 
   always_ff @(posedge clk) begin
-    read_q <= enable_q && !write_q;
+    if (rst) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= enable_q && !write_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (read_q) begin
       read_data_q <= rd_out;
     end

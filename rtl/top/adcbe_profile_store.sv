@@ -58,6 +58,7 @@ module adcbe_profile_store #(
   for (genvar m = 0; m < 2; m++) begin : g_ram
     adcbe_profile_ram u_profile_ram (
       .clk        (ck_div2),
+      .rst        (core_rst),
       .enable     (ram_enable_q[m]),
       .write      (ram_write_q),
       .address    (ram_address_q),

@@ -59,8 +59,13 @@ module adcbe_registers #(
   logic [7:0] lane_guard_q;
 
   always_ff @(posedge ck_div2) begin
-    lane_locked_q <= lane_locked;
-    lane_guard_q  <= lane_guard;
+    if (core_rst) begin
+      lane_locked_q <= 8'd0;
+      lane_guard_q  <= 8'd0;
+    end else begin
+      lane_locked_q <= lane_locked;
+      lane_guard_q  <= lane_guard;
+    end
   end
 
   // ------------------------------------------------------------------------

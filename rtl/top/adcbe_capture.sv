@@ -217,10 +217,31 @@ module adcbe_capture (
     end
   end
 
+  // Each end takes its own copy of the load enable and slot a cycle ahead,
+  // so that no single flop steers registers at both ends of the die.
+  logic       west_load_q;
+  logic       east_load_q;
+  logic [1:0] west_slot_q;
+  logic [1:0] east_slot_q;
+
   always_ff @(posedge ck_core) begin
-    if (read_stage_q[READ_STAGES-2]) begin
-      west_word_q <= west_rdata[32 * read_slot_q[READ_STAGES-2][1:0] +: 32];
-      east_word_q <= east_rdata[32 * read_slot_q[READ_STAGES-2][1:0] +: 32];
+    if (core_rst) begin
+      west_load_q <= 1'b0;
+      east_load_q <= 1'b0;
+    end else begin
+      west_load_q <= read_stage_q[READ_STAGES-3];
+      east_load_q <= read_stage_q[READ_STAGES-3];
+    end
+    west_slot_q <= read_slot_q[READ_STAGES-3][1:0];
+    east_slot_q <= read_slot_q[READ_STAGES-3][1:0];
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (west_load_q) begin
+      west_word_q <= west_rdata[32 * west_slot_q +: 32];
+    end
+    if (east_load_q) begin
+      east_word_q <= east_rdata[32 * east_slot_q +: 32];
     end
     if (read_stage_q[READ_STAGES-1]) begin
       word_q <= read_slot_q[READ_STAGES-1][2] ? east_word_q : west_word_q;

@@ -67,10 +67,11 @@ set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # scan_en is static while the functional clocks run, and its input delay
-  # is on ck_core. Into the asynchronous domains it gets the bound of an
-  # asynchronous input, so the flow does not buffer it against ck_core.
-  set scan_enable_clocks [get_clocks {ck_tx ck_smp*}]
+  # scan_en is static while the functional clocks run. In the flow it gets
+  # the bound of an asynchronous input into every clock, so that its buffer
+  # tree is not raced against one ck_core cycle. Shift timing is signed off
+  # in the shift mode, where scan_en is a case-analysis constant.
+  set scan_enable_clocks [all_clocks]
   set_max_delay -ignore_clock_latency 1882.36 -from [get_ports scan_en] -to $scan_enable_clocks
   set_false_path -hold -from [get_ports scan_en] -to $scan_enable_clocks
 }

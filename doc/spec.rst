@@ -610,7 +610,16 @@ than data delay there. In shift mode the top's ports take 3.0 ns and leave
 1 ns between a top port and a lane pin.
 
 
-8. References
+8. RTL Freeze
+=============
+
+The RTL is frozen at commit fa53934, after coverage of lines and branches
+passed at both levels and the mutant bars were met (29 of 30 drawn and 15 of
+20 in control logic at each level). A later RTL change needs a reason from a
+report, a review or a failing test, cited in its commit message.
+
+
+9. References
 =============
 
 - "Coordinated blind calibration for time interleaved ADCs", section 2

@@ -40,8 +40,8 @@ Port                    Width  Dir  Clock        Edge      Function
 ``scan_clk``            1      in                north     100 MHz shift clock
 ``scan_en``             1      in   scan_clk     north     1 selects shift
 ``scan_mode``           1      in                north     1 selects shift mode clocking
-``scan_in``             56     in   scan_clk     north     chain inputs
-``scan_out``            56     out  scan_clk     north     chain outputs
+``scan_in``             58     in   scan_clk     north     chain inputs
+``scan_out``            58     out  scan_clk     north     chain outputs
 ======================  =====  ===  ===========  ========  ===================================
 
 The slice ports of lane L sit below lane L in slice order. Top ``scan_in[6L+i]``
@@ -279,7 +279,7 @@ and ignore writes.
 Register       Bits       Field
 =============  =========  ====================================================
 CONFIG         [7:0]      DIFF_TAPS
-CONFIG         [15:8]     scan chains (56)
+CONFIG         [15:8]     scan chains (58)
 STATUS         [7:0]      lane L locked, bit L
 STATUS         [15:8]     lane L guard flag, bit 8+L
 STATUS         [16]       capture running, from CAPTURE_ARM until it completes
@@ -703,7 +703,7 @@ its direct and relayed samples cross that wrap.
 12.4 Scan
 ---------
 
-The lane has six chains and the top eight, 56 in all, each of at most 1,000
+The lane has six chains and the top ten, 58 in all, each of at most 1,000
 flops. ``scan_out`` is tied to 0 in the RTL, and the chains are stitched in
 the layout flow. With ``scan_mode`` high the lane clocks every flop from its
 ck_core pin, which carries ``scan_clk``.

@@ -36,7 +36,7 @@ proc microns {value} {
 
 set targets [dict create \
   lane [dict create utilization 58.0 top_layer M5 supply_layer M5 chains 6 channel 0.0] \
-  top  [dict create utilization 52.0 top_layer M7 supply_layer M9 chains 8 channel 10.0]]
+  top  [dict create utilization 52.0 top_layer M7 supply_layer M9 chains 10 channel 10.0]]
 set target [dict get $targets $level]
 set utilization_low  [expr {[dict get $target utilization] - 6.0}]
 set utilization_high [expr {[dict get $target utilization] + 4.0}]

@@ -54,7 +54,7 @@ module adcbe_divider_tb;
   logic         out_valid;
   logic         ck_div2_out;
   logic [383:0] tx_out_data;
-  logic [55:0]  scan_out;
+  logic [57:0]  scan_out;
 
   adcbe dut (
     .ck_core       (ck_core),

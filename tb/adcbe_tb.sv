@@ -35,8 +35,8 @@ module adcbe_tb;
   logic           scan_clk;
   logic           scan_en;
   logic           scan_mode;
-  logic [55:0]    scan_in;
-  logic [55:0]    scan_out;
+  logic [57:0]    scan_in;
+  logic [57:0]    scan_out;
 
   adcbe dut (
     .ck_core       (ck_core),
@@ -1109,7 +1109,7 @@ module adcbe_tb;
       first_ready_watch = 0;
       read_register(REG_CONFIG, value);
       diff_taps = int'(value[7:0]);
-      if (value[31:16] !== 16'h0000 || value[15:8] !== 8'd56 || diff_taps < 6 || diff_taps > 12
+      if (value[31:16] !== 16'h0000 || value[15:8] !== 8'd58 || diff_taps < 6 || diff_taps > 12
           || diff_taps % 2 != 0) begin
         report_error($sformatf("CONFIG reads %h", value));
         diff_taps = 8;
@@ -1885,7 +1885,7 @@ module adcbe_tb;
       send(request(OP_READ, 0, 0, REG_EST_ROUNDS));
       send(request(OP_READ, 0, 0, REG_BAND_VALID));
       expect_read(REG_ID, ID_VALUE, '1, "ID");
-      expect_read(REG_CONFIG, {16'h0000, 8'd56, 8'(diff_taps)}, '1, "CONFIG");
+      expect_read(REG_CONFIG, {16'h0000, 8'd58, 8'(diff_taps)}, '1, "CONFIG");
       expect_read(REG_STATUS, 32'h0000_00FF, 32'hFFFF_FFFF, "STATUS");
       expect_read(REG_EST_CTRL, 32'h0000_8707, '1, "EST_CTRL");
       expect_read(REG_EST_STEP, 32'h0001_0101, '1, "EST_STEP");

@@ -16,8 +16,8 @@ package adcbe_pkg;
 
   // Scan chains
   localparam int LANE_SCAN_CHAINS = 6;
-  localparam int TOP_SCAN_CHAINS  = 8;
-  localparam int SCAN_CHAINS      = 56;
+  localparam int TOP_SCAN_CHAINS  = 10;
+  localparam int SCAN_CHAINS      = 58;
 
   // Sample widths
   localparam int RING_WORD_W      = 13;

@@ -47,9 +47,9 @@ module adcbe (
   input  logic         scan_en,
   input  logic         scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [55:0]  scan_in,
+  input  logic [57:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [55:0]  scan_out
+  output logic [57:0]  scan_out
 );
 
   localparam int DIFF_TAPS = adcbe_pkg::DIFF_TAPS_BUILD;
@@ -343,9 +343,9 @@ module adcbe (
     .scan_out     (scan_out[47:42])
   );
 
-  // The top's own chains are stitched by the flow, so scan_in[55:48] has no
+  // The top's own chains are stitched by the flow, so scan_in[57:48] has no
   // load in the RTL.
-  assign scan_out[55:48] = '0;
+  assign scan_out[57:48] = '0;
 
   // ==========================================================================
   // Lane output registers

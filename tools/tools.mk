@@ -36,6 +36,11 @@ drop_scan_outputs   = sed -e '/^ *scan_out,$$/d' \
 # Simulation
 SIMULATE       = poppy sim
 
+# Own checks
+OWN_CHECK_THREADS ?= 4
+TIMING_SESSION     = $(LAYOUT_EXE) -exit -no_init -threads $(OWN_CHECK_THREADS)
+SCAN_SIMULATE      = $(SIMULATE) --threads $(OWN_CHECK_THREADS)
+
 # Versions, for the README
 tool-versions:
 	@gatesyn --version

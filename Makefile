@@ -110,14 +110,18 @@ TOP_NETLIST := $(TOP_SYNTH)/adcbe.v
 TOP_WORK    := $(CURDIR)/$(BUILD)/top/flow
 TOP_RESULTS := $(TOP_WORK)/results/asap7/adcbe/base
 TOP_PLACED  := $(TOP_RESULTS)/3_place.def
+TOP_FINAL   := $(BUILD)/top/final
+TOP_ROUTED  := $(TOP_FINAL)/adcbe.def
 LANE_VIEWS  := $(LANE_ABSTRACT)/adcbe_lane.lef $(LANE_ABSTRACT)/adcbe_lane.slow.lib
 
 $(eval $(call stamp,top-synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE_VIEWS)))
 $(eval $(call stamp,top-place,$(TOP_NETLIST) $(TOP_SDC) $(wildcard flow/top/*) $(COMMON_FLOW) $(LANE_VIEWS)))
+$(eval $(call stamp,top-route,$(TOP_PLACED) $(TOP_SDC) $(wildcard flow/top/*) $(ROUTE_FLOW) $(LANE_ROUTED)))
 
-.PHONY: top-synth top-place
+.PHONY: top-synth top-place top-route
 top-synth: $(TOP_NETLIST)
 top-place: $(TOP_PLACED)
+top-route: $(TOP_ROUTED)
 
 # The lane stays a black box, timed by its slow abstract view. Its RTL is
 # read only for the ports and the parameter that the top sets.
@@ -126,6 +130,10 @@ $(TOP_NETLIST): $(BUILD)/stamps/top-synth.sha
 
 $(TOP_PLACED): $(BUILD)/stamps/top-place.sha
 	$(call layout_run,top,$(TOP_WORK),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC))
+
+# The lane's GDS is merged into the top's
+$(TOP_ROUTED): $(BUILD)/stamps/top-route.sha
+	$(call route_run,top,$(TOP_WORK),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FINAL),adcbe)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -257,7 +265,7 @@ endef
 # Placement reports
 # ----------------------------------------------------------------------------
 
-.PHONY: lane-report lane-route-report top-report
+.PHONY: lane-report lane-route-report top-report top-route-report
 lane-report: $(LANE_PLACED)
 	$(call place_report,$(LANE_RESULTS),,,$(BUILD)/lane/place_report.txt)
 
@@ -268,6 +276,11 @@ lane-route-report: $(LANE_ROUTED)
 top-report: $(TOP_PLACED)
 	$(call place_report,$(TOP_RESULTS),$(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib,\
 	  $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.fast.lib,$(BUILD)/top/place_report.txt)
+
+top-route-report: $(TOP_ROUTED)
+	$(call place_report,$(TOP_RESULTS),$(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib,\
+	  $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.fast.lib,$(BUILD)/top/route_report.txt,6_final,\
+	  SPEF_FILE=$(TOP_RESULTS)/6_final.spef,$(TOP_SDC))
 
 # Arguments after the report file: the stage (3_place by default), extra
 # settings and the SDC, for a routed database.
@@ -369,13 +382,136 @@ ci:
 	test "$$failed" -eq 0
 
 # ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# What the sign-off command does not measure: flat timing across the
+# hierarchy with the crossing report, skew and insertion delay, the
+# floorplan figures and IR split, scan shift through every chain and the
+# divider simulation. They read what the routed builds left and build
+# nothing, so a missing input fails its check.
+
+OWN_DIR        := $(BUILD)/own
+LANE_FLAT_V    ?= $(LANE_RESULTS)/6_final.v
+LANE_FLAT_SPEF ?= $(LANE_RESULTS)/6_final.spef
+TOP_FLAT_V     ?= $(TOP_RESULTS)/6_final.v
+TOP_FLAT_SPEF  ?= $(TOP_RESULTS)/6_final.spef
+LANE_FUNC_SDC  ?= constraints/adcbe_lane.func.sdc
+LANE_SHIFT_SDC ?= constraints/adcbe_lane.shift.sdc
+TOP_FUNC_SDC   ?= constraints/adcbe.func.sdc
+TOP_SHIFT_SDC  ?= constraints/adcbe.shift.sdc
+LANE_FINAL_DEF ?= $(LANE_ROUTED)
+TOP_FINAL_DEF  ?= $(TOP_ROUTED)
+LANE_SIGNOFF   := $(BUILD)/signoff/adcbe_lane
+TOP_SIGNOFF    := $(BUILD)/signoff/adcbe
+
+.PHONY: own-checks lane-flat-timing top-flat-timing lane-floorplan-figures top-floorplan-figures \
+        lane-scan-shift top-scan-shift divider-sim
+
+# Flat timing
+# One session a mode and corner, then the report over all four.
+define flat_timing
+mkdir -p $(2)
+for mode in func shift; do \
+  for corner in SS FF; do \
+    sdc=$(3); [ $$mode = shift ] && sdc=$(4); \
+    LEVEL=$(1) MODE=$$mode CORNER=$$corner SDC_FILE=$$sdc NETLIST=$(5) SPEF=$(6) \
+    LANE_NETLIST=$(LANE_FLAT_V) LANE_SPEF=$(LANE_FLAT_SPEF) EXTRA_LIBS="$(7)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) RESULT_FILE=$(2)/$${mode}_$$corner.txt \
+      $(TIMING_SESSION) flow/signoff/flat_timing.tcl > $(2)/$${mode}_$$corner.log 2>&1 || \
+      { grep -E '^(ERROR|\[ERROR)' $(2)/$${mode}_$$corner.log; rm -f $(2)/$${mode}_$$corner.txt; }; \
+  done; \
+done; \
+tclsh flow/signoff/timing_report.tcl $(1) $(2) func=$(3) shift=$(4)
+endef
+
+lane-flat-timing:
+	$(call flat_timing,lane,$(OWN_DIR)/lane,$(LANE_FUNC_SDC),$(LANE_SHIFT_SDC),$(LANE_FLAT_V),$(LANE_FLAT_SPEF),)
+
+top-flat-timing:
+	$(call flat_timing,top,$(OWN_DIR)/top,$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(TOP_FLAT_V),$(TOP_FLAT_SPEF),$(SRAM_LIBS))
+
+# Floorplan figures
+# The floorplan check of the placed design runs again on the routed DEF
+# for the channels and chains, and the figures script adds the region
+# utilization, SLVT share and IR split.
+define floorplan_figures
+mkdir -p $(OWN_DIR)/$(1)
+status=0; \
+LEVEL=$(1) DEF_FILE=$(2) CONFIG_FILE=flow/$(1)/config.mk LEF_FILES="$(3)" \
+  openroad -no_splash -exit flow/check_floorplan.tcl > $(OWN_DIR)/$(1)/check_floorplan.log 2>&1 || status=1; \
+grep -E '^(FAIL|check_floorplan)' $(OWN_DIR)/$(1)/check_floorplan.log || echo "FAIL  check_floorplan did not run"; \
+LEVEL=$(1) DEF_FILE=$(2) LEF_FILES="$(3)" \
+  LANE_REPORT=$(LANE_SIGNOFF)/report.json LANE_GDS=$(LANE_FINAL)/adcbe_lane.gds \
+  TOP_REPORT=$(TOP_SIGNOFF)/report.json TOP_GDS=$(TOP_FINAL)/adcbe.gds \
+  openroad -no_splash -exit flow/signoff/floorplan_figures.tcl > $(OWN_DIR)/$(1)/floorplan_figures.log 2>&1 || status=1; \
+grep -E '^(pass|MISS|floorplan_figures)' $(OWN_DIR)/$(1)/floorplan_figures.log; \
+exit $$status
+endef
+
+lane-floorplan-figures:
+	$(call floorplan_figures,lane,$(LANE_FINAL_DEF),$(LANE_LEFS))
+
+top-floorplan-figures:
+	$(call floorplan_figures,top,$(TOP_FINAL_DEF),$(TOP_LEFS))
+
+# Scan shift
+lane-scan-shift:
+	SIMULATE="$(SCAN_SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  flow/signoff/scan_shift.sh lane $(OWN_DIR)/scan_lane $(LANE_FLAT_V)
+
+top-scan-shift:
+	SIMULATE="$(SCAN_SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  flow/signoff/scan_shift.sh top $(OWN_DIR)/scan_top $(TOP_FLAT_V) $(LANE_FLAT_V)
+
+divider-sim:
+	tools/run_divider_sim.sh
+
+# Every check runs even when an earlier one failed
+OWN_CHECKS := lane-flat-timing top-flat-timing lane-floorplan-figures top-floorplan-figures \
+              lane-scan-shift top-scan-shift divider-sim
+
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL  $$check"; }; \
+	done; \
+	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from its sources to GDS, then the sign-off command on each
+# level (lane first, because the top's levels check reads the lane's run)
+# and the own checks. Every step runs, and the target fails if any failed.
+
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	step() { "$$@" || { failed=$$((failed + 1)); echo "FAIL  $$*"; }; }; \
+	step $(MAKE) --no-print-directory lane-route; \
+	step $(MAKE) --no-print-directory lane-abstract; \
+	step $(MAKE) --no-print-directory top-route; \
+	step signoff run signoff/adcbe_lane.toml --out $(LANE_SIGNOFF); \
+	step signoff run signoff/adcbe.toml --out $(TOP_SIGNOFF); \
+	step $(MAKE) --no-print-directory own-checks; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Help
 # ----------------------------------------------------------------------------
 
 .PHONY: help
 help:
-	@echo "Stages:   lane-synth lane-place lane-route lane-abstract top-synth top-place"
+	@echo "Stages:   lane-synth lane-place lane-route lane-abstract top-synth top-place top-route"
 	@echo "Checks:   lane-equiv lane-equiv-placed top-equiv top-equiv-placed"
 	@echo "          lane-check top-check lane-place-check lane-report top-report"
+	@echo "          lane-route-report top-route-report"
+	@echo "Own:      own-checks lane-flat-timing top-flat-timing lane-floorplan-figures"
+	@echo "          top-floorplan-figures lane-scan-shift top-scan-shift divider-sim"
+	@echo "Sign-off: signoff"
 	@echo "CI:       ci"
 	@echo "Pictures: images"

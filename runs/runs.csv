@@ -16,3 +16,12 @@ lane-05,2026-12-21,lane,detailed placement,0.0,0.0,-36.9,0.100,-,2362.5,14925
 top-10,2026-12-21,top,detailed placement,-715.9,-553591.5,-1.5,0.094,-,6890.2,52562
 lane-06,2026-12-21,lane,GDS,0.0,0.0,-2.4,0.000,0,3153.9,20223
 lane-07,2026-12-21,lane,GDS,0.0,0.0,12.7,0.000,0,3154.6,20235
+top-11,2026-12-21,top,detailed placement,-977.6,-111589.3,-1.4,0.094,-,7968.9,60052
+top-12,2026-12-21,top,detailed placement,-826.2,-1131444.9,5.6,-,-,8016.1,61908
+top-13,2026-12-21,top,detailed placement,-548.3,-125435.0,-3.2,0.097,-,7462.6,55098
+top-14,2026-12-21,top,GDS,-348.7,-55629.1,5.3,-,0,8813.7,64121
+top-15,2026-12-21,top,GDS,-17.2,-326.4,12.7,-,0,8693.8,66879
+top-16,2026-12-21,top,GDS,-9.9,-73.1,9.6,-,0,8784.9,67054
+top-17,2026-12-21,top,GDS,-15.3,-144.5,11.4,-,0,8508.6,63282
+top-18,2026-12-21,top,GDS,-40.6,-393.1,14.7,-,0,9141.6,68800
+top-19,2026-12-21,top,GDS,-7.7,-18.1,14.5,-,0,9065.2,67848

@@ -18,7 +18,8 @@ SRAM_LEFS   = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 SRAM_LIBS   = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_ABSTRACT)/adcbe_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib
-export GDS_ALLOW_EMPTY = fake.*|adcbe_lane
+export ADDITIONAL_GDS  = $(LANE_ABSTRACT)/../final/adcbe_lane.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # Libraries
 export ASAP7_USE_VT   = LVT RVT SLVT
@@ -47,7 +48,43 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
+# The through-bus and wrap repeaters are set in the channels first.
 export PLACE_DENSITY                 = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(DESIGN_DIR)/repeaters.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/../common/vt_report.tcl
 export SKIP_REPORT_METRICS           = 1
+
+# Clock tree
+# One ck_core tree reaches the lanes' clock pins, which count with their
+# insertion delay from the lane view, and the top's registers, with the
+# ck_div2 and ck_div4 gates as branches. The SRAM clock pins join the
+# register tree after it is built (pre_cts.tcl, post_cts.tcl).
+export PRE_CTS_TCL            = $(DESIGN_DIR)/pre_cts.tcl
+export CTS_ARGS               = -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
+export BLOCK_SDC_FILE         = $(SDC_FILE)
+
+# Repair
+# Setup is repaired to 30 ps in hand, because the decimator's adder trees
+# lose 50 to 90 ps from placement estimates to the global routes of the
+# band.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 30
+
+# Global route
+# The router's own repair after global routing cut 10,587 long top nets
+# with 28,586 buffers, which no limit asks for, so it is skipped. Setup
+# and then hold in both modes are repaired on the global routes by the
+# hook instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/global_route.tcl
+export BLOCK_SHIFT_SDC_FILE   = $(SDC_FILE:.func.sdc=.shift.sdc)
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/detail_route.tcl
+
+# Finishing
+export USE_FILL              = 0
+export PRE_FINAL_REPORT_TCL  = $(DESIGN_DIR)/final_report.tcl

@@ -105,13 +105,7 @@ foreach inst [concat $lanes $captures $profiles $estimates] {
 # stages, on repeated M6 and M7 wires. The gates that drive the stage
 # flops' D pins (the reset gating) join them, or the reset and the data
 # both run to the middle of the die and back.
-proc shoulder_group {block name pattern left right bottom top} {
-  set unit [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $unit)}] [expr {round($bottom * $unit)}] \
-    [expr {round($right * $unit)}] [expr {round($top * $unit)}]
-  set group [odb::dbGroup_create $region $name]
+proc bus_stage {block pattern} {
   set members {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
@@ -119,7 +113,6 @@ proc shoulder_group {block name pattern left right bottom top} {
     }
   }
   foreach inst $members {
-    $group addInst $inst
     set d_pin [$inst findITerm D]
     if {$d_pin eq "NULL" || [$d_pin getNet] eq "NULL"} {
       continue
@@ -127,16 +120,62 @@ proc shoulder_group {block name pattern left right bottom top} {
     foreach iterm [[$d_pin getNet] getITerms] {
       set driver [$iterm getInst]
       if {[$iterm isOutputSignal] && ![[$driver getMaster] isSequential] &&
-          [$driver getGroup] eq "NULL"} {
-        $group addInst $driver
+          [lsearch -exact $members $driver] < 0} {
+        lappend members $driver
       }
     }
   }
-  utl::info FLW 931 "$name: [llength [$group getInsts]] instances"
+  return $members
 }
 
-set lane_gap 1.0
-shoulder_group $block bus_west *u_through_bus.*west* $core_left [expr {$lane_left - $lane_gap}] \
-  $core_bottom $core_top
-shoulder_group $block bus_east *u_through_bus.*east* [expr {$lane_right + $lane_gap}] $core_right \
-  $core_bottom $core_top
+# A region fences out every other cell as well, so a stage gets a strip
+# along its die edge sized to its own cells, below the shoulder macros.
+# Full-height shoulder regions left the macro-side logic about half the
+# free rows and failed legalization. Below the macros the bus also keeps
+# clear of the capture macro's pin channel, where global routing ran out
+# of M6 tracks.
+set bus_utilization 0.40
+set bus_gap         1.0
+
+foreach side {west east} pattern {*u_through_bus.*west* *u_through_bus.*east*} index {0 1} {
+  set members [bus_stage $block $pattern]
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+  }
+
+  set lowest $core_top
+  foreach macro [list [lindex $captures $index] [lindex $profiles $index] [lindex $estimates $index]] {
+    set lowest [expr {min($lowest, double([[$macro getBBox] yMin]) / $unit)}]
+  }
+  set top [expr {$lowest - $bus_gap}]
+  set height [expr {$top - $core_bottom}]
+  set width [expr {ceil($area / $bus_utilization / $height / $site_width) * $site_width}]
+  if {$side eq "west"} {
+    set left  $core_left
+    set right [expr {$core_left + $width}]
+  } else {
+    set left  [expr {$core_right - $width}]
+    set right $core_right
+  }
+
+  foreach inst [concat $captures $profiles $estimates] {
+    set box [$inst getBBox]
+    if {[$box xMin] < round($right * $unit) && [$box xMax] > round($left * $unit) &&
+        [$box yMin] < round($top * $unit)} {
+      utl::error FLW 933 "bus_$side strip runs into [$inst getName]"
+    }
+  }
+
+  set region [odb::dbRegion_create $block bus_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $unit)}] [expr {round($core_bottom * $unit)}] \
+    [expr {round($right * $unit)}] [expr {round($top * $unit)}]
+  set group [odb::dbGroup_create $region bus_$side]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 931 [format "bus_%s: %d instances, %.0f um2, strip %.2f x %.2f um" \
+    $side [llength $members] $area $width $height]
+}

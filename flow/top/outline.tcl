@@ -5,8 +5,9 @@
 # The width is eight lane widths and seven channels between two shoulders.
 # The height is the south rows, the lane height and a band that brings the
 # top's own region (the core less the lanes) to 52% utilization by its
-# cells, at scan size and with 8% for repair, and its macros. The band is
-# never under 10 um, the room that the north pins and the lane gathers need.
+# cells, at scan size and with the repair share below, and its macros. The
+# band is never under 10 um, the room that the north pins and the lane
+# gathers need.
 
 source [file join [file dirname [info script]] dimensions.tcl]
 source [file join [file dirname [info script]] .. common cell_area.tcl]
@@ -15,7 +16,9 @@ set unit  [$block getDbUnitsPerMicron]
 
 # Targets
 set utilization  0.52
-set repair_share 0.08
+# Repair at the top adds 40% to 55% of the synthesized area by placement,
+# because of the nets that cross the die, against 8% in the lane.
+set repair_share 0.50
 set least_band   10.0
 
 # Lanes

@@ -17,8 +17,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.0   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.0   -pitch 25.0 -offset 6.0
+
+# The mesh pitches were halved after sign-off read 2.01% (VDD) and 2.14%
+# (VSS) of static drop at the top, against its 2% share.
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.0   -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.0   -pitch 12.5 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

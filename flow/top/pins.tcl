@@ -30,11 +30,15 @@ set_io_pin_constraint -pin_names [port_names ck_core] \
   -region bottom:[expr {$channel_centre - 0.5}]-[expr {$channel_centre + 0.5}]
 lappend south {*}[port_names ck_core]
 
-# West and east: through-bus
+# West and east: through-bus, beside the strip of its stage
 set west [concat [port_names ck_tx] [port_names rst_tx_n] [port_names tx_in_data*]]
 set east [port_names tx_out_data*]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
+foreach edge {left right} region {bus_west bus_east} names [list $west $east] {
+  set box [lindex [[$block findRegion $region] getBoundaries] 0]
+  set low  [expr {double([$box yMin]) / $unit}]
+  set high [expr {double([$box yMax]) / $unit}]
+  set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+}
 
 # North: stream, link, resets and scan
 set north {}

@@ -46,21 +46,24 @@ the bench at the given DIFF_TAPS. The findings are listed below.
 |                | relay cycle was not budgeted.            |          |                                          | tb/run_taps.sh (DIFF_TAPS  |
 |                |                                          |          |                                          | 8 and 10)                  |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| R7             | Flop dividers put ck_div2 about 855 ps   | High     | Dividers gate the ck_core tree, balanced | Skew and insertion script  |
-|                | from the port and 300 ps after ck_core   |          | with ck_core.                            | (not yet existing)         |
-|                | at the serializer.                       |          |                                          |                            |
+| R7             | Flop dividers put ck_div2 about 855 ps   | High     | Dividers gate the ck_core tree, balanced | make lane-flat-timing,     |
+|                | from the port and 300 ps after ck_core   |          | with ck_core.                            | top-flat-timing (skew and  |
+|                | at the serializer.                       |          |                                          | insertion delay, flat at   |
+|                |                                          |          |                                          | SS and FF)                 |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| R8             | In shift mode the top's divided clocks   | Medium   | Divider gates held open by scan_mode.    | Scan shift simulation (not |
-|                | ran at a half and a quarter of scan_clk. |          |                                          | yet existing); shift-mode  |
-|                |                                          |          |                                          | timing at sign-off         |
+| R8             | In shift mode the top's divided clocks   | Medium   | Divider gates held open by scan_mode.    | make lane-scan-shift,      |
+|                | ran at a half and a quarter of scan_clk. |          |                                          | top-scan-shift (every      |
+|                |                                          |          |                                          | chain); shift-mode timing  |
+|                |                                          |          |                                          | at sign-off                |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-| R9             | About 450 unrepeated M6 runs of 396 um   | Medium   | 4 um channels with rows. No run over the | Top global route slew      |
-|                | over the lanes had 360 ps slew against   |          | lanes above 150 um.                      | report (not yet existing); |
-|                | 320 ps.                                  |          |                                          | sign-off electrical check  |
+| R9             | About 450 unrepeated M6 runs of 396 um   | Medium   | 4 um channels with rows. No run over the | Sign-off electrical check  |
+|                | over the lanes had 360 ps slew against   |          | lanes above 150 um.                      | (slew at SS) on the routed |
+|                | 320 ps.                                  |          |                                          | top                        |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R10            | Liberty macro areas put the top at 53%   | Medium   | LEF footprints, south rows, die about    | flow/check_floorplan.tcl   |
-|                | and left no rows for south port buffers. |          | 500 x 124 um, resized after synthesis.   | (make lane-check, top-     |
-|                |                                          |          |                                          | check)                     |
+|                | and left no rows for south port buffers. |          | 500 x 124 um, resized after synthesis.   | (make lane-check,          |
+|                |                                          |          |                                          | top-check); make           |
+|                |                                          |          |                                          | top-floorplan-figures      |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | Second review, | After a core reset the dividers          | High     | Input frame_sync. div_sync timed from it | +test=reset_core (release  |
 | case 1         | restarted wherever div_sync arrived, so  |          | so that phase 0 starts on a frame        | on odd and even edges),    |

@@ -616,7 +616,10 @@ than data delay there. In shift mode the top's ports take 3.0 ns and leave
 The RTL is frozen at commit fa53934, after coverage of lines and branches
 passed at both levels and the mutant bars were met (29 of 30 drawn and 15 of
 20 in control logic at each level). A later RTL change needs a reason from a
-report, a review or a failing test, cited in its commit message.
+report, a review or a failing test, cited in its commit message. One such
+change followed: commit a774f4b gave the top ten scan chains instead of
+eight, because the floorplan check of run top-15 found seven chains over the
+limit of 1,000 flops.
 
 
 9. References

@@ -115,10 +115,13 @@ TOP_ROUTED  := $(TOP_FINAL)/adcbe.def
 LANE_VIEWS  := $(LANE_ABSTRACT)/adcbe_lane.lef $(LANE_ABSTRACT)/adcbe_lane.slow.lib
 
 $(eval $(call stamp,top-synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE_VIEWS)))
-$(eval $(call stamp,top-place,$(TOP_NETLIST) $(TOP_SDC) $(wildcard flow/top/*) $(COMMON_FLOW) $(LANE_VIEWS)))
-$(eval $(call stamp,top-route,$(TOP_PLACED) $(TOP_SDC) $(wildcard flow/top/*) $(ROUTE_FLOW) $(LANE_ROUTED)))
+# The ECO script runs on the routed top and is no input of the stages.
+TOP_STAGE_FLOW := $(filter-out flow/top/eco.tcl,$(wildcard flow/top/*))
 
-.PHONY: top-synth top-place top-route
+$(eval $(call stamp,top-place,$(TOP_NETLIST) $(TOP_SDC) $(TOP_STAGE_FLOW) $(COMMON_FLOW) $(LANE_VIEWS)))
+$(eval $(call stamp,top-route,$(TOP_PLACED) $(TOP_SDC) $(TOP_STAGE_FLOW) $(ROUTE_FLOW) $(LANE_ROUTED)))
+
+.PHONY: top-synth top-place top-route top-eco
 top-synth: $(TOP_NETLIST)
 top-place: $(TOP_PLACED)
 top-route: $(TOP_ROUTED)
@@ -134,6 +137,33 @@ $(TOP_PLACED): $(BUILD)/stamps/top-place.sha
 # The lane's GDS is merged into the top's
 $(TOP_ROUTED): $(BUILD)/stamps/top-route.sha
 	$(call route_run,top,$(TOP_WORK),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FINAL),adcbe)
+
+# ECO on the routed top
+# The routed database and its parasitics are copied into a flow variant of
+# their own, so the route's results stay as they are. The flow's final
+# report and GDS merge then run on the ECO's database, and the final DEF
+# and GDS are written again from it.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/adcbe/eco
+TOP_ECO_LOGS    := $(TOP_WORK)/logs/asap7/adcbe/eco
+
+top-eco: $(TOP_ROUTED)
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_WORK)/reports/asap7/adcbe/eco \
+	  $(TOP_WORK)/objects/asap7/adcbe/eco
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/5_route.spef
+	$(call ORFS,top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > $(TOP_ECO_LOGS)/eco.log 2>&1
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(call ORFS,top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) FLOW_VARIANT=eco \
+	  -o $(TOP_ECO_RESULTS)/6_1_fill.odb -o $(TOP_ECO_RESULTS)/6_1_fill.sdc \
+	  do-6_final.sdc do-6_report do-gds > $(TOP_ECO_LOGS)/finish.log 2>&1
+	rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL)
+	ODB_FILE=$(TOP_ECO_RESULTS)/6_final.odb DEF_FILE=$(TOP_FINAL)/adcbe.def \
+	  $(LAYOUT_SESSION) flow/common/export_def.tcl > $(TOP_FINAL)/export_def.log 2>&1
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_FINAL)/adcbe.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -393,8 +423,8 @@ ci:
 OWN_DIR        := $(BUILD)/own
 LANE_FLAT_V    ?= $(LANE_RESULTS)/6_final.v
 LANE_FLAT_SPEF ?= $(LANE_RESULTS)/6_final.spef
-TOP_FLAT_V     ?= $(TOP_RESULTS)/6_final.v
-TOP_FLAT_SPEF  ?= $(TOP_RESULTS)/6_final.spef
+TOP_FLAT_V     ?= $(TOP_ECO_RESULTS)/6_final.v
+TOP_FLAT_SPEF  ?= $(TOP_ECO_RESULTS)/6_final.spef
 LANE_FUNC_SDC  ?= constraints/adcbe_lane.func.sdc
 LANE_SHIFT_SDC ?= constraints/adcbe_lane.shift.sdc
 TOP_FUNC_SDC   ?= constraints/adcbe.func.sdc
@@ -494,6 +524,7 @@ signoff:
 	step $(MAKE) --no-print-directory lane-route; \
 	step $(MAKE) --no-print-directory lane-abstract; \
 	step $(MAKE) --no-print-directory top-route; \
+	step $(MAKE) --no-print-directory top-eco; \
 	step signoff run signoff/adcbe_lane.toml --out $(LANE_SIGNOFF); \
 	step signoff run signoff/adcbe.toml --out $(TOP_SIGNOFF); \
 	step $(MAKE) --no-print-directory own-checks; \
@@ -507,6 +538,7 @@ signoff:
 .PHONY: help
 help:
 	@echo "Stages:   lane-synth lane-place lane-route lane-abstract top-synth top-place top-route"
+	@echo "          top-eco"
 	@echo "Checks:   lane-equiv lane-equiv-placed top-equiv top-equiv-placed"
 	@echo "          lane-check top-check lane-place-check lane-report top-report"
 	@echo "          lane-route-report top-route-report"

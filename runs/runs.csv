@@ -28,3 +28,4 @@ top-19,2026-12-21,top,GDS,-7.7,-18.1,14.5,-,0,9065.2,67848
 top-20,2026-12-21,top,global route,-,-,-,-,-,-,-
 lane-08,2026-12-21,lane,full sign-off (PASS),18.5,0.0,13.2,-,0,3156.6,20131
 top-21,2026-12-21,top,ECO,0.0,0.0,14.3,-,0,9064.9,67845
+top-21s,2026-12-21,top,full sign-off (FAIL: ir),17.1,0.0,4.9,-,0,9064.9,67845

@@ -73,11 +73,36 @@ Cell area                              9,065.2 um2   9,064.9 um2
 The shift mode reads the same in both databases, with setup met and the
 worst hold at -21.2 ps in this report.
 
-3. Not checked
+3. Sign-off
+===========
+
+The whole sign-off then ran on this database with ``--record``, after the
+lane's own passing run on the same lane GDS (run lane-08). It passes 28
+checks and fails one, static IR drop. Slack, electrical and levels, which
+failed on run top-19, now pass.
+
+=====================================  ============  ============
+Figure                                 top-19        top-21
+=====================================  ============  ============
+Verdict                                FAIL (3)      FAIL (1)
+Worst setup, SS                        -0.41 ps      +17.1 ps
+Worst hold                             +2.9 ps       +4.9 ps
+Slew violations                        3 pins        0
+Static IR drop, worst rail             2.14%         3.53%
+Power (TT, workload)                   84.8 mW       199.9 mW
+=====================================  ============  ============
+
+The drop rose because run top-19 had no lane run to take the lanes' power
+from, and this run counts the eight lanes at 14.4 mW each. The worst points
+lie inside lanes 2 and 4 (24 mV), so the top's M6 to M9 grid over the lanes
+carries too little current, and it must be made denser. The SRAMs have
+typical views only, so the power is an estimate.
+
+4. Not checked
 ==============
 
-The sign-off was not run on the ECO. The own checks read the flat netlist
-and parasitics from ``TOP_RESULTS`` (the ``base`` variant), so for this
-database they need ``TOP_FLAT_V`` and ``TOP_FLAT_SPEF`` set to the files
-of the ``eco`` variant. The slew at ``u_lane2/scan_mode`` stays at
-204.7 ps against its limit of 251.8 ps.
+The own checks now read the ECO variant's netlist and parasitics. Their flat
+shift-mode hold at the ``ck_div2_out`` port stays at -37.6 ps, because the
+flat run counts that port's budget from a mean arrival that includes lane
+registers. The slew at ``u_lane2/scan_mode`` stays at 204.7 ps against its
+limit of 251.8 ps.

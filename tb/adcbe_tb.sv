@@ -106,6 +106,10 @@ module adcbe_tb;
   localparam real TX_PERIOD_NS    = 1.0;
   localparam real TX_OFFSET_NS    = 0.37;
   localparam real DIV2_SLACK_NS   = 0.001;
+  localparam real HALF_FIRST      = 0.64;
+  localparam real HALF_SECOND     = 1.38;
+  localparam int  MOVE_FOREVER    = 1 << 30;
+  localparam int  STOP_DELAY      = 240;
 
   localparam int  HALFBAND [15] = '{-554, 0, 1323, 0, -2976, 0, 10256, 16384,
                                     10256, 0, -2976, 0, 1323, 0, -554};
@@ -195,6 +199,9 @@ module adcbe_tb;
   // slices
   real            smp_phase [8];
   int             jitter_frame [8];
+  real            move_phase [8];
+  int             move_first [8];
+  int             move_last [8];
 
   // pre-edge samples of the outputs
   logic           pre_cfg_in_ready;
@@ -261,12 +268,17 @@ module adcbe_tb;
   int             poll_edges [$];
   logic [7:0]     poll_locked [$];
 
+  // measured half while the phase moves
+  int             half_edges [$];
+  logic           half_seen [$];
+
   // estimator prediction
   int             est_offset [32];
   int             est_gain [32];
   int             est_skew [32];
   int             est_lfsr;
   int             est_frame;
+  int             est_last_frame;
   int             est_lfsr_start;
   int             est_frames_left [$];
   logic [31:0]    est_ctrl_used [256];
@@ -522,11 +534,25 @@ module adcbe_tb;
     // frame f's own edge in the first ck_core cycle and after frame f+1's in
     // the second. Either way the pointer sample on that edge disagrees.
     static function automatic real smp_edge_time(int frame, int lane);
+      real phase;
+      phase = (frame >= move_first[lane] && frame <= move_last[lane]) ? move_phase[lane] : smp_phase[lane];
       if (frame != jitter_frame[lane])
-        return reference_time(frame) + smp_phase[lane];
-      if (smp_phase[lane] < period)
+        return reference_time(frame) + phase;
+      if (phase < period)
         return reference_time(frame) - JITTER_NS;
       return reference_time(frame + 1) + JITTER_NS;
+    endfunction
+
+    // Lane phases move to PHASE from frame FIRST to LAST, without a slice
+    // reset. A move down by at most 0.84 ns keeps the next edge more than a
+    // ck_core period and the data hold after the last one, so no frame is
+    // skipped.
+    static function automatic void move_lanes(real phase, int first, int last);
+      for (int lane = 0; lane < 8; lane++) begin
+        move_phase[lane] = phase;
+        move_first[lane] = first;
+        move_last[lane] = last;
+      end
     endfunction
 
     static function automatic bit near_jitter(int frame, int lane);
@@ -1839,6 +1865,138 @@ module adcbe_tb;
       acquire_stream();
       track_frames(30);
       check_lane_status(8'h00, {"phases", phase_list()});
+
+      measured_half_steps();
+    endtask
+
+    // Reads the status of one lane with four requests in flight, counting
+    // those already queued, until a reply comes after last_edge.
+    static task automatic poll_half(int lane, int queued, int last_edge);
+      int pending;
+      pending = queued;
+      half_edges.delete();
+      half_seen.delete();
+      while (pending > 0 || edge_count <= last_edge) begin
+        while (pending < 4 && edge_count <= last_edge) begin
+          send(request(OP_READ, 0, 0, 32 * lane + 13));
+          pending++;
+        end
+        expect_reply(OP_READ, ST_OK, 1, 32 * lane + 13, "READ lane status while the phases move");
+        pending--;
+        half_edges.push_back(last_reply_edge);
+        half_seen.push_back((reply_data.size() == 1) ? reply_data[0][2] : 1'bx);
+      end
+    endtask
+
+    // The lanes spent at most 15 frames in the second half after the core
+    // reset and are in the first half from frame move on. No 16 periods in a
+    // row can disagree with the measured half before frame move+16, so every
+    // reply up to that reference edge reads one value.
+    static function automatic void check_half_steady(int lane, int move);
+      int changes;
+      changes = 0;
+      foreach (half_edges[i])
+        if (half_edges[i] <= 2 * (move + 16) && half_seen[i] !== half_seen[0]) begin
+          if (changes == 0)
+            report_error($sformatf("lane %0d measured half reads %b, then %b %0d ck_core cycles after the core reset release, with under 16 periods in either half",
+                                   lane, half_seen[0], half_seen[i], half_edges[i] - release_edge));
+          changes++;
+        end
+      if (half_edges.size() > 0)
+        note($sformatf("lane %0d measured half %b from %0d to %0d ck_core cycles after the core reset release (%0d replies)",
+                       lane, half_seen[0], half_edges[0] - release_edge, 2 * (move + 16) - release_edge,
+                       half_edges.size()));
+    endfunction
+
+    // The lanes spent frames first to first+15 in the second half, eight
+    // frames in the first and then the second half again up to frame last.
+    // The measured half reads 0 up to the reference edge of frame first+16.
+    // Once it reads 1 it holds up to the edge of frame last+16, since no 16
+    // periods in a row fall in the first half before then.
+    static function automatic void check_half_hold(int lane, int first, int last);
+      int turned;
+      int back;
+      turned = -1;
+      back = -1;
+      foreach (half_edges[i]) begin
+        if (half_edges[i] > 2 * (last + 16))
+          break;
+        if (half_edges[i] <= 2 * (first + 16)) begin
+          if (half_seen[i] !== 1'b0)
+            report_error($sformatf("lane %0d measured half reads %b %0d ck_core cycles into 16 periods in the second half",
+                                   lane, half_seen[i], half_edges[i] - 2 * first));
+        end else if (turned < 0) begin
+          if (half_seen[i] === 1'b1)
+            turned = half_edges[i];
+        end else if (half_seen[i] !== 1'b1 && back < 0) begin
+          back = half_edges[i];
+          report_error($sformatf("lane %0d measured half back to %b %0d ck_core cycles after 8 periods in the first half, which were followed by the second half",
+                                 lane, half_seen[i], half_edges[i] - 2 * (first + 16)));
+        end
+      end
+      if (turned < 0)
+        report_error($sformatf("lane %0d measured half never read 1 after 16 periods in the second half", lane));
+      else
+        note($sformatf("lane %0d measured half read 1 from %0d ck_core cycles after 16 periods in the second half",
+                       lane, turned - 2 * (first + 16)));
+    endfunction
+
+    static task automatic measured_half_steps();
+      int lane;
+      int first;
+      lane = seed % 8;
+
+      // second half at a core reset release, first half 15 frames on
+      stream_mode = STREAM_OFF;
+      for (int l = 0; l < 8; l++)
+        rst_smp_n[l] = 1'b0;
+      wait_cycles(4);
+      for (int l = 0; l < 8; l++)
+        smp_phase[l] = HALF_SECOND * period;
+      wait_cycles(8);
+      for (int l = 0; l < 8; l++)
+        rst_smp_n[l] = 1'b1;
+      wait_cycles(20);
+      wait_locked(1000);
+      assert_core_reset();
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++)
+        send(request(OP_READ, 0, 0, 32 * lane + 13));
+      while ((edge_count + 1) % 2 != 0)
+        @(core_tick);
+      release_core_reset();
+      first = (edge_count + 1) / 2 + 15;
+      move_lanes(HALF_FIRST * period, first, MOVE_FOREVER);
+      poll_half(lane, 4, 2 * (first + 16));
+      first_ready_watch = 0;
+      check_half_steady(lane, first);
+      for (int l = 0; l < 8; l++)
+        smp_phase[l] = HALF_FIRST * period;
+      move_lanes(0.0, 0, -1);
+      wait_locked(1000);
+      program_coefs();
+      acquire_stream();
+      track_frames(30);
+      check_lane_status(8'h00, {"phases", phase_list()});
+
+      // 16 periods in the second half, 8 in the first and back to the
+      // second, while streaming
+      first = floor_div(edge_count, 2) + 12;
+      move_lanes(HALF_SECOND * period, first, MOVE_FOREVER);
+      fork
+        begin
+          while (edge_count < 2 * first + 4)
+            @(core_tick);
+          for (int l = 0; l < 8; l++)
+            smp_phase[l] = HALF_SECOND * period;
+          move_lanes(HALF_FIRST * period, first + 16, first + 23);
+        end
+      join_none
+      poll_half(lane, 0, 2 * (first + 64));
+      check_half_hold(lane, first, first + 48);
+      move_lanes(0.0, 0, -1);
+      track_frames(30);
+      check_lane_status(8'h00, {"phases", phase_list()});
     endtask
 
     // -------------------------------------------------------------------------
@@ -2332,6 +2490,7 @@ module adcbe_tb;
       for (int i = 0; i < (1 << ((control[15:12] < 4) ? 4 : (control[15:12] > 12) ? 12 : int'(control[15:12]))); i++) begin
         for (int r = 0; r < 33; r++)
           y[r] = est_y(32 * est_frame + r);
+        est_last_frame = est_frame;
         for (int r = 0; r < 32; r++) begin
           sum1[r] += longint'(y[r]);
           sum2[r] += longint'(y[r]) * y[r];
@@ -2537,6 +2696,8 @@ module adcbe_tb;
       int          error_offset;
       int          error_gain;
       int          error_skew;
+      int          start_frame;
+      int          start_lead;
       start_up("estimator", 0);
       if (case_name != $sformatf("estimator_t%0d", diff_taps) || frames == 0) begin
         report_error($sformatf("the estimator run needs estimator_t%0d", diff_taps));
@@ -2567,6 +2728,7 @@ module adcbe_tb;
       // start, from some frame near the packet
       send(request(OP_ESTIMATOR, 0, 0, 1));
       low = estimator_frame(edge_count) - 8;
+      start_frame = low + 8;
       expect_reply(OP_ESTIMATOR, ST_OK, 0, 1, "ESTIMATOR start");
       high = estimator_frame(last_reply_edge) + 24;
       est_candidates.delete();
@@ -2603,6 +2765,8 @@ module adcbe_tb;
           break;
         note($sformatf("round %0d matches the prediction from first frame %0d (%0d candidates)",
                        round, est_candidates[0], est_candidates.size()));
+        if (round == 1)
+          start_lead = est_candidates[0] - start_frame;
         previous = seen_coefs;
         est_lfsr_start = est_lfsr;
 
@@ -2689,6 +2853,7 @@ module adcbe_tb;
       simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop");
       busy_reads = 0;
       link_random = 0;
+      stop_in_update(control, step, start_lead, round_cycles);
 
       // streams with the estimated coefficients and with random sets
       stream_mode = STREAM_OFF;
@@ -2697,7 +2862,137 @@ module adcbe_tb;
         random_coefs(set >= 2);
         derived_stream($sformatf("random coefficient set %0d", set));
       end
+      zero_round(round_cycles);
       void'(load_case(case_name));
+    endtask
+
+    // Steps that the round from first would apply, in issue order (offsets
+    // 0 to 31, gains and skews 1 to 31), against the values read back after
+    // a stop. The steps granted before the stop must be a leading part of
+    // that order and the rest dropped. Gives the count applied, or -1.
+    static function automatic int stop_prefix(int previous [96], int first, logic [31:0] control,
+                                              logic [31:0] step);
+      int  predicted;
+      int  applied;
+      bit  dropped;
+      est_load(previous, first);
+      est_round(control, step);
+      applied = 0;
+      dropped = 0;
+      for (int i = 0; i < 96; i++) begin
+        predicted = ((i < 32) ? est_offset[i] : (i < 64) ? est_gain[i - 32] : est_skew[i - 64]) & 'hFFFF;
+        if (predicted == previous[i])
+          continue;
+        if (seen_coefs[i] == predicted && !dropped)
+          applied++;
+        else if (seen_coefs[i] == previous[i])
+          dropped = 1;
+        else
+          return -1;
+      end
+      return applied;
+    endfunction
+
+    // A core reset seeds the LFSR, so the frames of the round after the
+    // next start follow from the lead seen at the first start. The stop is
+    // timed to reach the estimator while the update of that round begins,
+    // and the next whole round must still match its prediction.
+    static task automatic stop_in_update(logic [31:0] control, logic [31:0] step, int lead,
+                                         int round_cycles);
+      int          previous [96];
+      int          rounds_before;
+      int          first;
+      int          applied;
+      int          found;
+      int          low;
+      int          high;
+      int          before_edge;
+      int          seen_edge;
+      logic [31:0] value;
+      core_reset_cycle(40);
+      wait_locked(1000);
+      wait_cycles(200);
+      write_register(REG_EST_CTRL, control);
+      write_register(REG_EST_STEP, step);
+      read_ring_coefs();
+      previous = seen_coefs;
+      read_register(REG_EST_ROUNDS, value);
+      rounds_before = int'(value[15:0]);
+      est_lfsr_start = 'h7F;
+
+      // stop as the update begins
+      send(request(OP_ESTIMATOR, 0, 0, 1));
+      first = estimator_frame(edge_count) + lead;
+      expect_reply(OP_ESTIMATOR, ST_OK, 0, 1, "ESTIMATOR start before a stop in the update");
+      est_load(previous, first);
+      est_round(control, step);
+      while (edge_count < 2 * est_last_frame + lane_latency + STOP_DELAY)
+        @(core_tick);
+      simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop as the update begins");
+      check_register(REG_EST_ROUNDS, rounds_before, "EST_ROUNDS after a stop during the update");
+      read_ring_coefs();
+      found = -1;
+      applied = -1;
+      for (int frame = first - 4; frame <= first + 4 && found < 0; frame++) begin
+        applied = stop_prefix(previous, frame, control, step);
+        if (applied >= 0)
+          found = frame;
+      end
+      if (found < 0)
+        report_error($sformatf("stop during the update: the coefficients are not the steps of a round from frames %0d to %0d up to some step",
+                               first - 4, first + 4));
+      else
+        note($sformatf("stop during the update of the round from frame %0d: %0d steps applied", found, applied));
+      est_lfsr_start = est_lfsr;
+
+      // the next round from a new start
+      previous = seen_coefs;
+      send(request(OP_ESTIMATOR, 0, 0, 1));
+      low = estimator_frame(edge_count) - 8;
+      expect_reply(OP_ESTIMATOR, ST_OK, 0, 1, "ESTIMATOR start after a stop during the update");
+      high = estimator_frame(last_reply_edge) + 24;
+      est_candidates.delete();
+      for (int frame = low; frame <= high; frame++)
+        est_candidates.push_back(frame);
+      est_ctrl_used[1] = control;
+      est_step_used[1] = step;
+      wait_rounds(rounds_before + 1, 2 * round_cycles + 4000, before_edge, seen_edge);
+      read_ring_coefs();
+      est_filter(1, previous, 1);
+      if (est_candidates.size() > 0)
+        note($sformatf("round after a stop during the update matches the prediction from first frame %0d",
+                       est_candidates[0]));
+      simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop");
+    endtask
+
+    // Gains of 0 make every x and y 0, so every sum and sign of a round is 0
+    // and it issues no step.
+    static task automatic zero_round(int round_cycles);
+      int          previous [96];
+      int          before_edge;
+      int          seen_edge;
+      int          changed;
+      logic [31:0] value;
+      stream_mode = STREAM_OFF;
+      for (int index = 4; index < 8; index++)
+        write_register(REG_BROADCAST + index, 0);
+      read_ring_coefs();
+      previous = seen_coefs;
+      read_register(REG_EST_ROUNDS, value);
+      simple_packet(OP_ESTIMATOR, 0, 1, ST_OK, "ESTIMATOR start with every gain 0");
+      wait_rounds(int'(value[15:0]) + 1, 2 * round_cycles + 4000, before_edge, seen_edge);
+      simple_packet(OP_ESTIMATOR, 0, 2, ST_OK, "ESTIMATOR stop");
+      read_ring_coefs();
+      changed = 0;
+      for (int i = 0; i < 96; i++)
+        if (seen_coefs[i] != previous[i]) begin
+          if (changed < 4)
+            report_error($sformatf("round with every gain 0: %s of ring %0d moved from %04h to %04h",
+                                   coef_kind(i), i % 32, previous[i], seen_coefs[i]));
+          changed++;
+        end
+      if (changed == 0)
+        note("round with every gain 0: no coefficient moved");
     endtask
 
     // Writes random ring coefficients, and random taps in every lane when
@@ -3345,6 +3640,8 @@ module adcbe_tb;
       rst_smp_n[lane] = 1'b0;
       smp_phase[lane] = 0.2 + 0.18 * lane;
       jitter_frame[lane] = -1;
+      move_first[lane] = 0;
+      move_last[lane] = -1;
     end
     cfg_in_valid = 1'b0;
     cfg_in_data = '0;

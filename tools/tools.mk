@@ -39,6 +39,7 @@ SIMULATE       = poppy sim
 # Own checks
 OWN_CHECK_THREADS ?= 4
 TIMING_SESSION     = $(LAYOUT_EXE) -exit -no_init -threads $(OWN_CHECK_THREADS)
+IR_SESSION         = $(LAYOUT_EXE) -exit -no_init -threads $(OWN_CHECK_THREADS)
 SCAN_SIMULATE      = $(SIMULATE) --threads $(OWN_CHECK_THREADS)
 
 # Versions, for the README

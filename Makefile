@@ -435,7 +435,7 @@ LANE_SIGNOFF   := $(BUILD)/signoff/adcbe_lane
 TOP_SIGNOFF    := $(BUILD)/signoff/adcbe
 
 .PHONY: own-checks lane-flat-timing top-flat-timing lane-floorplan-figures top-floorplan-figures \
-        lane-scan-shift top-scan-shift divider-sim
+        top-flat-ir lane-scan-shift top-scan-shift divider-sim
 
 # Flat timing
 # One session a mode and corner, then the report over all four.
@@ -484,6 +484,29 @@ lane-floorplan-figures:
 top-floorplan-figures:
 	$(call floorplan_figures,top,$(TOP_FINAL_DEF),$(TOP_LEFS))
 
+# Flat static IR drop
+# The lanes' cells and supply wiring are put into the top's layout, and the
+# drop of both levels together is held to the specification's 3%. The power
+# of each cell is its level's sign-off figure, so this runs after both
+# sign-off runs on the same build, as make signoff orders them.
+FLAT_IR_DIR := $(OWN_DIR)/flat_ir
+TOP_POWER   ?= $(TOP_SIGNOFF)/power/instances.tsv
+LANE_POWER  ?= $(LANE_SIGNOFF)/power/instances.tsv
+
+top-flat-ir:
+	rm -rf $(FLAT_IR_DIR) && mkdir -p $(FLAT_IR_DIR)
+	python3 flow/signoff/flat_ir_def.py $(TOP_FINAL_DEF) $(LANE_FINAL_DEF) $(FLAT_IR_DIR)/flat.def \
+	  > $(FLAT_IR_DIR)/flat_def.log 2>&1 || { cat $(FLAT_IR_DIR)/flat_def.log; exit 1; }
+	status=0; \
+	DEF_FILE=$(FLAT_IR_DIR)/flat.def LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TOP_POWER=$(TOP_POWER) LANE_POWER=$(LANE_POWER) CONFIG_FILE=signoff/adcbe.limits.toml \
+	  RESULT_DIR=$(FLAT_IR_DIR) LIMIT_PCT=3 VOLTS=0.7 \
+	  $(IR_SESSION) flow/signoff/flat_ir.tcl \
+	  > $(FLAT_IR_DIR)/flat_ir.log 2>&1 || status=1; \
+	grep -E '^(pass|MISS|flat_ir)' $(FLAT_IR_DIR)/flat_ir.log || echo "FAIL  flat_ir did not run"; \
+	rm -f $(FLAT_IR_DIR)/flat.def; \
+	exit $$status
+
 # Scan shift
 lane-scan-shift:
 	SIMULATE="$(SCAN_SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -498,7 +521,7 @@ divider-sim:
 
 # Every check runs even when an earlier one failed
 OWN_CHECKS := lane-flat-timing top-flat-timing lane-floorplan-figures top-floorplan-figures \
-              lane-scan-shift top-scan-shift divider-sim
+              top-flat-ir lane-scan-shift top-scan-shift divider-sim
 
 own-checks:
 	@mkdir -p $(OWN_DIR)
@@ -543,7 +566,7 @@ help:
 	@echo "          lane-check top-check lane-place-check lane-report top-report"
 	@echo "          lane-route-report top-route-report"
 	@echo "Own:      own-checks lane-flat-timing top-flat-timing lane-floorplan-figures"
-	@echo "          top-floorplan-figures lane-scan-shift top-scan-shift divider-sim"
+	@echo "          top-floorplan-figures top-flat-ir lane-scan-shift top-scan-shift divider-sim"
 	@echo "Sign-off: signoff"
 	@echo "CI:       ci"
 	@echo "Pictures: images"

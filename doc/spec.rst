@@ -560,6 +560,17 @@ The limit of 3% per rail is shared between the levels because their drops add:
 2% at the top and 1% in each lane. The top's analysis uses the macro powers of
 section 6.2 (22 mW, 11 mW in each shoulder).
 
+The sign-off command judges each level alone. At the top it takes each lane
+as one load of its own run's power, and it draws that load on one row of
+nodes across the middle of the lane, one on each of the lane's M5 supply
+pins. Most of a lane's 20.7 mA a rail then enters the top grid through
+the 18 M5 to M6 vias next to that row, where the lane's cells draw it over
+the whole lane through all 198 such vias. The project's own flat check
+(``make top-flat-ir``) therefore also puts every lane's cells and supply
+wiring into the top's layout, gives each cell the power that its level's
+sign-off run found, and holds the drop of both levels together to the 3%
+per rail.
+
 7.5 Top port budgets
 --------------------
 

@@ -29,3 +29,7 @@ top-20,2026-12-21,top,global route,-,-,-,-,-,-,-
 lane-08,2026-12-21,lane,full sign-off (PASS),18.5,0.0,13.2,-,0,3156.6,20131
 top-21,2026-12-21,top,ECO,0.0,0.0,14.3,-,0,9064.9,67845
 top-21s,2026-12-21,top,full sign-off (FAIL: ir),17.1,0.0,4.9,-,0,9064.9,67845
+lane-09,2026-12-21,lane,full sign-off (PASS),18.5,0.0,13.2,-,0,3156.6,20131
+top-22,2026-12-21,top,ECO,0.0,0.0,14.3,-,0,9064.9,67845
+top-22s,2026-12-21,top,full sign-off (OPEN: ir),17.1,0.0,4.9,-,0,9064.9,67845
+top-23x,2026-12-21,top,GDS (experiment),-25.9,-336.8,10.7,-,0,8570.0,64644

@@ -362,7 +362,10 @@ locked within 30 ck_core cycles of the restart after ``div_sync``. A single
 sample that disagrees with the locked base sets the guard flag. The measured
 half changes only after 16 consecutive ck_div2 periods disagree with it, and
 it is defined only for ck_smp edges more than the 0.2 ns guard band away from
-the middle ck_core edge of the period.
+the middle ck_core edge of the period. It is not defined while the slice
+reset is seen on the read side (bit 3), because the write side that it
+measures is then held in reset, nor for the 16 ck_div2 periods after that
+reset ends.
 
 
 7. Datapath Numerics

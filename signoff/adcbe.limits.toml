@@ -111,3 +111,12 @@ max    = 28
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# ---------------------------------------------------------------- outline
+# The outline that the utilization targets give at RTL freeze: eight lane
+# outlines at 58% (8 x 5,845.7 um2) and the top's own cells, macros and
+# taps (about 14,090 um2 as routed) at 52% of the region outside the lanes.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 74000

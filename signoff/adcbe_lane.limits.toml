@@ -43,3 +43,11 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# ---------------------------------------------------------------- outline
+# The outline that the utilization target gives at RTL freeze: the lane's
+# cells and taps (about 3,390 um2) at 58%.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 5900

@@ -217,31 +217,36 @@ module adcbe_capture (
     end
   end
 
-  // Each end takes its own copy of the load enable and slot a cycle ahead,
-  // so that no single flop steers registers at both ends of the die.
-  logic       west_load_q;
-  logic       east_load_q;
-  logic [1:0] west_slot_q;
-  logic [1:0] east_slot_q;
+  // Each end takes its own copies of the load enable and slot a cycle ahead,
+  // one for each byte of its word, so that no single flop steers registers
+  // at both ends of the die or a whole word bank.
+  logic [3:0]      west_load_q;
+  logic [3:0]      east_load_q;
+  logic [3:0][1:0] west_slot_q;
+  logic [3:0][1:0] east_slot_q;
 
   always_ff @(posedge ck_core) begin
     if (core_rst) begin
-      west_load_q <= 1'b0;
-      east_load_q <= 1'b0;
+      west_load_q <= '0;
+      east_load_q <= '0;
     end else begin
-      west_load_q <= read_stage_q[READ_STAGES-3];
-      east_load_q <= read_stage_q[READ_STAGES-3];
+      west_load_q <= {4{read_stage_q[READ_STAGES-3]}};
+      east_load_q <= {4{read_stage_q[READ_STAGES-3]}};
     end
-    west_slot_q <= read_slot_q[READ_STAGES-3][1:0];
-    east_slot_q <= read_slot_q[READ_STAGES-3][1:0];
+    west_slot_q <= {4{read_slot_q[READ_STAGES-3][1:0]}};
+    east_slot_q <= {4{read_slot_q[READ_STAGES-3][1:0]}};
   end
 
   always_ff @(posedge ck_core) begin
-    if (west_load_q) begin
-      west_word_q <= west_rdata[32 * west_slot_q +: 32];
-    end
-    if (east_load_q) begin
-      east_word_q <= east_rdata[32 * east_slot_q +: 32];
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      if (west_load_q[byte_index]) begin
+        west_word_q[8 * byte_index +: 8] <=
+          west_rdata[32 * west_slot_q[byte_index] + 8 * byte_index +: 8];
+      end
+      if (east_load_q[byte_index]) begin
+        east_word_q[8 * byte_index +: 8] <=
+          east_rdata[32 * east_slot_q[byte_index] + 8 * byte_index +: 8];
+      end
     end
     if (read_stage_q[READ_STAGES-1]) begin
       word_q <= read_slot_q[READ_STAGES-1][2] ? east_word_q : west_word_q;

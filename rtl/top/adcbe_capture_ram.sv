@@ -62,20 +62,24 @@ module adcbe_capture_ram (
 
   // Loaded only after a read, so it holds the word and never takes the
   // macro's undefined output after an idle cycle
-  logic         read_q;
+  // One read strobe for each 32-bit slot keeps the load of each strobe to
+  // the slot's bank of flops
+  logic [3:0]   read_q;
   logic [127:0] rdata_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_q <= 1'b0;
+      read_q <= '0;
     end else begin
-      read_q <= ce_q && !we_q;
+      read_q <= {4{ce_q && !we_q}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata_q <= rd_out;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (read_q[slot]) begin
+        rdata_q[32 * slot +: 32] <= rd_out[32 * slot +: 32];
+      end
     end
   end
 

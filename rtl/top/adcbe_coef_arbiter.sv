@@ -92,6 +92,7 @@ module adcbe_coef_arbiter (
   logic         issued_q;
   logic [1:0]   issued_index_q;
   logic         returned_q;
+  logic [3:0]   returned_load_q;
   logic [1:0]   returned_index_q;
   logic         captured_q;
   logic [1:0]   captured_index_q;
@@ -103,6 +104,7 @@ module adcbe_coef_arbiter (
       issued_q         <= 1'b0;
       issued_index_q   <= 2'd0;
       returned_q       <= 1'b0;
+      returned_load_q  <= 4'd0;
       returned_index_q <= 2'd0;
       captured_q       <= 1'b0;
       captured_index_q <= 2'd0;
@@ -110,15 +112,20 @@ module adcbe_coef_arbiter (
       issued_q         <= (state_q == S_READ);
       issued_index_q   <= index_q;
       returned_q       <= issued_q;
+      returned_load_q  <= {4{issued_q}};
       returned_index_q <= issued_index_q;
       captured_q       <= returned_q;
       captured_index_q <= returned_index_q;
     end
   end
 
+  // The read data of two lanes at a time takes its own copy of the strobe,
+  // because the lanes' read data comes in along the whole band.
   always_ff @(posedge ck_core) begin
-    if (returned_q) begin
-      rdata_q <= coef_rdata;
+    for (int pair = 0; pair < 4; pair++) begin
+      if (returned_load_q[pair]) begin
+        rdata_q[32 * pair +: 32] <= coef_rdata[32 * pair +: 32];
+      end
     end
   end
 

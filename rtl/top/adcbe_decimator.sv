@@ -22,21 +22,22 @@ module adcbe_decimator (
   // and 4L+3 in the next cycle. The first eight outputs of frame k are started
   // in that next cycle from first_q and smp, the last eight one cycle later
   // from frame_q, which also keeps the tail of frame k for frame k+1. The
-  // select is repeated for every output unit to keep its fanout local.
+  // select is repeated for every output unit, and the load enable for the
+  // rings of every lane, to keep each fanout local to its bank.
   logic [255:0] first_q;
   logic [15:0]  frame_q [2:31];
   logic [7:0]   late_q;
-  logic         load_q;
+  logic [7:0]   load_q;
 
   always_ff @(posedge ck_core) begin
     first_q <= smp;
     late_q  <= {8{!phase}};
-    load_q  <= phase;
+    load_q  <= {8{phase}};
   end
 
   always_ff @(posedge ck_core) begin
-    if (load_q) begin
-      for (int ring = 2; ring < 32; ring++) begin
+    for (int ring = 2; ring < 32; ring++) begin
+      if (load_q[ring / 4]) begin
         if (ring % 4 < 2) begin
           frame_q[ring] <= ring_sample(first_q, ring);
         end else begin

@@ -377,6 +377,8 @@ module adcbe_estimator (
   logic               sweep_macro_q;
   logic [3:0]         sweep_macro_index_q;
   logic               sweep_data_q;
+  logic               sweep_low_q;
+  logic               sweep_high_q;
   logic [3:0]         sweep_data_index_q;
   logic signed [52:0] pair_total_low_q;
   logic signed [52:0] pair_total_high_q;
@@ -399,12 +401,15 @@ module adcbe_estimator (
   assign high_ring = 5'd31 - {1'b0, balance_index_q};
 
   // T is final two cycles before the first sweep data, so each end of the
-  // die takes its own copy of it and subtracts next to its macro.
+  // die takes its own copy of it and subtracts next to its macro. Each end
+  // also has its own copy of the data strobe.
   always_ff @(posedge ck_div4) begin
     pair_total_low_q  <= pair_total_q;
     pair_total_high_q <= pair_total_q;
-    if (sweep_data_q) begin
-      term_low_q  <= 54'($signed({read_data0, 5'd0})) - 54'(pair_total_low_q);
+    if (sweep_low_q) begin
+      term_low_q <= 54'($signed({read_data0, 5'd0})) - 54'(pair_total_low_q);
+    end
+    if (sweep_high_q) begin
       term_high_q <= 54'($signed({read_data1, 5'd0})) - 54'(pair_total_high_q);
     end
     term_index_q <= sweep_data_index_q;
@@ -515,6 +520,8 @@ module adcbe_estimator (
       sweep_macro_q       <= 1'b0;
       sweep_macro_index_q <= 4'd0;
       sweep_data_q        <= 1'b0;
+      sweep_low_q         <= 1'b0;
+      sweep_high_q        <= 1'b0;
       sweep_data_index_q  <= 4'd0;
       term_valid_q        <= 1'b0;
       balance_valid_q     <= 1'b0;
@@ -541,6 +548,8 @@ module adcbe_estimator (
       sweep_macro_q       <= sweep_read_q;
       sweep_macro_index_q <= sweep_read_index_q;
       sweep_data_q        <= sweep_macro_q;
+      sweep_low_q         <= sweep_macro_q;
+      sweep_high_q        <= sweep_macro_q;
       sweep_data_index_q  <= sweep_macro_index_q;
       term_valid_q       <= sweep_data_q;
       balance_valid_q    <= term_valid_q;
@@ -571,6 +580,8 @@ module adcbe_estimator (
         sweep_read_q     <= 1'b0;
         sweep_macro_q    <= 1'b0;
         sweep_data_q     <= 1'b0;
+        sweep_low_q      <= 1'b0;
+        sweep_high_q     <= 1'b0;
         term_valid_q     <= 1'b0;
         balance_valid_q  <= 1'b0;
         skew_ready_q     <= 1'b0;

@@ -67,20 +67,23 @@ module adcbe_estimator_ram (
   // Read data register
   // --------------------------------------------------------------------------
 
-  logic        read_q;
+  // One read strobe for each half of the word
+  logic [1:0]  read_q;
   logic [47:0] read_data_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_q <= 1'b0;
+      read_q <= '0;
     end else begin
-      read_q <= read_enable_q;
+      read_q <= {2{read_enable_q}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_q) begin
-      read_data_q <= rd_out;
+    for (int half = 0; half < 2; half++) begin
+      if (read_q[half]) begin
+        read_data_q[24 * half +: 24] <= rd_out[24 * half +: 24];
+      end
     end
   end
 

@@ -58,20 +58,23 @@ module adcbe_profile_ram (
   // Read data register
   // --------------------------------------------------------------------------
 
-  logic        read_q;
+  // One read strobe for each half of the word
+  logic [1:0]  read_q;
   logic [63:0] read_data_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_q <= 1'b0;
+      read_q <= '0;
     end else begin
-      read_q <= enable_q && !write_q;
+      read_q <= {2{enable_q && !write_q}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_q) begin
-      read_data_q <= rd_out;
+    for (int half = 0; half < 2; half++) begin
+      if (read_q[half]) begin
+        read_data_q[32 * half +: 32] <= rd_out[32 * half +: 32];
+      end
     end
   end
 

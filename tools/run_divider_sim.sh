@@ -2,9 +2,10 @@
 # ==============================================================================
 # run_divider_sim.sh    Four-state divider phase simulation
 # ==============================================================================
-# Usage: tools/run_divider_sim.sh [no_hold]
-# With no_hold the divider's pulse suppression is taken out of a copy of the
-# RTL, and the run must fail.
+# Usage: tools/run_divider_sim.sh [CASE]
+# CASE names a fault in tests/cases/divider_sim/CASE.sed, which is applied to
+# a copy of the RTL file that its "target:" line names. A fault case must
+# fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,26 +28,37 @@ module AO22x1_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);
 endmodule
 CELLS
 
-divider=rtl/common/adcbe_divider.sv
-if [ "$fault" = no_hold ]; then
-  sed 's/hold_q  <= 3.d4;/hold_q  <= 3'"'"'d0;/' "$divider" > "$work/adcbe_divider.sv"
-  cmp -s "$divider" "$work/adcbe_divider.sv" && { echo "fault not applied"; exit 2; }
-  divider=$work/adcbe_divider.sv
-fi
-
 {
   echo rtl/common/adcbe_pkg.sv
-  ls rtl/common/*.sv | grep -v -e adcbe_pkg.sv -e adcbe_divider.sv
-  echo "$divider"
+  ls rtl/common/*.sv | grep -v adcbe_pkg.sv
   ls rtl/lane/*.sv rtl/top/*.sv rtl/models/*.sv
   echo "$work/kit_cells.sv"
   echo tb/adcbe_divider_tb.sv
 } > "$work/files.f"
 
+# Fault case on a copy of one RTL file
+if [ "$fault" != none ]; then
+  case_file=tests/cases/divider_sim/$fault.sed
+  [ -f "$case_file" ] || { echo "no fault case $case_file"; exit 2; }
+  target=$(sed -n 's/^# target: *//p' "$case_file")
+  grep -qx "$target" "$work/files.f" || { echo "$case_file names no RTL file of the run"; exit 2; }
+  copy=$work/$(basename "$target")
+  sed -f "$case_file" "$target" > "$copy"
+  cmp -s "$target" "$copy" && { echo "fault not applied"; exit 2; }
+  sed -i "s|^$target\$|$copy|" "$work/files.f"
+fi
+
 status=0
 poppy sim -f "$work/files.f" --top adcbe_divider_tb --seed 1 > "$work/sim.log" 2>&1 || status=$?
-grep -E "^(INFO|ERROR|DIVIDERS)" "$work/sim.log" | head -40
-if [ $status -ne 0 ] || ! grep -q "^DIVIDERS PASS" "$work/sim.log"; then
+grep -E "^(INFO|ERROR)" "$work/sim.log" | head -40 || true
+grep -E "^(PHASE|PERIOD|CONTROL|DIVIDERS)" "$work/sim.log" || true
+
+# Each property must have printed its summary
+missing=0
+for property in PHASE PERIOD CONTROL; do
+  grep -q "^$property " "$work/sim.log" || { echo "no $property summary in $work/sim.log"; missing=1; }
+done
+if [ $status -ne 0 ] || [ $missing -ne 0 ] || ! grep -q "^DIVIDERS PASS" "$work/sim.log"; then
   echo "divider simulation failed (log $work/sim.log)"
   exit 1
 fi

@@ -143,20 +143,42 @@ module adcbe_divider_tb;
   real last_div2 [9];
   real last_div4 = -100.0;
 
+  // Period record
+  int  div2_periods  = 0;
+  real div2_shortest = 1.0e9;
+  real div2_longest  = 0.0;
+  int  div4_periods  = 0;
+  real div4_shortest = 1.0e9;
+  real div4_longest  = 0.0;
+  int  restarts [9];
+  int  phase_cycles  = 0;
+  int  phase_errors  = 0;
+
   initial begin
     foreach (last_div2[i]) last_div2[i] = -100.0;
+    foreach (restarts[i]) restarts[i] = 0;
   end
 
   // Divided periods never shorter than nominal once the phase is known. At
   // power-up the counters are unknown until the first div_sync, and the gate
-  // outputs toggle through X, which is not a clock edge.
+  // outputs toggle through X, which is not a clock edge. A period longer than
+  // nominal is a restart after div_sync. The simulator rounds each half of
+  // ck_core to 1 ps, so a nominal ck_div2 period is 1.884 ns.
   for (genvar i = 0; i < 9; i++) begin : g_period
     always @(posedge div2[i]) begin
       if ($isunknown(phase[i])) begin
         last_div2[i] = -100.0;
-      end else if ($realtime - last_div2[i] < 2.0 * CORE_PERIOD - 0.001) begin
-        $display("ERROR %0.3f ns: divider %0d ck_div2 edges %0.3f ns apart", $realtime, i, $realtime - last_div2[i]);
-        errors++;
+      end else if (last_div2[i] >= 0.0) begin
+        if ($realtime - last_div2[i] < 2.0 * CORE_PERIOD - 0.001) begin
+          $display("ERROR %0.3f ns: divider %0d ck_div2 edges %0.3f ns apart", $realtime, i, $realtime - last_div2[i]);
+          errors++;
+        end
+        if ($realtime - last_div2[i] > 2.5 * CORE_PERIOD) begin
+          restarts[i]++;
+        end
+        div2_periods++;
+        div2_shortest = ($realtime - last_div2[i] < div2_shortest) ? $realtime - last_div2[i] : div2_shortest;
+        div2_longest  = ($realtime - last_div2[i] > div2_longest)  ? $realtime - last_div2[i] : div2_longest;
       end
       last_div2[i] = $realtime;
     end
@@ -165,9 +187,14 @@ module adcbe_divider_tb;
   always @(posedge div4) begin
     if ($isunknown(phase[8])) begin
       last_div4 = -100.0;
-    end else if ($realtime - last_div4 < 4.0 * CORE_PERIOD - 0.001) begin
-      $display("ERROR %0.3f ns: ck_div4 edges %0.3f ns apart", $realtime, $realtime - last_div4);
-      errors++;
+    end else if (last_div4 >= 0.0) begin
+      if ($realtime - last_div4 < 4.0 * CORE_PERIOD - 0.001) begin
+        $display("ERROR %0.3f ns: ck_div4 edges %0.3f ns apart", $realtime, $realtime - last_div4);
+        errors++;
+      end
+      div4_periods++;
+      div4_shortest = ($realtime - last_div4 < div4_shortest) ? $realtime - last_div4 : div4_shortest;
+      div4_longest  = ($realtime - last_div4 > div4_longest)  ? $realtime - last_div4 : div4_longest;
     end
     last_div4 = $realtime;
   end
@@ -175,16 +202,56 @@ module adcbe_divider_tb;
   // Same phase in all nine, phase 0 on frame reference edges
   always @(negedge ck_core) begin
     if (settled) begin
+      phase_cycles++;
       for (int i = 0; i < 9; i++) begin
         if ($isunknown(phase[i]) || phase[i] !== phase[8]) begin
           $display("ERROR %0.3f ns: divider %0d phase %b, top divider %b", $realtime, i, phase[i], phase[8]);
           errors++;
+          phase_errors++;
         end
       end
-      if ($isunknown({cfg_in_ready, cfg_out_valid, out_valid})) begin
-        $display("ERROR %0.3f ns: control output unknown", $realtime);
-        errors++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Control outputs
+  // --------------------------------------------------------------------------
+
+  // Watched from the fourth ck_div2 edge of the power-up reset to the end,
+  // through every resync and the second reset. A change is checked when it
+  // happens, because ck_div2_out is low at every ck_core falling edge even
+  // when its gate is unknown.
+  wire [3:0] control = {cfg_in_ready, cfg_out_valid, out_valid, ck_div2_out};
+
+  bit  control_watched = 1'b0;
+  int  control_edges   = 0;
+  int  control_cycles  = 0;
+  int  control_unknown = 0;
+  real control_from    = 0.0;
+  real release_time    = 0.0;
+
+  always @(posedge div2[8]) begin
+    if (!control_watched && !$isunknown(phase[8])) begin
+      control_edges++;
+      if (control_edges == 4) begin
+        control_watched = 1'b1;
+        control_from    = $realtime;
       end
+    end
+  end
+
+  always @(control or control_watched) begin
+    if (control_watched && $isunknown(control)) begin
+      $display("ERROR %0.3f ns: control output unknown, cfg_in_ready %b cfg_out_valid %b out_valid %b ck_div2_out %b",
+               $realtime, cfg_in_ready, cfg_out_valid, out_valid, ck_div2_out);
+      errors++;
+      control_unknown++;
+    end
+  end
+
+  always @(negedge ck_core) begin
+    if (control_watched) begin
+      control_cycles++;
     end
   end
 
@@ -233,18 +300,27 @@ module adcbe_divider_tb;
     core_cycles(40);
     #0.2;
     rst_core_n = 1'b1;
+    release_time = $realtime;
     core_cycles(30);
     settled = 1'b1;
     check_point("after reset");
 
-    // Resyncs at shifted phases of ck_div4
+    // Resyncs at shifted phases of ck_div4, each restarting every divider once
     for (int shift = 0; shift < 4; shift++) begin
+      int earlier [9];
+      earlier = restarts;
       core_cycles(shift);
       settled = 1'b0;
       send_resync();
       core_cycles(30);
       settled = 1'b1;
       check_point($sformatf("after resync %0d", shift));
+      for (int i = 0; i < 9; i++) begin
+        if (restarts[i] != earlier[i] + 1) begin
+          $display("ERROR resync %0d restarted divider %0d %0d times", shift, i, restarts[i] - earlier[i]);
+          errors++;
+        end
+      end
     end
 
     // Core reset asserted and released off the frame edge
@@ -259,12 +335,41 @@ module adcbe_divider_tb;
     settled = 1'b1;
     check_point("after second reset");
 
+    // Summary of the three properties
+    $display("PHASE   nine dividers compared on %0d ck_core cycles after reset, four resyncs and a second reset, %0d mismatches",
+             phase_cycles, phase_errors);
+    $display("PHASE   top ck_div2 on a frame reference edge %0d times", aligned);
+    $display("PERIOD  ck_div2 of nine dividers: %0d periods, shortest %0.3f ns, longest %0.3f ns, %0d restarts each",
+             div2_periods, div2_shortest, div2_longest, restarts[8]);
+    $display("PERIOD  ck_div4: %0d periods, shortest %0.3f ns, longest %0.3f ns", div4_periods, div4_shortest, div4_longest);
+    $display("CONTROL cfg_in_ready cfg_out_valid out_valid ck_div2_out watched for %0d ck_core cycles from %0.3f ns, reset released at %0.3f ns, %0d unknown",
+             control_cycles, control_from, release_time, control_unknown);
+
+    // Too few samples is a failure, not a pass
     if (aligned < 100) begin
       $display("ERROR only %0d aligned ck_div2 edges seen", aligned);
       errors++;
     end
+    if (phase_cycles < 200) begin
+      $display("ERROR phases compared on only %0d cycles", phase_cycles);
+      errors++;
+    end
+    if (div2_periods < 1800 || div4_periods < 100) begin
+      $display("ERROR only %0d ck_div2 and %0d ck_div4 periods measured", div2_periods, div4_periods);
+      errors++;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (restarts[i] != restarts[8]) begin
+        $display("ERROR divider %0d restarted %0d times, top divider %0d", i, restarts[i], restarts[8]);
+        errors++;
+      end
+    end
+    if (!control_watched || control_from > release_time || control_cycles < 400) begin
+      $display("ERROR control outputs not watched from the power-up reset on");
+      errors++;
+    end
     if (errors == 0) begin
-      $display("DIVIDERS PASS: nine dividers in one phase after reset and four resyncs, %0d aligned edges", aligned);
+      $display("DIVIDERS PASS: one phase after reset and each resync, no short divided period, no unknown control output");
     end else begin
       $display("DIVIDERS FAIL: %0d errors", errors);
       $error("divider check failed");

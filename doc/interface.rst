@@ -45,8 +45,8 @@ Port                    Width  Dir  Clock        Edge      Function
 ======================  =====  ===  ===========  ========  ===================================
 
 The slice ports of lane L sit below lane L in slice order. Top ``scan_in[6L+i]``
-and ``scan_out[6L+i]`` belong to chain i of lane L, and bits 48 to 55 to the
-top's own eight chains. ``ck_div2_out`` is the phase reference for ``out_*`` and
+and ``scan_out[6L+i]`` belong to chain i of lane L, and bits 48 to 57 to the
+top's own ten chains. ``ck_div2_out`` is the phase reference for ``out_*`` and
 ``cfg_*``, which launch and capture on ck_div2 rising edges.
 
 The through-bus passes ``tx_in_data`` through stage 1 at the west end and stage

@@ -301,9 +301,9 @@ the top drives the ck_core net of the lanes and the top from ``scan_clk``, a
 second mux does the same for ck_tx, and each lane muxes its ck_core pin onto
 its ck_smp root, so a lane needs no scan clock pin. The divider clock gates are
 held open by ``scan_mode``, so ck_div2 and ck_div4 carry ``scan_clk`` at both
-levels without a further mux. ``scan_en`` selects shift. The design has 56
-chains: six in each lane and eight of the top's own, each of at most 1,000
-flops.
+levels without a further mux. ``scan_en`` selects shift. The design has 58
+chains: six in each lane and ten of the top's own, each of at most 1,000
+flops (section 8).
 
 
 5. Resets

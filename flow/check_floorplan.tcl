@@ -263,7 +263,7 @@ proc expected_side {level name} {
     }
   }
   switch -glob -- $name {
-    slice* - ck_smp* - rst_smp* - ck_core { return south }
+    slice* - ck_smp* - rst_smp* - ck_core - frame_sync { return south }
     ck_tx - rst_tx_n - tx_in_data* { return west }
     tx_out_data* { return east }
     default { return north }

@@ -15,11 +15,14 @@ set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 
 # Targets
+# Repair at the top added 85% of the synthesized area by routing in run
+# top-22 (9,400 um2 of cells from 5,079 um2 at scan size), because of the
+# nets that cross the die, against 8% in the lane. The die is held to the
+# specification's outline goal.
 set utilization  0.52
-# Repair at the top adds 40% to 55% of the synthesized area by placement,
-# because of the nets that cross the die, against 8% in the lane.
-set repair_share 0.50
+set repair_share 0.85
 set least_band   10.0
+set die_goal     74000.0
 
 # Lanes
 set lane [[$block findInst u_lane0] getMaster]
@@ -38,6 +41,12 @@ set region_area [expr {([scan_cell_area $block] * (1.0 + $repair_share) + \
 set core_height [expr {max(($region_area + $lane_area) / $core_width,
   $south_rows * $row_height + $lane_height + $least_band)}]
 set rows [expr {int(ceil($core_height / $row_height))}]
+set die_width [expr {$core_width + 2 * $margin}]
+set most_rows [expr {int(floor(($die_goal / $die_width - 2 * $margin) / $row_height))}]
+if {$rows > $most_rows} {
+  utl::warn FLW 943 [format "top outline: %d rows wanted, %d fit the outline goal" $rows $most_rows]
+  set rows $most_rows
+}
 
 set right [expr {$margin + $core_width}]
 set top   [expr {$margin + $rows * $row_height}]

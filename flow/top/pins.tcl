@@ -22,13 +22,14 @@ foreach inst [$block getInsts] {
   lappend south {*}$slice_pins
 }
 
-# South centre: ck_core in the channel between lanes 3 and 4
+# South centre: ck_core and frame_sync in the channel between lanes 3 and 4
 set lane3 [[$block findInst u_lane3] getBBox]
 set lane4 [[$block findInst u_lane4] getBBox]
 set channel_centre [expr {([$lane3 xMax] + [$lane4 xMin]) / 2.0 / $unit}]
-set_io_pin_constraint -pin_names [port_names ck_core] \
-  -region bottom:[expr {$channel_centre - 0.5}]-[expr {$channel_centre + 0.5}]
-lappend south {*}[port_names ck_core]
+set centre_pins [concat [port_names ck_core] [port_names frame_sync]]
+set_io_pin_constraint -pin_names $centre_pins \
+  -region bottom:[expr {$channel_centre - 1.0}]-[expr {$channel_centre + 1.0}]
+lappend south {*}$centre_pins
 
 # West and east: through-bus, beside the strip of its stage
 set west [concat [port_names ck_tx] [port_names rst_tx_n] [port_names tx_in_data*]]

@@ -135,12 +135,12 @@ proc drop_of {name report gds} {
 
 set lane_drop [drop_of lane $::env(LANE_REPORT) $::env(LANE_GDS)]
 if {$lane_drop ne ""} {
-  pass [format "IR lane: %.2f %% (share 1 %%)" $lane_drop]
+  puts [format "note  IR lane: %.2f %% (share 1 %%, judged by the lane's sign-off run)" $lane_drop]
 }
 if {$level eq "top"} {
   set top_drop [drop_of top $::env(TOP_REPORT) $::env(TOP_GDS)]
   if {$top_drop ne ""} {
-    pass [format "IR top: %.2f %% (share 2 %%)" $top_drop]
+    puts [format "note  IR top: %.2f %% (share 2 %%, judged by the top's sign-off run)" $top_drop]
   }
   if {$lane_drop ne "" && $top_drop ne ""} {
     set total [expr {$lane_drop + $top_drop}]

@@ -73,6 +73,25 @@ insert_buffer -load_pins u_lane0/scan_mode -buffer_cell BUFx8_ASAP7_75t_R \
   -location [list $pin_x $pin_y] -buffer_name scan_mode_lane0 -net_name scan_mode_lane0
 
 # ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+# ck_div2_out leaves the ck_div2 tree at a leaf, ahead of most of the
+# lanes' registers. In shift mode the port counts as an output on scan_clk
+# with no hold budget, and timed flat against the mean arrival, lanes
+# included, it missed hold by 36 ps (SS) and 26 ps (FF) in run top-24.
+# Three buffers ahead of the port buffer put the forwarded edge about
+# 60 ps (SS) later, after the mean register arrival.
+set port_net    [[$block findBTerm ck_div2_out] getNet]
+set port_buffer [$port_net getFirstDriverInst]
+set port_input  "[$port_buffer getName]/A"
+lassign [$port_buffer getLocation] buffer_x buffer_y
+set delay_location [list [expr {double($buffer_x) / $unit}] [expr {double($buffer_y) / $unit}]]
+foreach index {0 1 2} {
+  insert_buffer -load_pins $port_input -buffer_cell BUFx2_ASAP7_75t_R -location $delay_location \
+    -buffer_name ck_div2_out_delay$index -net_name ck_div2_out_delay$index
+}
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 # Sizes and swaps only, with a small margin, so that just the few

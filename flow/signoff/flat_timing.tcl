@@ -56,6 +56,35 @@ if {$level eq "top"} {
 }
 
 # ----------------------------------------------------------------------------
+# Exception record
+# ----------------------------------------------------------------------------
+# Every exception command that the SDC runs is noted with its source text,
+# which names its line, and with its objects as evaluated. A loop runs one
+# line several times, and a branch that is not taken runs none.
+
+set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay
+  set_clock_groups set_case_analysis set_disable_timing create_generated_clock}
+set exception_runs {}
+
+proc note_exception {command operation} {
+  global exception_runs
+  set name [lindex $command 0]
+  set text ""
+  for {set frame [expr {[info frame] - 1}]} {$frame > 0} {incr frame -1} {
+    set info [info frame $frame]
+    if {[dict exists $info cmd] && [regexp {^\s*(\S+)} [dict get $info cmd] -> first] && $first eq $name} {
+      set text [dict get $info cmd]
+      break
+    }
+  }
+  lappend exception_runs [list [regsub -all {[\\\s]+} $text " "] $command]
+}
+
+foreach name $exception_commands {
+  trace add execution $name enter note_exception
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # The SDC takes its sign-off branch (scan_en held by case analysis) and its
@@ -67,8 +96,69 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+foreach name $exception_commands {
+  trace remove execution $name enter note_exception
+}
+
 set result [open $::env(RESULT_FILE) w]
 puts $result [list session $level $mode $corner]
+
+# ----------------------------------------------------------------------------
+# Mean clock arrival
+# ----------------------------------------------------------------------------
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival over every register of the clock, which at the top includes the
+# lanes' registers. The top's own sign-off sees only the top's registers.
+# Both means and their registers are written. Arrivals are midway between
+# early and late, kit flops only.
+
+proc clock_sinks {clock exclude} {
+  set name [get_name $clock]
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+    set pin_name [get_full_name $pin]
+    if {$exclude ne "" && [string match $exclude $pin_name]} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match *_ASAP7_75t_* $master] || [string match ICG* $master]} {
+      continue
+    }
+    if {$name ni [lmap other [get_property $pin clocks] { get_name $other }]} {
+      continue
+    }
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late ne "" && $early ne ""} {
+      lappend sinks [list $pin_name [expr {($early + $late) / 2.0}]]
+    }
+  }
+  return $sinks
+}
+
+# Register nearest the mean, mean and count; ties go to the first name
+proc nearest_to_mean {sinks} {
+  if {[llength $sinks] == 0} {
+    return [list none none 0]
+  }
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [lindex $sink 1]}]
+  }
+  set mean [expr {$total / [llength $sinks]}]
+  set ranked [lmap sink [lsort -index 0 $sinks] {
+    list [lindex $sink 0] [expr {abs([lindex $sink 1] - $mean)}]
+  }]
+  return [list [lindex [lsort -real -index 1 $ranked] 0 0] $mean [llength $sinks]]
+}
+
+foreach clock [all_clocks] {
+  set line [list reference [get_name $clock] {*}[nearest_to_mean [clock_sinks $clock {}]]]
+  if {$level eq "top"} {
+    lappend line {*}[nearest_to_mean [clock_sinks $clock u_lane*/*]]
+  }
+  puts $result $line
+}
 
 # ----------------------------------------------------------------------------
 # Worst slack
@@ -105,33 +195,206 @@ if {$level eq "top"} {
 # ----------------------------------------------------------------------------
 # Crossing groups
 # ----------------------------------------------------------------------------
-# Every launch and capture pair of the synchronous clocks that exist in
-# this mode. In shift mode they all run on scan_clk.
+# A group is every timed path from one launch clock to one capture clock,
+# from a register or an input port to a register or an output port. One
+# search a launch clock keeps the worst path to each endpoint, and the
+# endpoints are counted by name. The pairs of the synchronous clocks are
+# written even without paths, the others only where they have paths.
 
-set synchronous {}
-foreach name {ck_core ck_div2 ck_div4 scan_clk} {
-  if {[llength [get_clocks -quiet $name]] > 0} {
-    lappend synchronous $name
+set path_limit 100000000
+set synchronous {ck_core ck_div2 ck_div4 scan_clk}
+set groups [dict create]
+foreach clock [all_clocks] {
+  set from [get_name $clock]
+  foreach delay {max min} {
+    foreach end [find_timing_paths -from $clock -path_delay $delay -group_path_count $path_limit \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set capture [get_property $end endpoint_clock]
+      if {$capture eq "" || $capture eq "NULL"} {
+        continue
+      }
+      set key [list $from [get_name $capture] $delay]
+      set slack [get_property $end slack]
+      dict set groups $key ends [get_full_name [get_property $end endpoint]] 1
+      if {![dict exists $groups $key worst] || $slack < [dict get $groups $key worst]} {
+        dict set groups $key worst $slack
+      }
+    }
   }
 }
 
-foreach from $synchronous {
-  foreach to $synchronous {
+set names [lmap clock [all_clocks] { get_name $clock }]
+foreach from $names {
+  foreach to $names {
     set line [list group $from $to]
+    set counts {}
     foreach delay {max min} {
-      set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
-                  -path_delay $delay -group_path_count 1]
-      set worst none
-      foreach end $ends {
-        set slack [get_property $end slack]
-        if {$worst eq "none" || $slack < $worst} {
-          set worst $slack
+      set key [list $from $to $delay]
+      if {[dict exists $groups $key]} {
+        lappend line [dict get $groups $key worst]
+        lappend counts [dict size [dict get $groups $key ends]]
+      } else {
+        lappend line none
+        lappend counts 0
+      }
+    }
+    if {$counts ne {0 0} || ($from in $synchronous && $to in $synchronous)} {
+      puts $result [concat $line $counts]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Exceptions
+# ----------------------------------------------------------------------------
+# A path exception covers the endpoints of the timed paths that match its
+# -from, -to and -through objects, searched on the side that it leaves
+# timed (the setup side of a hold false path). A case analysis or disabled
+# arc covers the register clock pins and the endpoints in the fanout of its
+# objects up to the first register. A generated clock covers the registers
+# that it clocks.
+
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] 1
+}
+
+proc object_names {objects} {
+  set names {}
+  foreach object $objects {
+    if {[catch {get_full_name $object} name]} {
+      set name $object
+    }
+    lappend names $name
+  }
+  return $names
+}
+
+# One record a source line, over every run of it
+set exception_lines [dict create]
+set exception_counts [dict create]
+foreach run $exception_runs {
+  lassign $run text command
+  set name [lindex $command 0]
+  set options [dict create]
+  set through {}
+  set flags {}
+  set positional {}
+  set words [lrange $command 1 end]
+  for {set index 0} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    if {$word in {-from -to -rise_from -fall_from -rise_to -fall_to -name -source -edges
+                  -divide_by -multiply_by -master_clock -comment -group -edge_shift}} {
+      incr index
+      dict lappend options $word [lindex $words $index]
+    } elseif {$word in {-through -rise_through -fall_through}} {
+      incr index
+      lappend through [lindex $words $index]
+    } elseif {[string index $word 0] eq "-" && ![string is double -strict $word]} {
+      lappend flags $word
+    } else {
+      lappend positional $word
+    }
+  }
+
+  set covers {}
+  foreach option {-from -to} {
+    if {[dict exists $options $option]} {
+      lappend covers $option [object_names [join [dict get $options $option]]]
+    }
+  }
+  foreach objects $through {
+    lappend covers -through [object_names $objects]
+  }
+  set ends [dict create]
+  set pairs [dict create]
+  set measure endpoints
+  if {[dict exists $exception_lines $text]} {
+    set ends  [dict get $exception_lines $text ends]
+    set pairs [dict get $exception_lines $text pairs]
+  }
+
+  switch -- $name {
+    set_false_path - set_max_delay - set_min_delay - set_multicycle_path {
+      set delay max
+      if {$name eq "set_min_delay" || ($name eq "set_multicycle_path" && "-hold" in $flags)} {
+        set delay min
+      }
+      if {$name eq "set_false_path"} {
+        if {"-hold" in $flags && "-setup" ni $flags} {
+          set delay max
+        } elseif {"-setup" in $flags && "-hold" ni $flags} {
+          set delay min
+        } else {
+          set delay none
         }
       }
-      lappend line $worst
+      if {$delay eq "none"} {
+        set measure uncounted
+      } else {
+        set search [list -path_delay $delay -group_path_count $path_limit \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach option {-from -to} {
+          if {[dict exists $options $option]} {
+            lappend search $option [join [dict get $options $option]]
+          }
+        }
+        foreach objects $through {
+          lappend search -through $objects
+        }
+        foreach end [find_timing_paths {*}$search] {
+          dict set ends [get_full_name [get_property $end endpoint]] 1
+          set launch [get_property $end startpoint_clock]
+          set capture [get_property $end endpoint_clock]
+          set launch  [expr {$launch eq "" || $launch eq "NULL" ? "none" : [get_name $launch]}]
+          set capture [expr {$capture eq "" || $capture eq "NULL" ? "none" : [get_name $capture]}]
+          dict set pairs "$launch $capture" 1
+        }
+      }
     }
-    puts $result $line
+    set_case_analysis - set_disable_timing {
+      set objects [lindex $positional end]
+      set covers [list -objects [object_names $objects]]
+      set measure fanout
+      foreach pin [get_fanout -from $objects -endpoints_only -flat -trace_arcs all] {
+        dict set ends [get_full_name $pin] 1
+      }
+    }
+    create_generated_clock {
+      set objects [lindex $positional end]
+      set clock_name [lindex [dict get $options -name] 0]
+      set covers [list -objects [object_names $objects] -clock $clock_name]
+      set measure registers
+      foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        dict set ends [get_full_name $pin] 1
+      }
+    }
+    default {
+      set measure uncounted
+    }
   }
+
+  set all_covers {}
+  if {[dict exists $exception_lines $text]} {
+    set all_covers [dict get $exception_lines $text covers]
+  }
+  foreach {option names} $covers {
+    dict lappend all_covers $option {*}$names
+  }
+  dict set exception_lines $text [dict create measure $measure ends $ends pairs $pairs covers $all_covers]
+  dict incr exception_counts $text
+}
+
+dict for {text record} $exception_lines {
+  set register_clocks 0
+  dict for {end unused} [dict get $record ends] {
+    if {[dict exists $clock_pins $end]} {
+      incr register_clocks
+    }
+  }
+  set covers [dict map {option names} [dict get $record covers] { lsort -unique $names }]
+  puts $result [list exception $text [dict get $exception_counts $text] [dict get $record measure] \
+    [dict size [dict get $record ends]] $register_clocks [dict keys [dict get $record pairs]] $covers]
 }
 
 # ----------------------------------------------------------------------------

@@ -137,11 +137,32 @@ if {$level eq "top"} {
   line
 }
 
+# Port budget reference
+# The port budgets count from the register nearest the mean clock arrival
+# over all of a clock's registers. At the top the mean over the top's own
+# registers, which the top's own sign-off takes, is shown beside it.
+line "Mean clock arrival at the registers, ps, and the register nearest it"
+dict for {mode sdc} $modes {
+  foreach corner $corners {
+    foreach record [records $mode $corner reference] {
+      lassign $record clock pin mean count own_pin own_mean own_count
+      if {$count == 0} {
+        continue
+      }
+      line [format "%-6s %-6s %-9s all %6d %7.1f  %s" $mode $corner $clock $count $mean $pin]
+      if {$own_pin ne "" && $own_count > 0} {
+        line [format "%-6s %-6s %-9s own %6d %7.1f  %s" $mode $corner $clock $own_count $own_mean $own_pin]
+      }
+    }
+  }
+}
+line
+
 # ----------------------------------------------------------------------------
 # Crossing groups
 # ----------------------------------------------------------------------------
 
-line "Path groups of the synchronous clocks, worst slack in ps"
+line "Path groups, worst slack in ps"
 line [format "%-6s %-9s %-9s %9s %9s %9s %9s" mode launch capture setup_SS setup_FF hold_SS hold_FF]
 dict for {mode sdc} $modes {
   set groups [dict create]

@@ -364,6 +364,22 @@ doc/images/adcbe_lane.png: $(LANE_PLACED)
 doc/images/adcbe.png: $(TOP_PLACED)
 	$(call picture,$<,$(TOP_LEFS),$@,1200)
 
+# Top cells coloured by unit
+# The final DEF is read where it stands and never made here, so the
+# picture cannot start a build.
+UNIT_IMAGE_DEF  ?= $(TOP_ROUTED)
+UNIT_IMAGE_LEFS ?= $(TOP_LEFS)
+PYTHON_EXE      ?= python3
+
+.PHONY: unit-image
+unit-image:
+	@test -f $(UNIT_IMAGE_DEF) || { echo "unit-image: no final DEF $(UNIT_IMAGE_DEF)"; exit 1; }
+	@mkdir -p doc/images $(BUILD)
+	$(PYTHON_EXE) flow/common/unit_image.py --def $(UNIT_IMAGE_DEF) --lef $(UNIT_IMAGE_LEFS) \
+	  --out doc/images/adcbe_units.png --width 1600 > $(BUILD)/adcbe_units.png.log 2>&1 || \
+	  { cat $(BUILD)/adcbe_units.png.log; exit 1; }
+	@cat $(BUILD)/adcbe_units.png.log
+
 define picture
 mkdir -p $(dir $(3))
 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/runtime \
@@ -460,6 +476,49 @@ lane-flat-timing:
 top-flat-timing:
 	$(call flat_timing,top,$(OWN_DIR)/top,$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(TOP_FLAT_V),$(TOP_FLAT_SPEF),$(SRAM_LIBS))
 
+# The flat check must fail on a hold budget at ck_div2_out that no
+# forwarded clock meets, and by about that budget.
+FLAT_TIMING_CASE := $(OWN_DIR)/flat_timing_case
+
+.PHONY: top-flat-timing-case
+top-flat-timing-case:
+	rm -rf $(FLAT_TIMING_CASE)
+	@if $(MAKE) --no-print-directory top-flat-timing OWN_DIR=$(FLAT_TIMING_CASE) \
+	     TOP_SHIFT_SDC=tests/cases/flat_timing/div2_out_hold.sdc > $(FLAT_TIMING_CASE).log 2>&1; then \
+	  echo "FAIL  the flat timing passed the bad hold budget"; exit 1; \
+	fi; \
+	grep '^MISS  flat_hold_top_shift_' $(FLAT_TIMING_CASE).log; \
+	awk '$$1 == "shift" && $$2 == "SS" && $$5 < -500.0 { found = 1 } END { exit !found }' \
+	  $(FLAT_TIMING_CASE)/top/crossing_report.txt || { echo "FAIL  the miss is not the bad budget's"; exit 1; }; \
+	echo "pass  the flat timing fails the bad hold budget"
+
+# Crossing report
+# The document is generated from the flat sessions of both levels and names
+# the run that they timed (RUN=top-24).
+CROSSINGS_DOC  ?= doc/crossings.rst
+CROSSINGS_SDCS  = top.func=$(TOP_FUNC_SDC) top.shift=$(TOP_SHIFT_SDC) \
+                  lane.func=$(LANE_FUNC_SDC) lane.shift=$(LANE_SHIFT_SDC)
+
+.PHONY: crossings crossings-case
+crossings:
+	@test -n "$(RUN)" || { echo "crossings: name the run, as in RUN=top-24"; exit 1; }
+	tclsh flow/signoff/crossings.tcl $(RUN) $(OWN_DIR)/top $(OWN_DIR)/lane $(CROSSINGS_DOC) $(CROSSINGS_SDCS)
+
+# The generator must refuse a result file that lacks its group section.
+CROSSINGS_CASE := $(OWN_DIR)/crossings_case
+
+crossings-case:
+	rm -rf $(CROSSINGS_CASE) && mkdir -p $(CROSSINGS_CASE)
+	cp -r $(OWN_DIR)/top $(OWN_DIR)/lane $(CROSSINGS_CASE)/
+	cp tests/cases/crossings/shift_FF.txt $(CROSSINGS_CASE)/top/
+	@if tclsh flow/signoff/crossings.tcl case $(CROSSINGS_CASE)/top $(CROSSINGS_CASE)/lane \
+	     $(CROSSINGS_CASE)/crossings.rst $(CROSSINGS_SDCS) > $(CROSSINGS_CASE).log 2>&1; then \
+	  echo "FAIL  the generator took a result file without its group section"; exit 1; \
+	fi; \
+	cat $(CROSSINGS_CASE).log; \
+	grep -q 'shift_FF.txt has no group section' $(CROSSINGS_CASE).log || { echo "FAIL  it failed for another reason"; exit 1; }; \
+	echo "pass  the generator refuses the bad result file"
+
 # Floorplan figures
 # The floorplan check of the placed design runs again on the routed DEF
 # for the channels and chains, and the figures script adds the region
@@ -474,7 +533,7 @@ LEVEL=$(1) DEF_FILE=$(2) LEF_FILES="$(3)" \
   LANE_REPORT=$(LANE_SIGNOFF)/report.json LANE_GDS=$(LANE_FINAL)/adcbe_lane.gds \
   TOP_REPORT=$(TOP_SIGNOFF)/report.json TOP_GDS=$(TOP_FINAL)/adcbe.gds \
   openroad -no_splash -exit flow/signoff/floorplan_figures.tcl > $(OWN_DIR)/$(1)/floorplan_figures.log 2>&1 || status=1; \
-grep -E '^(pass|MISS|floorplan_figures)' $(OWN_DIR)/$(1)/floorplan_figures.log; \
+grep -E '^(pass|note|MISS|floorplan_figures)' $(OWN_DIR)/$(1)/floorplan_figures.log; \
 exit $$status
 endef
 
@@ -534,6 +593,49 @@ own-checks:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Buffer classes
+# ----------------------------------------------------------------------------
+# The buffers and inverters that layout added at the top, counted by the
+# nets they serve, at placement and after the ECO. It reads the builds'
+# results and builds nothing.
+
+BUFFER_DIR      := $(OWN_DIR)/buffers
+BUFFER_NETLIST  ?= $(TOP_NETLIST)
+BUFFER_PLACED   ?= $(TOP_PLACED)
+BUFFER_FINAL    ?= $(TOP_FINAL_DEF)
+BUFFER_LANE_LEF ?= $(LANE_ABSTRACT)/adcbe_lane.lef
+BUFFER_LEFS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(SRAM_LEFS) $(BUFFER_LANE_LEF)
+
+.PHONY: top-buffer-classes
+top-buffer-classes:
+	mkdir -p $(BUFFER_DIR)
+	python3 flow/signoff/buffer_classes.py --netlist $(BUFFER_NETLIST) \
+	  $(foreach lef,$(BUFFER_LEFS),--lef $(lef)) \
+	  --stage placed=$(BUFFER_PLACED) --stage final=$(BUFFER_FINAL) \
+	  --out $(BUFFER_DIR) > $(BUFFER_DIR)/buffer_classes.log 2>&1 || \
+	  { cat $(BUFFER_DIR)/buffer_classes.log; exit 1; }
+	cat $(BUFFER_DIR)/buffer_classes.txt
+
+# The count must stop on a net line that it can't parse and on an unknown
+# master, each in a small DEF of its own.
+BUFFER_CASE := tests/cases/buffer_classes
+
+.PHONY: top-buffer-classes-case
+top-buffer-classes-case:
+	@for bad in unparsed_line:'unparsed net line' unknown_master:'unknown master'; do \
+	  log=$(OWN_DIR)/buffer_classes_case_$${bad%%:*}.log; mkdir -p $(OWN_DIR); \
+	  if $(MAKE) --no-print-directory top-buffer-classes OWN_DIR=$(OWN_DIR)/buffer_classes_case \
+	       BUFFER_NETLIST=$(BUFFER_CASE)/small.v BUFFER_PLACED=$(BUFFER_CASE)/good.def \
+	       BUFFER_FINAL=$(BUFFER_CASE)/$${bad%%:*}.def > $$log 2>&1; then \
+	    echo "FAIL  the count took $${bad%%:*}.def"; exit 1; \
+	  fi; \
+	  grep -q "$${bad#*:}" $$log || { echo "FAIL  $${bad%%:*}.def failed for another reason"; cat $$log; exit 1; }; \
+	  grep ERROR $$log; \
+	done; \
+	echo "pass  the count refuses both bad inputs"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS, then the sign-off command on each
@@ -555,6 +657,73 @@ signoff:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, netlist, Liberty and SPEF at SS and FF, and an SDC for each
+# mode, of both levels, from the final databases. The target builds nothing,
+# so a missing database fails it. The top is timed with the lane views that
+# the same target writes, and the lane pin order is checked against the
+# lane LEF just written.
+
+VIEWS_DIR     := $(BUILD)/views
+VIEWS_PYTHON  := $(or $(PYTHON_EXE),python3)
+LANE_VIEW_LEF := $(VIEWS_DIR)/lane/adcbe_lane.lef
+LANE_PINS_DOC := doc/lane_pins.rst
+LANE_VIEW_ODB ?= $(LANE_RESULTS)/6_final.odb
+LANE_VIEW_GDS ?= $(LANE_FINAL)/adcbe_lane.gds
+TOP_VIEW_ODB  ?= $(TOP_ECO_RESULTS)/6_final.odb
+TOP_VIEW_GDS  ?= $(TOP_FINAL)/adcbe.gds
+
+# One corner's cell libraries, as the flow reads them
+view_libs = $(filter-out %FAKE.lib %_250407.lib.gz,$(foreach vt,L R SL,\
+            $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_*.lib*))))
+
+# Arguments: level, design, database, GDS, the two mode SDCs, extra SS and
+# FF libraries, cells that the GDS must hold (CELL=GDS of their own level)
+# and cells that have no layout.
+define write_views
+SESSION="$(LAYOUT_SESSION)" PYTHON=$(VIEWS_PYTHON) DESIGN_NAME=$(2) ODB_FILE=$(3) GDS_FILE=$(4) \
+  FUNC_SDC=$(strip $(5)) SHIFT_SDC=$(strip $(6)) SS_LIBS="$(call view_libs,SS) $(7)" FF_LIBS="$(call view_libs,FF) $(8)" \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules GDS_HOLDS="$(9)" GDS_NO_LAYOUT="$(10)" \
+  FORBID_TEXT="$(CURDIR) $$(readlink -f $(BUILD)) build/" \
+  flow/views/write_views.sh $(1) $(VIEWS_DIR)/$(1)
+endef
+
+.PHONY: views lane-pins lane-pins-check lane-pins-check-bad
+views:
+	@status=0; \
+	$(call write_views,lane,adcbe_lane,$(LANE_VIEW_ODB),$(LANE_VIEW_GDS),\
+	  $(LANE_FUNC_SDC),$(LANE_SHIFT_SDC),,,,) || status=1; \
+	$(call write_views,top,adcbe,$(TOP_VIEW_ODB),$(TOP_VIEW_GDS),\
+	  $(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(SRAM_LIBS) $(VIEWS_DIR)/lane/adcbe_lane.SS.lib,\
+	  $(SRAM_LIBS) $(VIEWS_DIR)/lane/adcbe_lane.FF.lib,adcbe_lane=$(VIEWS_DIR)/lane/adcbe_lane.gds,\
+	  $(SRAM_NAMES)) \
+	  || status=1; \
+	$(VIEWS_PYTHON) flow/views/lane_pins.py check $(LANE_VIEW_LEF) $(LANE_PINS_DOC) || status=1; \
+	exit $$status
+
+# Pin order table, written again after a floorplan change
+lane-pins:
+	$(VIEWS_PYTHON) flow/views/lane_pins.py write $(LANE_VIEW_LEF) $(LANE_PINS_DOC)
+
+lane-pins-check:
+	$(VIEWS_PYTHON) flow/views/lane_pins.py check $(LANE_VIEW_LEF) $(LANE_PINS_DOC)
+
+# The check must fail, naming the pin, on a lane LEF with one pin moved
+lane-pins-check-bad:
+	@test -f $(LANE_VIEW_LEF) || { echo "FAIL  missing $(LANE_VIEW_LEF), run make views first"; exit 1; }
+	@set +e; \
+	output=$$(sed -f tests/cases/lane_pins/moved_pin.sed $(LANE_VIEW_LEF) | \
+	  $(VIEWS_PYTHON) flow/views/lane_pins.py check - $(LANE_PINS_DOC)); \
+	status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 1 ] && grep -q 'ring_data\[0\]' <<< "$$output"; then \
+	  echo "pass  the pin order check fails on the moved pin ring_data[0]"; \
+	else \
+	  echo "FAIL  the pin order check gave status $$status on the moved pin"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Help
 # ----------------------------------------------------------------------------
 
@@ -567,6 +736,8 @@ help:
 	@echo "          lane-route-report top-route-report"
 	@echo "Own:      own-checks lane-flat-timing top-flat-timing lane-floorplan-figures"
 	@echo "          top-floorplan-figures top-flat-ir lane-scan-shift top-scan-shift divider-sim"
+	@echo "          top-buffer-classes top-buffer-classes-case"
 	@echo "Sign-off: signoff"
+	@echo "Views:    views lane-pins lane-pins-check lane-pins-check-bad"
 	@echo "CI:       ci"
-	@echo "Pictures: images"
+	@echo "Pictures: images unit-image"

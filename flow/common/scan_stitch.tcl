@@ -73,10 +73,14 @@ if {$chain_count == 0} {
   utl::error FLW 911 "no tied scan_out port left to stitch"
 }
 
-# Scan flops by clock domain
+# Scan flops by clock
 # A chain holds flops of one functional clock, or of the synchronous
 # ck_core family, so that no shift path crosses between asynchronous
-# clocks in the functional constraints.
+# clocks. SCAN_CHAIN_CLOCKS names the clocks that get chains of their own.
+set chain_clocks {ck_smp* ck_tx}
+if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
+  set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+}
 set domains [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -87,8 +91,10 @@ foreach inst [$block getInsts] {
   if {$pin ne "NULL" && $pin ne ""} {
     foreach clock [get_property $pin clocks] {
       set clock_name [get_name $clock]
-      if {[regexp {^(ck_smp\d*|ck_tx)$} $clock_name]} {
-        set domain $clock_name
+      foreach pattern $chain_clocks {
+        if {[string match $pattern $clock_name]} {
+          set domain $clock_name
+        }
       }
     }
   }

@@ -52,6 +52,13 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY                 = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(DESIGN_DIR)/repeaters.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+
+# Scan chains
+# Each clock of the ck_core family gets chains of its own. Links across
+# the divider's gate branches took 3,079 hold buffers in run top-22 for a
+# median clock difference of 4 ps, because each branch is derated apart
+# below its gate.
+export SCAN_CHAIN_CLOCKS = ck_smp* ck_tx ck_div2 ck_div4
 export POST_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/../common/vt_report.tcl
 export SKIP_REPORT_METRICS           = 1
 

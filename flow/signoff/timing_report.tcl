@@ -15,8 +15,8 @@ set corners {SS FF}
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-# Skew and insertion delay are the specification's clock targets, judged in
-# functional mode. Times in ps.
+# Skew and insertion delay are the specification's clock targets. Skew is
+# judged in both modes, insertion delay in functional mode. Times in ps.
 
 set skew_limit 100.0
 set insertion_limit [dict create ck_core 595.0 ck_div2 714.0 ck_div4 714.0]
@@ -349,6 +349,46 @@ foreach corner $corners {
   }
 }
 line
+
+# Shift mode
+# scan_clk reaches the registers over both the ck_core and the ck_tx trees,
+# and the skew limit holds within it too.
+if {[dict exists $modes shift]} {
+  line "Clock arrival at the flops in shift mode, ps (mid: between early and late)"
+  line [format "%-6s %-9s %-8s %7s %9s %9s %7s" corner clock region flops mid_min mid_max spread]
+  foreach corner $corners {
+    set low ""
+    set high ""
+    foreach record [records shift $corner arrival] {
+      lassign $record clock region count region_low region_high late region_low_pin region_high_pin
+      if {$clock ne "scan_clk"} {
+        continue
+      }
+      line [format "%-6s %-9s %-8s %7d %9.1f %9.1f %7.1f" $corner $clock $region $count \
+        $region_low $region_high [expr {$region_high - $region_low}]]
+      if {$low eq "" || $region_low < $low} {
+        set low $region_low
+        set low_pin $region_low_pin
+      }
+      if {$high eq "" || $region_high > $high} {
+        set high $region_high
+        set high_pin $region_high_pin
+      }
+    }
+    if {$low eq ""} {
+      miss clock_arrival_${level}_shift_$corner none "no scan_clk arrival was measured at $corner"
+      continue
+    }
+    set spread [expr {$high - $low}]
+    set key skew_${level}_shift_${corner}_scan_clk
+    if {$spread > $skew_limit} {
+      miss $key [format %.1f $spread] "ps skew within scan_clk ($low_pin to $high_pin), limit $skew_limit"
+    } else {
+      pass [format "skew %s scan_clk at %s: %.1f ps" $level $corner $spread]
+    }
+  }
+  line
+}
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -91,7 +91,7 @@ $(LANE_NETLIST): $(BUILD)/stamps/lane-synth.sha
 	$(call synthesis_run,adcbe_lane,$(LANE_SYNTH),$(LANE_RTL),$(LANE_SDC))
 
 $(LANE_PLACED): $(BUILD)/stamps/lane-place.sha
-	$(call layout_run,lane,$(LANE_WORK),$(LANE_RESULTS),$(LANE_NETLIST),$(LANE_SDC))
+	$(call layout_run,lane,$(LANE_WORK),$(LANE_RESULTS),$(LANE_NETLIST),$(LANE_SDC),$(LANE_FINAL))
 
 $(LANE_ROUTED): $(BUILD)/stamps/lane-route.sha
 	$(call route_run,lane,$(LANE_WORK),$(LANE_RESULTS),$(LANE_NETLIST),$(LANE_SDC),$(LANE_FINAL),adcbe_lane)
@@ -132,7 +132,7 @@ $(TOP_NETLIST): $(BUILD)/stamps/top-synth.sha
 	$(call synthesis_run,adcbe,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),$(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib,adcbe_lane)
 
 $(TOP_PLACED): $(BUILD)/stamps/top-place.sha
-	$(call layout_run,top,$(TOP_WORK),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC))
+	$(call layout_run,top,$(TOP_WORK),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FINAL))
 
 # The lane's GDS is merged into the top's
 $(TOP_ROUTED): $(BUILD)/stamps/top-route.sha
@@ -188,8 +188,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST_FILES=$(CURDIR)/$(3) VERILOG_FILES=$(CURDIR)/$(3) \
        SDC_FILE=$(CURDIR)/$(4)
 
+# The flow's folder goes with the routed results in it, so the final
+# outputs go too, and routing runs again after any placement.
 define layout_run
-rm -rf $(2) && mkdir -p $(3) $(2)/logs
+rm -rf $(2) $(6) && mkdir -p $(3) $(2)/logs
 cp $(4) $(3)/1_2_yosys.v
 cp $(5) $(3)/1_2_yosys.sdc
 $(call ORFS,$(1),$(2),$(4),$(5)) -o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc place \

@@ -19,8 +19,9 @@ Column      Meaning
 run         Run name, level and number (a suffix s marks a sign-off run, x an
             experiment that was not taken over)
 stage       Last stage of the run
-wns_ps      Worst setup slack in ps, the flow's report at that stage, or the
-            sign-off command's for a sign-off run
+wns_ps      Worst negative setup slack in ps (0.0 when every path meets), from
+            the flow's report at that stage, or the sign-off command's worst
+            setup slack for a sign-off run
 tns_ps      Total negative setup slack in ps
 hold_ps     Worst hold slack in ps
 overflow    Placement rows: the global placer's final overflow. Routed rows:

@@ -1,35 +1,44 @@
 run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
-lane-01,2026-12-21,lane,detailed placement,0.0,0.0,-33.5,0.099,-,2328.4,14657
-top-01,2026-12-21,top,detailed placement,-876.0,-573141.0,-9.8,0.100,-,6807.7,50613
-top-02,2026-12-21,top,detailed placement,-903.2,-390318.0,-9.9,0.100,-,7072.8,57921
-top-03,2026-12-21,top,detailed placement,-345.5,-26401.9,-6.8,0.091,-,6646.7,52699
-top-04,2026-12-21,top,detailed placement,-866.8,-34587.0,-3.0,-,-,6767.2,51927
-top-05,2026-12-21,top,detailed placement,-660.9,-26569.1,2.2,0.092,-,6669.5,51107
-lane-02,2026-12-21,lane,detailed placement,0.0,0.0,-36.9,0.099,-,2363.1,14929
-top-06,2026-12-21,top,detailed placement,-1042.8,-760957.4,-5.8,0.096,-,6685.1,51667
-lane-03,2026-12-21,lane,detailed placement,-2.2,-3.7,-33.6,0.100,-,3058.9,19296
-top-07,2026-12-21,top,detailed placement,-696.8,-537213.4,-3.8,0.096,-,6722.0,52112
-top-08,2026-12-21,top,detailed placement,-1283.0,-1593810.7,-0.3,0.097,-,5760.8,43329
-lane-04,2026-12-21,lane,detailed placement,0.0,0.0,-33.4,0.100,-,3069.1,19441
-top-09,2026-12-21,top,detailed placement,-1131.7,-792775.7,-5.2,0.094,-,6818.6,53426
-lane-05,2026-12-21,lane,detailed placement,0.0,0.0,-36.9,0.100,-,2362.5,14925
-top-10,2026-12-21,top,detailed placement,-715.9,-553591.5,-1.5,0.094,-,6890.2,52562
+lane-01,2026-12-21,lane,detailed placement,0.0,0.0,-33.5,0.099,n/a,2328.4,14657
+top-01,2026-12-21,top,detailed placement,-876.0,-573141.0,-9.8,0.100,n/a,6807.7,50613
+top-02,2026-12-21,top,detailed placement,-903.2,-390318.0,-9.9,0.100,n/a,7072.8,57921
+top-03,2026-12-21,top,detailed placement,-345.5,-26401.9,-6.8,0.091,n/a,6646.7,52699
+top-04,2026-12-21,top,detailed placement,-866.8,-34587.0,-3.0,n/r,n/a,6767.2,51927
+top-05,2026-12-21,top,detailed placement,-660.9,-26569.1,2.2,0.092,n/a,6669.5,51107
+lane-02,2026-12-21,lane,detailed placement,0.0,0.0,-36.9,0.099,n/a,2363.1,14929
+top-06,2026-12-21,top,detailed placement,-1042.8,-760957.4,-5.8,0.096,n/a,6685.1,51667
+lane-03,2026-12-21,lane,detailed placement,-2.2,-3.7,-33.6,0.100,n/a,3058.9,19296
+top-07,2026-12-21,top,detailed placement,-696.8,-537213.4,-3.8,0.096,n/a,6722.0,52112
+top-08,2026-12-21,top,detailed placement,-1283.0,-1593810.7,-0.3,0.097,n/a,5760.8,43329
+lane-04,2026-12-21,lane,detailed placement,0.0,0.0,-33.4,0.100,n/a,3069.1,19441
+top-09,2026-12-21,top,detailed placement,-1131.7,-792775.7,-5.2,0.094,n/a,6818.6,53426
+lane-05,2026-12-21,lane,detailed placement,0.0,0.0,-36.9,0.100,n/a,2362.5,14925
+top-10,2026-12-21,top,detailed placement,-715.9,-553591.5,-1.5,0.094,n/a,6890.2,52562
 lane-06,2026-12-21,lane,GDS,0.0,0.0,-2.4,0.000,0,3153.9,20223
 lane-07,2026-12-21,lane,GDS,0.0,0.0,12.7,0.000,0,3154.6,20235
-top-11,2026-12-21,top,detailed placement,-977.6,-111589.3,-1.4,0.094,-,7968.9,60052
-top-12,2026-12-21,top,detailed placement,-826.2,-1131444.9,5.6,-,-,8016.1,61908
-top-13,2026-12-21,top,detailed placement,-548.3,-125435.0,-3.2,0.097,-,7462.6,55098
-top-14,2026-12-21,top,GDS,-348.7,-55629.1,5.3,-,0,8813.7,64121
-top-15,2026-12-21,top,GDS,-17.2,-326.4,12.7,-,0,8693.8,66879
-top-16,2026-12-21,top,GDS,-9.9,-73.1,9.6,-,0,8784.9,67054
-top-17,2026-12-21,top,GDS,-15.3,-144.5,11.4,-,0,8508.6,63282
-top-18,2026-12-21,top,GDS,-40.6,-393.1,14.7,-,0,9141.6,68800
-top-19,2026-12-21,top,GDS,-7.7,-18.1,14.5,-,0,9065.2,67848
-top-20,2026-12-21,top,global route,-,-,-,-,-,-,-
-lane-08,2026-12-21,lane,full sign-off (PASS),18.5,0.0,13.2,-,0,3156.6,20131
-top-21,2026-12-21,top,ECO,0.0,0.0,14.3,-,0,9064.9,67845
-top-21s,2026-12-21,top,full sign-off (FAIL: ir),17.1,0.0,4.9,-,0,9064.9,67845
-lane-09,2026-12-21,lane,full sign-off (PASS),18.5,0.0,13.2,-,0,3156.6,20131
-top-22,2026-12-21,top,ECO,0.0,0.0,14.3,-,0,9064.9,67845
-top-22s,2026-12-21,top,full sign-off (OPEN: ir),17.1,0.0,4.9,-,0,9064.9,67845
-top-23x,2026-12-21,top,GDS (experiment),-25.9,-336.8,10.7,-,0,8570.0,64644
+top-11,2026-12-21,top,detailed placement,-977.6,-111589.3,-1.4,0.094,n/a,7968.9,60052
+top-12,2026-12-21,top,detailed placement,-826.2,-1131444.9,5.6,n/r,n/a,8016.1,61908
+top-13,2026-12-21,top,detailed placement,-548.3,-125435.0,-3.2,0.097,n/a,7462.6,55098
+top-14,2026-12-21,top,GDS,-348.7,-55629.1,5.3,n/r,0,8813.7,64121
+top-15,2026-12-21,top,GDS,-17.2,-326.4,12.7,n/r,0,8693.8,66879
+top-16,2026-12-21,top,GDS,-9.9,-73.1,9.6,n/r,0,8784.9,67054
+top-17,2026-12-21,top,GDS,-15.3,-144.5,11.4,n/r,0,8508.6,63282
+top-18,2026-12-21,top,GDS,-40.6,-393.1,14.7,n/r,0,9141.6,68800
+top-19,2026-12-21,top,GDS,-7.7,-18.1,14.5,n/r,0,9065.2,67848
+top-20,2026-12-21,top,global route,n/r,n/r,n/r,321 edges short,n/a,n/r,n/r
+lane-08,2026-12-21,lane,full sign-off (PASS),18.5,0.0,13.2,0,0,3156.6,20131
+top-21,2026-12-21,top,ECO,0.0,0.0,14.3,n/r,0,9064.9,67845
+top-21s,2026-12-21,top,full sign-off (FAIL: ir),17.1,0.0,4.9,n/r,0,9064.9,67845
+lane-09,2026-12-21,lane,full sign-off (PASS),18.5,0.0,13.2,0,0,3156.6,20131
+top-22,2026-12-21,top,ECO,0.0,0.0,14.3,n/r,0,9064.9,67845
+top-22s,2026-12-21,top,full sign-off (OPEN: ir),17.1,0.0,4.9,n/r,0,9064.9,67845
+top-23x,2026-12-21,top,GDS (experiment),-25.9,-336.8,10.7,n/r,0,8570.0,64644
+top-24,2026-12-21,top,detailed placement,-185.4,-5133.4,-4.5,0.095,n/a,7237.6,52184
+top-24,2026-12-21,top,GDS,0.0,0.0,0.1,783,0,8363.7,62475
+top-24s,2026-12-21,top,sign-off (stopped after ir: OPEN),n/r,n/r,n/r,783,0,8363.7,62479
+lane-10x,2026-12-21,lane,GDS (experiment),0.0,0.0,13.8,3,0,3164.6,20323
+top-25x,2026-12-21,top,GDS (trial on lane-10x views),0.0,0.0,13.4,2665,0,8279.1,60830
+lane-11s,2026-12-21,lane,full sign-off (PASS),18.5,0.0,13.2,0,0,3156.6,20131
+top-26,2026-12-21,top,detailed placement,-332.1,-22408.0,-7.8,0.096,n/a,7365.6,54153
+top-26,2026-12-21,top,GDS,0.0,0.0,13.9,3016,0,8434.9,62838
+top-26s,2026-12-21,top,full sign-off (OPEN: ir),38.0,0.0,13.8,3016,0,8435.0,62839

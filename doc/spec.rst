@@ -472,14 +472,33 @@ Top flops                  not estimated  6,248              first synthesis
 Top SLVT share             <= 25%         16.0% (8 taps)     run top-10
 Top utilization            39%            58.0% to 64.7%     runs top-09/10
 Die, um                    500 x 124      502.3 x 136.6      run top-09
+Top cells, synthesized     29,000         29,222             commit 5b3ed39
+Top flops, synthesized     not estimated  8,049              commit 5b3ed39
+Top placed instances       63,000         62,839             run top-26
+Top utilization            52%            49.6%              run top-26
+Die, um                    74,000 um2     502.3 x 147.2      run top-26
 =========================  =============  =================  ================
 
 The top's own logic is larger than planned, mostly because the decimator
-computes eight outputs a cycle in eight filter units (about 11,200 cells).
-Its placed utilization is over the 52% target because repair buffers the
-paths that crossed the die in one cycle. The RTL has since registered every
-macro beside its macro, and the figures are taken again at the next
-placement.
+computes eight outputs a cycle in eight filter units (about 11,200 cells)
+and the estimator holds its 32 rings' statistics in registers beside its
+macros. Repair then adds about one buffer for every synthesized cell,
+because the top's logic lies in a band 500 um long and 21 um tall above the
+lanes and in the two shoulders, so most of its nets run 100 to 500 um. The
+top's planned size is therefore corrected to about 29,000 synthesized cells
+and 63,000 placed instances, and its outline to the outline goal of
+74,000 um2, which holds those instances and the macros at 52% of the region
+outside the lanes.
+
+The buffer count of run top-26 (``make top-buffer-classes``) puts 20,877
+repair buffers on long data nets, most of them in the estimator (6,886) and
+the decimator (6,182), 5,160 hold buffers, 2,391 of them on the
+through-bus's port paths, where the clock path of the reference register and
+that of the capturing register are derated apart, and 1,854 slew buffers.
+The load enables of the wide banks were replicated, the scan chains follow
+the divider's clock branches and the ck_tx tree is balanced to the ck_core
+tree in shift mode, which took the count from 67,845 (run top-22) to the
+figure above. The records of runs top-24 and top-25x give the steps.
 
 6.4 Channels and long wires
 ---------------------------

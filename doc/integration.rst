@@ -1,0 +1,539 @@
+..
+   ===========================================================================
+   integration.rst    Carrara-ADCBE integration notes
+   ===========================================================================
+
+===============================
+Carrara-ADCBE Integration Notes
+===============================
+
+1. The Block
+============
+
+Carrara-ADCBE (``adcbe``) is the digital back end of one receive channel of a
+32-ring time-interleaved VCO ADC, built in ASAP7 for a 1.0625 GHz core clock.
+It is a hard top that holds eight hardened lanes (``adcbe_lane``, instances
+``u_lane0`` to ``u_lane7``) and six SRAM macros. Its function, clocking and
+floorplan are given in "Carrara-ADCBE Specification", and its ports,
+registers and packets in "Carrara-ADCBE Interface".
+
+The lane is signed off (run lane-11s, on the layout of run lane-09). The top
+is not signed off. Its sign-off run top-26s passes every check that applies
+but the static IR drop, which stays open together with the items of
+section 9. The own checks named below ran on the build of runs lane-09 and
+top-26.
+
+1.1 Outline
+-----------
+
+The outlines of both levels are listed below, from the sign-off runs top-26s
+and lane-11s and the final DEF of each level. Coordinates are in um from the
+lower left corner of the die.
+
+=====================  ====================  ====================
+Item                   Top                   Lane
+=====================  ====================  ====================
+Die                    502.254 x 147.150     48.006 x 121.770
+Core                   500.094 x 144.990     45.954 x 119.610
+Core origin            (1.080, 1.080)        (1.026, 1.080)
+Site, row              0.054, 0.270          0.054, 0.270
+Signal routing         M2 to M7              M2 to M5
+Supply pins            M9                    M5
+Placed cells           62,839                20,131
+=====================  ====================  ====================
+
+The top's core is 537 rows tall, the most that the specification's outline
+goal of 74,000 um2 allows ("Carrara-ADCBE Specification", section 6.3), so
+the die measures 73,907 um2. Its cells and macros fill 49.6% of the die less
+the lane outlines, against the specification's 52% (own checks, top-26).
+
+1.2 Top pins
+------------
+
+The pins of the top are placed by interface, as listed below from the final
+DEF of top-26. Signal pins are 0.024 x 0.084 um on M5 along the north and
+south edges and 0.084 x 0.024 um on M4 along the west and east edges.
+
+==============================================  =====  =====  ============================================
+Pins                                            Edge   Layer  Position, um
+==============================================  =====  =====  ============================================
+``sliceL_data``, ``ck_smpL``, ``rst_smpL_n``    south  M5     below lane L, each within 2.3 um of the lane pin
+                                                              that it feeds
+``ck_core``, ``frame_sync``                     south  M5     x = 252.108 and 252.012, in the channel
+                                                              between lanes 3 and 4
+``out_data``                                    north  M5     x = 64.524 to 219.084
+``out_valid``                                   north  M5     x = 391.404
+``ck_div2_out``                                 north  M5     x = 364.332
+``cfg_in_*``                                    north  M5     x = 399.564 to 412.140
+``cfg_out_*``                                   north  M5     x = 413.580 to 429.708
+``rst_core_n``                                  north  M5     x = 390.348
+``scan_clk``, ``scan_mode``, ``scan_en``        north  M5     x = 267.948, 261.804 and 260.268
+``scan_in``, ``scan_out``                       north  M5     x = 6.060 to 496.044
+``ck_tx``, ``rst_tx_n``                         west   M4     y = 58.860 and 1.164
+``tx_in_data``                                  west   M4     y = 1.260 to 39.948
+``tx_out_data``                                 east   M4     y = 1.164 to 42.444
+``VDD``, ``VSS``                                area   M9     40 straps a rail (section 5)
+==============================================  =====  =====  ============================================
+
+1.3 Lanes in the top
+--------------------
+
+The lanes stand along the south edge in slice order, all in orientation R0,
+with their lower edge at y = 3.264 um above the eight rows of the top's
+south port buffers. The pitch is the lane width plus a 4 um channel
+(52.006 um), snapped to the site grid, so the channels measure 3.978 to
+4.074 um against the specification's 10 um. Above the lanes the top's band
+is 21.036 um tall, and the shoulders beside lanes 0 and 7 are 44.040 and
+43.968 um wide. The origins are listed below, from the final DEF of top-26.
+
+==========  ============  ==========================
+Instance    Origin x, um  Channel to the east, um
+==========  ============  ==========================
+u_lane0     45.120        3.978
+u_lane1     97.104        4.026
+u_lane2     149.136       3.978
+u_lane3     201.120       3.978
+u_lane4     253.104       4.026
+u_lane5     305.136       3.978
+u_lane6     357.120       4.074
+u_lane7     409.200
+==========  ============  ==========================
+
+1.4 Lane outline and pins
+-------------------------
+
+The lane's outline is given in section 1.1. It routes on M1 to M5 only, so a
+parent can route M6 and M7 across it, as the top does with the through-bus
+and the lane 7 to lane 0 wrap. Its pins are placed as listed below, from the
+final DEF of lane-09, with positions from the lane's origin. The order of
+every pin is given in "Lane Pin Order".
+
+=========================================  =====  =====  ============================================
+Pins                                       Edge   Layer  Position, um
+=========================================  =====  =====  ============================================
+``ring_data``                              south  M5     x = 22.380 to 47.148
+``ck_smp``, ``smp_rst_n``                  south  M5     x = 24.972 and 45.132
+``ck_core``, ``core_rst``, ``div_sync``    north  M5     x = 22.572, 25.356 and 25.452
+``coef_*``                                 north  M5     x = 29.484 to 46.956
+``smp_out``, ``stat_*``, ``lane_index``    north  M5     x = 0.780 to 47.148
+``scan_*``                                 north  M5     x = 1.548 to 45.516
+``nbr_west_in``, ``nbr_west_out``          west   M4     y = 105.804 to 115.500, interleaved
+``nbr_east_in``, ``nbr_east_out``          east   M4     y = 105.804 to 115.500, interleaved
+``VDD``, ``VSS``                           area   M5     9 straps a rail (section 5)
+=========================================  =====  =====  ============================================
+
+Each east pin stands at the height of the west pin of the next lane that it
+drives or reads, so lanes placed at one height get straight links across the
+channels. The wrap from lane 7 to lane 0 crosses the whole row and must be
+repeated in the channels ("Carrara-ADCBE Specification", section 6.4).
+
+
+2. Clocks
+=========
+
+2.1 Clock table
+---------------
+
+The clocks are listed below. In shift mode ``scan_clk`` reaches every
+register through the clock muxes, and the divider gates are held open.
+Insertion delay is the latest arrival at a register at SS, and skew is the
+spread of the registers' arrival (the mean of early and late) over the top
+and all eight lanes, both from the crossing report of the own checks on
+top-26.
+
+=================  ======================  ==========  ==================  =========  =======
+Clock              Port                    Period, ns  Shift mode          Insertion  Skew
+                                                                           ps         ps
+=================  ======================  ==========  ==================  =========  =======
+ck_core            ``ck_core``, south      0.94118     carries scan_clk    544.8      39.2
+ck_div2            none, nine dividers     1.88236     carries scan_clk    534.9      18.6
+ck_div4            none, top divider       3.76471     carries scan_clk    577.5      50.9
+ck_smp0 to 7       ``ck_smpL``, south      1.88236     held at 0           133.0      1.8
+ck_tx              ``ck_tx``, west         1.0         carries scan_clk    610.9      14.7
+ck_div2_out        ``ck_div2_out``, north  1.88236     carries scan_clk    see 2.3
+scan_clk           ``scan_clk``, north     not used    10.0                617.8      82.9
+=================  ======================  ==========  ==================  =========  =======
+
+The limits are 595 ps of insertion for ck_core, 714 ps for the divided clocks
+and 100 ps of skew ("Carrara-ADCBE Specification", section 7.3). ck_tx has
+no insertion limit. The ck_smp skew is that of one lane.
+
+The ck_tx tree has three buffers at its root, behind its clock mux, which
+balance the through-bus registers to the ck_core tree in shift mode. They
+add 79 ps to the late ck_tx arrival at SS (top-26). The scan_clk spread
+covers both the ck_core and the ck_tx tree, and the flat timing report holds
+it to the 100 ps at both corners. It reads 82.9 ps at SS and 41.7 ps at FF
+(top-26). The sign-off command gives its own clock skew of the top,
+79.8 ps (top-26s), over every clock of the top's registers together, and
+its clock check passes.
+
+2.2 Divided clocks
+------------------
+
+Each of the nine dividers (one in each lane, one at the top) enables an
+integrated clock gate on ck_core, so ck_div2 and ck_div4 are gated branches
+of the ck_core tree and their registers are balanced with ck_core's. ck_div2
+is one generated clock over all nine gates (ck_core edges 1, 2 and 5) and
+ck_div4 is generated at the top's gate only (edges 1, 2 and 9). The crossings
+between ck_core, ck_div2 and ck_div4 are timed as single-cycle paths without
+exceptions. The arrival spread over ck_core and ck_div2 registers is 39.2 ps
+and over ck_core and ck_div4 registers 67.3 ps, at SS (own checks, top-26).
+
+2.3 Forwarded clock
+-------------------
+
+The top's ck_div2 leaves on ``ck_div2_out`` as the phase reference of
+``out_*`` and ``cfg_*``, which launch and capture on its rising edges. It is
+declared as a generated clock of ck_div2, divided by 1, on the port. Three
+buffers ahead of its port buffer, added in the ECO, delay the forwarded edge
+so that in shift mode it reaches the port after the mean scan_clk arrival at
+the registers, lanes included. The edge reaches the port 572.1 ps after the
+scan_clk edge at its port, at SS on the early path, against a mean arrival
+of 519.9 ps, and the port's flat shift-mode hold slack is 32.3 ps at SS
+(own checks, top-26). The budgets of ``out_*`` and ``cfg_*`` count from the
+mean ck_div2 arrival at their port registers, 491.3 ps at SS (top-26s).
+
+2.4 Clocks inside a lane
+------------------------
+
+A parent that places lanes itself must allow for the lane's own tree, whose
+mean arrival from the lane's clock pins is listed below (lane-11s, SS). The
+specification gives 300 ps from the top's port to each lane pin and 250 ps
+from the lane pin to the lane's registers. The lane's Liberty views carry
+its tree as clock tree path arcs.
+
+=========  ==============  =================
+Clock      From pin        Mean arrival, ps
+=========  ==============  =================
+ck_core    ``ck_core``     200.8
+ck_div2    ``ck_core``     207.1
+ck_smp     ``ck_smp``      117.9
+=========  ==============  =================
+
+The clock skew inside the lane is 16.6 ps (lane-11s).
+
+
+3. Frame Reference and Resets
+=============================
+
+``frame_sync`` is high in every ck_core cycle that starts on a frame reference
+edge and low in the next, so it toggles at 531.25 MHz in phase with the
+slices' frames. It must run without gaps whenever ck_core runs, reset
+included, because the top chooses the restart cycle of its dividers from it.
+Frame k's word must be captured on the ck_smpL rising edge that falls 0.2 ns
+to 1.682 ns after frame k's reference edge, and no ck_smpL edge may fall
+within 0.2 ns of a reference edge ("Carrara-ADCBE Interface", sections 2.2 and
+2.3).
+
+The three reset inputs are asynchronous, active low and independent, and
+each is synchronized in its own domain ("Carrara-ADCBE Specification",
+section 5). ``rst_core_n`` must stay low for at least 32 ck_core cycles. The
+dividers keep running through it, so ``ck_div2_out`` never stops.
+``cfg_in_ready``, ``cfg_out_valid`` and ``out_valid`` are low by the fourth
+ck_div2 edge after ``rst_core_n`` falls, and a packet may be sent in the
+first ck_div2 cycle after ``cfg_in_ready`` rises again ("Carrara-ADCBE
+Interface", section 4.1). ``rst_smpL_n`` resets only the slice side of lane
+L, which locks again without a resync. ``rst_tx_n`` clears both through-bus
+stages.
+
+The dividers are restarted in phase with ``frame_sync`` at the assertion and
+at the release of the core reset and on every RESYNC packet (opcode 0x8,
+"Carrara-ADCBE Interface", section 4.3). After a resync two output frames are
+dropped, and the stream carries about 20 frames of zero samples with
+``out_valid`` high until the lanes lock again (section 3.1 of the same
+document). The lock of each lane is read in STATUS[7:0].
+
+``make divider-sim`` runs the top with its eight lanes at RTL in a
+four-state simulation through a core reset, four RESYNC packets and a second
+core reset. In run divider-sim all nine dividers were in one phase on each of
+the 253 compared ck_core cycles, no ck_div2 or ck_div4 period was shorter
+than nominal, and no control output was unknown from the fourth ck_div2 edge
+of the first reset on.
+
+
+4. Port Budgets
+===============
+
+4.1 Top
+-------
+
+The top's budgets are those of "Carrara-ADCBE Specification", section 7.5,
+listed below. The delays count from the mean clock arrival at the port
+registers, and every minimum is 0 ns.
+
+==================================  ============  ===================  ================
+Ports                               Clock         Input delay          Output delay
+==================================  ============  ===================  ================
+``slice*``                          ck_smpL       0.75 ns max
+``frame_sync``                      ck_core       0.47 ns max
+``out_*``                           ck_div2                            0.94 ns max
+``cfg_*``                           ck_div2       0.94 ns max          0.94 ns max
+``tx_*``                            ck_tx         0.55 ns max          0.50 ns max
+all synchronous ports, shift mode   scan_clk      3.0 ns max           3.0 ns max
+==================================  ============  ===================  ================
+
+The resets and ``lane_index`` carry no budget. The resets are bounded to one
+ck_smp period (1.882 ns) in both modes, and their hold is not timed. The
+constraints take a BUFx4 driver on every input and a 10 fF load on every
+output.
+
+4.2 Lane
+--------
+
+The lane's budgets are those of "Carrara-ADCBE Specification", section 7.6,
+listed below. They are shares of the top's ck_core cycle less its setup
+uncertainty (912.94 ps), and every minimum is 0 ps unless given.
+
+======================================================  ========  ===========  ============
+Ports                                                   Clock     Input, ps    Output, ps
+======================================================  ========  ===========  ============
+``ring_data``                                           ck_smp    -50 to 850
+``core_rst``, ``div_sync``, ``lane_index``              ck_core   500
+``coef_we``, ``coef_re``, ``coef_addr``, ``coef_data``  ck_core   500
+``coef_rdata``, ``smp_out``, ``stat_*``                 ck_core                500
+``nbr_*_in``                                            ck_core   680
+``nbr_*_out``                                           ck_core                680
+all synchronous ports, shift mode                       scan_clk  4,000        4,000
+======================================================  ========  ===========  ============
+
+The neighbour links leave 447 ps for the top's wire between two lanes,
+including the wrap. The lane's constraints take a BUFx4 driver and a 5 fF
+load. In the flat timing of the own checks (top-26) the worst paths through
+the lane pins have 96.7 ps of setup slack at SS and 43.2 ps of hold slack at
+FF.
+
+
+5. Power Grid
+=============
+
+5.1 Layers
+----------
+
+Both levels have one VDD and one VSS net. Their straps are listed below. A
+pitch is that of one rail, and the other rail runs beside it.
+
+=====  =======================================  ==========================================
+Layer  Lane                                     Top
+=====  =======================================  ==========================================
+M1     rails on every row, 0.018 um             rails on every row, 0.018 um
+M2     rails on every row, 0.018 um             rails on every row, 0.018 um
+M5     vertical, 0.12 um, pitch 5.4 um, pins    vertical, 0.12 um, pitch 5.4 um, in the
+                                                top's own rows only
+M6                                              horizontal, 0.288 um, pitch 5.4 um, across
+                                                the lanes
+M7                                              vertical, 0.544 um, pitch 21.6 um
+M8                                              horizontal, 1.6 um, pitch 10.0 um
+M9                                              vertical, 1.6 um, pitch 12.5 um, pins
+=====  =======================================  ==========================================
+
+The lane's supply pins are its M5 straps, nine a rail over the whole height,
+and it has no metal above M5. A parent lands M6 straps across them at the
+lane's 5.4 um pitch and connects them with M5 to M6 vias, as the top does
+(198 such vias a rail in each lane, run top-26). The SRAMs' M4 supply pins
+are picked up by M5.
+
+5.2 Connection of a parent
+--------------------------
+
+The top's supply pins are its 40 M9 straps a rail, 1.6 um wide at 12.5 um
+pitch, running from y = 1.071 to 146.079 um, with VDD centred at x = 9.680 to
+497.180 um and VSS 2.6 um west of each VDD strap. A parent connects on M9
+only, through V9 from its pad layer or with its own M9 straps laid on these.
+M8 is the top's own mesh under M9 and has no pins. The top routes no signal
+above M7, and its mesh takes M8 and M9. Both IR analyses below feed the
+rails as ideal supplies on these 40 straps, at 0.7 V, so the parent's own
+drop comes on top of them.
+
+5.3 IR drop
+-----------
+
+The 3% static IR limit of each rail is shared as 1% in each lane and 2% at
+the top, because the drops of the levels add ("Carrara-ADCBE Specification",
+section 7.4). The measured figures are listed below.
+
+================================  ======  ======  ======  ==================  ====================
+Analysis                          Share   VDD     VSS     Run                 State
+================================  ======  ======  ======  ==================  ====================
+Lane alone                        1%      0.24%   0.23%   lane-11s            pass
+Top alone, lanes as loads         2%      3.51%   3.55%   top-26s             open under sign-off
+Sum of both sign-off figures      3%      3.79%           own checks top-26   open (section 9)
+Lane and top flat                 3%      1.61%   1.60%   own checks top-26   pass
+Lanes' cells in the flat run              0.90%   0.84%   own checks top-26
+================================  ======  ======  ======  ==================  ====================
+
+The top's sign-off drop is listed in signoff/pending as a fault of the
+sign-off command. It draws each lane's power on one row of nodes across the
+lane's middle, so most of a lane's current enters the top grid through the
+few M5 to M6 vias next to that row. The flat check (``make top-flat-ir``)
+puts every lane cell into the top's layout with its own power and holds both
+levels together to the 3%. The power that both use rests on the SRAMs'
+typical models (section 7), so every drop is an estimate.
+
+
+6. Scan Chains
+==============
+
+The design has 58 chains, six in each lane and ten of the top's own. Top
+``scan_in[6L+i]`` and ``scan_out[6L+i]`` belong to chain i of lane L, and
+bits 48 to 57 to the top's chains. Every clock of the top has chains of its
+own, while each lane keeps one chain family for ck_core and ck_div2. The
+chains are listed below, from the routed netlists of lane-09 and top-26. An
+inverted chain delivers the complement of the bit shifted in.
+
+=====================  ==================  ===========================  ======  ==========
+Chain                  Ports               Registers                    Flops   Polarity
+=====================  ==================  ===========================  ======  ==========
+lane L, chain 0        bit 6L              ck_smp write side            479     inverted
+lane L, chain 1        bit 6L+1            ck_core, ck_div2             594     true
+lane L, chains 2 to 5  bits 6L+2 to 6L+5   ck_core, ck_div2             595     inverted
+top, chains 48 and 49  bits 48 and 49      ck_core                      903     inverted
+top, chain 50          bit 50              ck_core                      904     true
+top, chain 51          bit 51              ck_core                      903     inverted
+top, chain 52          bit 52              ck_core                      904     true
+top, chains 53 and 54  bits 53 and 54      ck_div2                      589     inverted
+top, chain 55          bit 55              ck_div4                      790     true
+top, chain 56          bit 56              ck_div4                      791     inverted
+top, chain 57          bit 57              ck_tx                        773     inverted
+=====================  ==================  ===========================  ======  ==========
+
+Shift mode is set with ``scan_mode`` and ``scan_en`` high, and ``scan_clk``
+runs at 100 MHz (10 ns). Each lane takes its shift clock on its ck_core pin,
+so the lane has no scan clock pin. The shift constraints are
+constraints/adcbe.shift.sdc and constraints/adcbe_lane.shift.sdc. Both put a
+300 ps setup and an 8 ps hold uncertainty on scan_clk, and the top's holds
+the ck_smp ports at 0. In shift mode the top's worst setup slack is
+1,561.6 ps at SS and its worst hold slack 13.8 ps at FF (top-26s), and the
+lane's are 1,774.3 ps and 13.2 ps (lane-11s).
+
+``make top-scan-shift`` and ``make lane-scan-shift`` simulate the shift
+through every chain of the routed netlists, the top's with its eight lanes.
+The testbench holds the functional clocks at 0, releases the resets, clocks
+``scan_clk`` at 10 ns, shifts a random pattern into every chain and compares
+every bit that leaves, with the polarity above. The results are written to
+build/own/scan_top and build/own/scan_lane, and a pass prints ``SCAN PASS``.
+On the build of top-26 the top passed with 20,529 bits over 58 chains in 968
+cycles, and the lane, whose netlist is that of lane-09, with 507 bits over 6
+chains in 659 cycles.
+
+
+7. Macros and Their Views
+=========================
+
+The six SRAMs stand upright in the shoulders with their pin edge towards the
+lanes. They are listed below, from the final DEF of top-26, with the origin
+of each in um.
+
+==========================================================  =================  ==================  ======  ===================
+Instance                                                    Macro              Origin              Orient  Use
+==========================================================  =================  ==================  ======  ===================
+``u_capture.u_capture_west.u_ram``                          fakeram_256x128    (23.382, 59.952)    MY      capture, lanes 0 to 3
+``u_capture.u_capture_east.u_ram``                          fakeram_256x128    (462.132, 59.952)   R0      capture, lanes 4 to 7
+``u_control.u_profile_store.g_ram[0].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 102.096)    MY      bands 0 to 7
+``u_control.u_profile_store.g_ram[1].u_profile_ram.u_ram``  fakeram_256x64     (483.840, 102.096)  R0      bands 8 to 15
+``u_control.u_estimator.u_ram0.u_ram``                      fakeregfile_64x64  (10.044, 69.120)    MY      estimator macro 0
+``u_control.u_estimator.u_ram1.u_ram``                      fakeregfile_64x64  (483.840, 69.120)   R0      estimator macro 1
+==========================================================  =================  ==================  ======  ===================
+
+Their footprints are 16.72 x 84.0 um (256x128), 16.72 x 42.0 um (256x64) and
+8.36 x 28.0 um (64x64). Their views are the platform's LEF and one Liberty
+view each at typical conditions, which is used at both SS and FF with the
+macros' cell delays derated by 10% each way. Simulation uses the project's
+models in rtl/models. The SRAMs have no layout, so the top's GDS holds them
+as empty cells, and DRC and LVS take them as their LEF pins (top-26s). Their
+power in the IR analyses is the specification's 8, 2 and 1 mW.
+
+Every figure that rests on these models is an estimate. This holds for the
+top's worst setup slack, 38.0 ps at SS, its power, 195.4 mW at TT on the
+testbench workload with each lane counted at 14.4 mW (top-26s and lane-11s),
+and every IR drop of section 5.
+
+The lane is placed as a hard macro with its own LEF, Liberty views and GDS
+(section 8).
+
+
+8. Hand-off Views
+=================
+
+``make views`` writes the views of both levels from their routed databases,
+the lane's into build/views/lane and the top's into build/views/top. The set
+is listed below.
+
+============  ========  =========================================
+View          Format    Corners or modes
+============  ========  =========================================
+Layout        GDS
+Abstract      LEF
+Timing        Liberty   SS and FF
+Netlist       Verilog
+Parasitics    SPEF      SS and FF, one file for each
+Constraints   SDC       one file for each mode (func, shift)
+============  ========  =========================================
+
+The top's timing views rest on the SRAMs' typical models (section 7). The
+lane's pin order is given in "Lane Pin Order", which ``make views`` and
+``make lane-pins-check`` compare with the lane's LEF.
+
+
+9. Open Items
+=============
+
+Every item of signoff/pending is listed below with its figure. None is
+waived.
+
+==============================================  ==========  ======  ==================  ==========================================
+Item                                            Figure      Limit   Run                 Cause
+==============================================  ==========  ======  ==================  ==========================================
+``adcbe:ir:drop/*``                             3.51% VDD,  2%      top-26s             fault of the sign-off command, which draws
+                                                3.55% VSS                               each lane's power on one row of nodes
+                                                                                        (section 5.3)
+``ir_split_total``                              3.79%       3%      own checks top-26   fault of the sign-off command, the sum of
+                                                                                        the lane's 0.24% and the top's 3.55%
+==============================================  ==========  ======  ==================  ==========================================
+
+
+..
+   Figure sources, for a refresh after a new build. Every figure is listed
+   once with its section, the file it is read from and the field or line.
+   The run names come from runs/runs.csv. B is build/, SA is
+   build/signoff/adcbe/report.json and SL is build/signoff/adcbe_lane/report.json.
+
+   Sect  Figure                                File                                   Field or line
+   1     top die, core (top-26s)               SA                                     figures.die_width_um, die_height_um, core_width_um, core_height_um
+   1     lane die, core (lane-11s)             SL                                     the same fields
+   1     core origins, top rows (537)          B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  ROW lines
+   1     placed cells                          SA, SL                                 figures.placed_cells
+   1     top utilization (49.6%)               B/own/top/floorplan_figures.log        utilization top
+   1     top and lane pin edges, positions     B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  PINS
+   1     slice pins below the lane pins (2.3)  both final DEFs                        x of sliceL_data, ck_smpL, rst_smpL_n less the lane origin and the lane pin's x
+   1     lane origins, channels, band,         B/top/final/adcbe.def                  COMPONENTS u_lane0 to u_lane7, with the lane width
+         shoulders                                                                    and the core of section 1.1
+   2.1   insertion delay                       B/own/top/crossing_report.txt          clock arrival table, SS, largest late_max of each clock
+   2.1   skew                                  B/own/top/crossing_report.txt          clock arrival table, SS, largest mid_max less smallest mid_min
+   2.1   scan_clk insertion and skew           B/own/top/shift_SS.txt, shift_FF.txt   arrival lines, the same rules
+   2.1   ck_tx root buffers (79 ps)            B/own/top/func_SS.setup.rpt            tx_tree_delay0 to 2 on the ck_tx clock path
+   2.1   sign-off clock skew                   SA                                     figures.clock_skew_ns
+   2.2   ck_core to ck_div2, ck_div4 spread    B/own/top/crossing_report.txt          rows ck_core+ck_div2 all, ck_core+ck_div4 all, SS
+   2.3   ck_div2_out edge, hold slack          B/own/top/shift_SS.hold.rpt            path to ck_div2_out, data arrival time and slack
+   2.3   mean scan_clk arrival (519.9 ps)      B/own/top/crossing_report.txt          mean clock arrival, shift SS scan_clk all
+   2.3   mean ck_div2 arrival                  SA                                     figures.clock_arrival_ck_div2_func_SS_ns
+   2.4   lane mean arrivals                    SL                                     figures.clock_arrival_{ck_core,ck_div2,ck_smp}_func_SS_ns
+   2.4   lane clock skew                       SL                                     figures.clock_skew_ns
+   3     divider simulation                    B/divider_sim/none/sim.log             PHASE, PERIOD and CONTROL lines
+   4.2   paths through the lane pins           B/own/top/crossing_report.txt          "Worst paths through the lane pins", func SS setup, func FF hold
+   5.1   M5 to M6 vias a lane (198)            B/top/final/adcbe.def                  SPECIALNETS, via5_6 vias of each rail inside each lane outline
+   5.2   M9 strap positions                    B/top/final/adcbe.def                  PINS VDD and VSS
+   5.3   lane drop                             SL                                     checks.ir.items drop/VDD, drop/VSS
+   5.3   top drop                              SA                                     checks.ir.items drop/VDD, drop/VSS (also in section 9)
+   5.3   sum of both                           B/own/top/floorplan_figures.log        ir_split_total (also in section 9)
+   5.3   flat drops                            B/own/flat_ir/flat_ir.log              "pass flat IR VDD", "pass flat IR VSS"
+   5.3   lanes' cells in the flat run          B/own/flat_ir/flat_ir.log              "worst in the lanes' cells" lines
+   6     chain clocks of the top               B/top/flow/reports/asap7/adcbe/base/scan_chains.rpt  domain column
+   6     chain lengths and polarity            B/own/scan_top/chains.txt              one line a chain
+   6     shift slack, top                      SA                                     figures.setup_slack_shift_SS_ns, hold_slack_shift_FF_ns
+   6     shift slack, lane                     SL                                     figures.setup_slack_shift_SS_ns, hold_slack_shift_FF_ns
+   6     scan shift results                    B/own/scan_top/sim.log, B/own/scan_lane/sim.log  SCAN PASS line
+   7     macro origins, orientations           B/top/final/adcbe.def                  COMPONENTS of the fakeram and fakeregfile masters
+   7     SRAM black boxes                      SA                                     checks.drc.notes, checks.lvs.notes
+   7     top setup slack                       SA                                     figures.setup_slack_func_SS_ns
+   7     top and lane power                    SA, SL                                 figures.power_mw
+   9     open items and figures                signoff/pending                        every key, with B/own/top/*.txt for the own checks

@@ -64,23 +64,23 @@ band and brings the top region to 51.4% after placement.
 The runs compare as follows. Slack is at the slow corner with ideal
 clocks and placement parasitics, hold at the fast corner.
 
-=========================  ============  ============  ============  ============
-Figure                     before        top-11        top-12        top-13
-=========================  ============  ============  ============  ============
-Detailed placement         DPL-0036      passes        passes        passes
-Die                        502.3 x 136.6 502.3 x 136.6 502.3 x 136.4 502.3 x 143.1
-Free area for placement    6,933 um2     12,418 um2    12,180 um2    15,549 um2
-Routing estimate, top 1%   2.80          not recorded  2.8           1.15
-ck_core worst slack        not timed     -336.6 ps     -826.2 ps     -548.3 ps
-ck_tx worst slack          not timed     -977.6 ps     -15.3 ps      -102.4 ps
-ck_div2 worst slack        not timed     -123.5 ps     -343.2 ps     -196.2 ps
-ck_div4 worst slack        not timed     -262.2 ps     -428.9 ps     -163.0 ps
-Total negative slack       not timed     -111.6 ns     -1,131.4 ns   -125.4 ns
-Worst hold (FF)            not timed     -1.4 ps       +5.6 ps       -3.2 ps
-Cell area                  7,540 um2     7,969 um2     8,016 um2     7,463 um2
-Cells                      not counted   60,052        61,908        55,098
-Top region utilization     not reached   61.0%         62.7%         51.4%
-=========================  ============  ============  ============  ============
+=========================  ==============  ==============  ==============  ==============
+Figure                     before          top-11          top-12          top-13
+=========================  ==============  ==============  ==============  ==============
+Detailed placement         DPL-0036        passes          passes          passes
+Die                        502.3 x 136.6   502.3 x 136.6   502.3 x 136.4   502.3 x 143.1
+Free area for placement    6,933 um2       12,418 um2      12,180 um2      15,549 um2
+Routing estimate, top 1%   2.80            not recorded    2.8             1.15
+ck_core worst slack        not timed       -336.6 ps       -826.2 ps       -548.3 ps
+ck_tx worst slack          not timed       -977.6 ps       -15.3 ps        -102.4 ps
+ck_div2 worst slack        not timed       -123.5 ps       -343.2 ps       -196.2 ps
+ck_div4 worst slack        not timed       -262.2 ps       -428.9 ps       -163.0 ps
+Total negative slack       not timed       -111.6 ns       -1,131.4 ns     -125.4 ns
+Worst hold (FF)            not timed       -1.4 ps         +5.6 ps         -3.2 ps
+Cell area                  7,540 um2       7,969 um2       8,016 um2       7,463 um2
+Cells                      not counted     60,052          61,908          55,098
+Top region utilization     not reached     61.0%           62.7%           51.4%
+=========================  ==============  ==============  ==============  ==============
 
 The worst paths of top-13 are the capture read control, which steers the
 narrowing registers beside both capture macros from one register (-548 ps,

@@ -121,7 +121,49 @@ modes at both corners (func hold +34.2 ps SS, +13.9 ps FF), the skew and
 insertion limits hold, all 58 chains shift, and the divider simulation
 passes.
 
-6. Not checked
+6. Placement of the decimator and the gathers
+=============================================
+
+The unit picture (doc/images/adcbe_units.png) shows where each unit's cells
+stand. Each lane's gather sits along the lane's north edge, where the lane's
+``smp_out`` pins are. The decimator's eight filter units fill the west half
+of the band and the west shoulder, the estimator the east half and the east
+shoulder. A filter unit's window spans the rings of four neighbouring lanes,
+and its outputs go to the output stage beside the ``out_data`` pins, which
+stand on the north edge from x = 0.8 to 204 um. Units placed above their
+lanes would shorten the input nets of lanes 4 to 7 by as much as they would
+lengthen the output nets to those pins, so the floorplan guides neither the
+filter units nor the gathers.
+
+7. Sign-off report excerpts
+===========================
+
+The lane's run lane-11s::
+
+    PASS  slack        30 of 30 items passed, 206 s
+    PASS  clocks       16 of 16 items passed, 541 s
+    PASS  drc          3 of 3 items passed, 832 s
+    PASS  ir           2 of 2 items passed, 1034 s
+    PASS  mutants      2 of 2 items passed, 1345 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS adcbe_lane: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+The top's run top-26s::
+
+    PASS  slack        36 of 36 items passed, 348 s
+    PASS  lvs          7 of 7 items passed, 1036 s
+    OPEN  ir           0 of 2 items passed, 1117 s
+    PASS  mutants      2 of 2 items passed, 1942 s
+    PASS  clocks       16 of 16 items passed, 2159 s
+    PASS  sdc          32 of 32 items passed, 2165 s
+    PASS  drc          3 of 3 items passed, 2537 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN adcbe (not signed off): 28 passed; open: ir; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+8. Not checked
 ==============
 
 The SRAM macros have typical views only, so the top's slack, power and IR

@@ -130,7 +130,7 @@ stand. Each lane's gather sits along the lane's north edge, where the lane's
 of the band and the west shoulder, the estimator the east half and the east
 shoulder. A filter unit's window spans the rings of four neighbouring lanes,
 and its outputs go to the output stage beside the ``out_data`` pins, which
-stand on the north edge from x = 0.8 to 204 um. Units placed above their
+stand on the north edge from x = 64.5 to 219.1 um. Units placed above their
 lanes would shorten the input nets of lanes 4 to 7 by as much as they would
 lengthen the output nets to those pins, so the floorplan guides neither the
 filter units nor the gathers.

@@ -570,7 +570,9 @@ Skew must be 100 ps or less within each domain and between ck_core and the
 divided clocks at every crossing, in the lanes included. The allocation is 40
 ps across the lane pins and the top's own sinks and 50 ps inside a lane,
 including ck_div2 against ck_core. A flop-to-flop path between two lanes, or
-between a lane and the top, then sees at most 90 ps.
+between a lane and the top, then sees at most 90 ps. In shift mode scan_clk is one
+domain over both the ck_core and the ck_tx trees, so the ck_tx tree is
+balanced to the ck_core tree at its root.
 
 7.4 Static IR drop
 ------------------

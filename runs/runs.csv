@@ -42,3 +42,5 @@ lane-11s,2026-12-21,lane,full sign-off (PASS),18.5,0.0,13.2,0,0,3156.6,20131
 top-26,2026-12-21,top,detailed placement,-332.1,-22408.0,-7.8,0.096,n/a,7365.6,54153
 top-26,2026-12-21,top,GDS,0.0,0.0,13.9,3016,0,8434.9,62838
 top-26s,2026-12-21,top,full sign-off (OPEN: ir),38.0,0.0,13.8,3016,0,8435.0,62839
+lane-12s,2026-12-21,lane,full sign-off (PASS; release build),18.5,0.0,13.2,0,0,3156.6,20131
+top-27s,2026-12-21,top,full sign-off (OPEN: ir; release build),38.0,0.0,13.8,3016,0,8435.0,62839

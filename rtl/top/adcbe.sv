@@ -375,10 +375,11 @@ module adcbe (
   logic [127:0] z;
 
   adcbe_decimator u_decimator (
-    .ck_core (core_clk),
-    .phase   (div_phase[0]),
-    .smp     (smp),
-    .z       (z)
+    .ck_core  (core_clk),
+    .phase    (div_phase[0]),
+    .lane_smp (lane_smp),
+    .smp      (smp),
+    .z        (z)
   );
 
   adcbe_output_stage u_output_stage (

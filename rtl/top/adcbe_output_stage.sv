@@ -15,8 +15,10 @@ module adcbe_output_stage (
   // Frame assembly
   // --------------------------------------------------------------------------
 
-  // The first eight outputs of a frame leave the decimator one cycle before
-  // the last eight, which go straight to the ck_div2 register.
+  // Each unit's first output of a frame leaves the decimator one cycle before
+  // its second, which goes straight to the ck_div2 register. Unit u carries
+  // samples 2u+4 and 2u+5 of the frame, modulo 16, so its slice of the
+  // register drives the 32 bits of out_data word (u+2) mod 8 above it.
   logic [127:0] low_q;
   logic [255:0] out_data_q;
 
@@ -24,8 +26,12 @@ module adcbe_output_stage (
     low_q <= z;
   end
 
-  always_ff @(posedge ck_div2) begin
-    out_data_q <= {z, low_q};
+  for (genvar unit = 0; unit < 8; unit++) begin : g_slice
+    localparam int WORD = (unit + 2) % 8;
+
+    always_ff @(posedge ck_div2) begin
+      out_data_q[32 * WORD +: 32] <= {z[16 * unit +: 16], low_q[16 * unit +: 16]};
+    end
   end
 
   assign out_data = out_data_q;

@@ -423,6 +423,7 @@ ci:
 	step top-signoff-early signoff run signoff/adcbe.toml --early $(TOP_NETLIST) \
 	  --out $(CI_DIR)/signoff_top_early; \
 	step model-checks python3 model/test_model.py; \
+	step decimator-compare $(MAKE) --no-print-directory decimator-compare decimator-compare-cases; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/steps.txt || true); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/steps.txt || true); \
 	echo "ci took $$((SECONDS - begin_all)) s"; \
@@ -579,6 +580,24 @@ top-scan-shift:
 
 divider-sim:
 	tools/run_divider_sim.sh
+
+# Decimator against release 1.0
+# The regrouped decimator and output stage run beside those of release 1.0
+# on random lane words and must give the same frames. Each fault case must
+# fail.
+DECIMATOR_CASES := head_ring tail_stage word_order
+
+.PHONY: decimator-compare decimator-compare-cases
+decimator-compare:
+	tools/run_decimator_compare.sh
+
+decimator-compare-cases:
+	@for fault in $(DECIMATOR_CASES); do \
+	  if tools/run_decimator_compare.sh $$fault > /dev/null 2>&1; then \
+	    echo "FAIL  fault case $$fault passed"; exit 1; \
+	  fi; \
+	  echo "pass  fault case $$fault fails"; \
+	done
 
 # Every check runs even when an earlier one failed
 OWN_CHECKS := lane-flat-timing top-flat-timing lane-floorplan-figures top-floorplan-figures \
@@ -739,6 +758,7 @@ help:
 	@echo "Own:      own-checks lane-flat-timing top-flat-timing lane-floorplan-figures"
 	@echo "          top-floorplan-figures top-flat-ir lane-scan-shift top-scan-shift divider-sim"
 	@echo "          top-buffer-classes top-buffer-classes-case"
+	@echo "          decimator-compare decimator-compare-cases"
 	@echo "Sign-off: signoff"
 	@echo "Views:    views lane-pins lane-pins-check lane-pins-check-bad"
 	@echo "CI:       ci"

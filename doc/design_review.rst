@@ -104,3 +104,45 @@ the bench at the given DIFF_TAPS. The findings are listed below.
 The estimator needs D of at least 7 so that the read-modify-writes of a
 sampled frame fit. This was noted as a limit, not a fault, and EST_CTRL
 enforces it.
+
+2. Release 1.1 plan
+===================
+
+The plan of release 1.1 (section 6.5 of "Carrara-ADCBE Specification") was
+reviewed once before its RTL and layout changes, and the revised
+specification once more by a reviewer who had no part in it. The findings and
+their coverage are listed below.
+
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Case           | Failing case                             | Severity | Fix                                      | Covered by                 |
++================+==========================================+==========+==========================================+============================+
+| R11            | Filter unit u computed samples u and u+8 | High     | Decimator grouped by centre ring, unit L | Locked bench (bit-exact,   |
+|                | of a frame, so every unit read all eight |          | above lane L, with the previous frame's  | latency 28); equivalence   |
+|                | lanes and its two outputs lay 128 bits   |          | tail and the next frame's head on        | of the new netlist;        |
+|                | apart on ``out_data``. Moving units or   |          | flop-to-flop wraps; each unit's 32       | ``make decimator-compare`` |
+|                | pins alone shortened no net.             |          | ``out_data`` pins above it.              | (release 1.0 against 1.1); |
+|                |                                          |          |                                          | decimator buffer class     |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R12            | Without the ck_tx root buffers (run      | High     | The shift-mode delay moves to the        | Flat scan_clk skew and     |
+|                | top-24) the bus registers' scan_clk      |          | scan_clk input of the ck_tx clock mux,   | shift-mode hold at SS and  |
+|                | arrival was 402.3 ps against 481.0 ps,   |          | so only shift mode sees it.              | FF on the 1.1 top          |
+|                | and the flat scan_clk skew 123.4 ps      |          |                                          |                            |
+|                | against 100 ps.                          |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R13            | The root buffers are common to the       | High     | Stage 1's branch splits close to its     | Trial run top-27x on the   |
+|                | reference and the capturing registers,   |          | registers. The target is one hold cell   | 1.0 database, then the bus |
+|                | so removing them leaves the 2,391 bus    |          | an input, or the floor that a trial on   | hold class of the buffer   |
+|                | hold buffers, which pay for the derate   |          | the 1.0 database measures.               | count                      |
+|                | below the split.                         |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R14            | A target of 16,000 added buffers left    | Medium   | Target from a per-class estimate for the | ``make top-buffer-classes``|
+|                | 16,830 even with every estimator,        |          | new floorplan: 18,000 buffers and 49,000 | on the routed 1.1 top      |
+|                | configuration, scan, other and bus-hold  |          | placed instances.                        |                            |
+|                | buffer removed.                          |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R15            | The outline script's fixed repair share  | Medium   | Outline from the 1.1 repair share at     | Floorplan figures and      |
+|                | and row cap left a smaller top at about  |          | 52%, held to zero global-route overflow; | global-route overflow of   |
+|                | 44%, outside the floorplan check's 46%   |          | the floorplan check follows.             | the 1.1 top                |
+|                | to 56%.                                  |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+

@@ -109,9 +109,12 @@ enforces it.
 ===================
 
 The plan of release 1.1 (section 6.5 of "Carrara-ADCBE Specification") was
-reviewed once before its RTL and layout changes, and the revised
-specification once more by a reviewer who had no part in it. The findings and
-their coverage are listed below.
+reviewed once before its RTL and layout changes (R11 to R15), and the
+revised specification and RTL once more, before the first 1.1 layout run,
+by a reviewer who had no part in them (release 1.1 review, cases 1 to 4).
+That review worked through the regrouped decimator's indices by hand and
+found no fault in function or latency. The findings and their coverage are
+listed below.
 
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | Case           | Failing case                             | Severity | Fix                                      | Covered by                 |
@@ -145,4 +148,24 @@ their coverage are listed below.
 |                | 44%, outside the floorplan check's 46%   |          | the floorplan check follows.             | the 1.1 top                |
 |                | to 56%.                                  |          |                                          |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
-
+| Release 1.1    | The outline took a guessed repair share  | Medium   | The first 1.1 run keeps release 1.0's    | Floorplan check on every   |
+| review, case 1 | of 45%, and the floorplan check allowed  |          | share of 85%, and the band is lowered    | run; repair share in       |
+|                | up to 56%, so a real share of 60% would  |          | only from a share that a 1.1 run         | "Carrara-ADCBE             |
+|                | have put the top at 55% unnoticed.       |          | measured. The check's upper bound at the | Specification", section    |
+|                |                                          |          | top is the 52% limit.                    | 6.5                        |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Release 1.1    | Each out_data word had only a region, so | Medium   | Each word is a pin group in ascending    | Floorplan check (word      |
+| review, case 2 | the bit order inside it was left to the  |          | order. The integration notes give the    | above its lane, bits       |
+|                | pin placer, and the integration notes    |          | 1.1 positions and the change from 1.0.   | ascending); integration    |
+|                | still gave release 1.0's positions.      |          |                                          | notes from the final DEF   |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Release 1.1    | The specification still gave 11 mW of    | Low      | Shoulder powers corrected (12 mW west,   | Sign-off IR and            |
+| review, case 3 | macro power in each shoulder, and        |          | 10 mW east). The IR drop is measured     | ``make top-flat-ir`` on    |
+|                | nothing showed that the lower band keeps |          | again on the 1.1 outline.                | the 1.1 top                |
+|                | the top's 2% IR share.                   |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Release 1.1    | The wraps were given as 32 and 48 bits   | Low      | Both wraps given as 32 bits and up to    | Flat timing of the lane    |
+| review, case 4 | wide, and the lane output budget was     |          | about 390 um, with their delay within    | output paths at SS and FF  |
+|                | justified by routes of at most 250 um,   |          | the 500 ps budget.                       |                            |
+|                | while the wraps run up to about 390 um.  |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+

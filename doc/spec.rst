@@ -518,6 +518,69 @@ repeater in at least every second channel, and the wrap (about 412 um) needs
 at least three repeaters within its one ck_core cycle.
 
 
+
+6.5 Release 1.1 floorplan
+-------------------------
+
+Release 1.1 keeps the lane, the die width and the shoulders of release 1.0
+and changes what the top places where, so that each unit stands beside the
+data it reads. The changes are listed below.
+
+=====================  ==========================================================
+Item                   Release 1.1
+=====================  ==========================================================
+Decimator              grouped by centre ring: the filter unit above lane L
+                       computes the two outputs of each frame centred on rings
+                       4L+1 and 4L+3, which are samples 2L+4 and 2L+5 (modulo
+                       16) of the output frame
+Frame wraps            units 0 and 1 take rings 26, 28 and 30 of the previous
+                       frame from the output registers of lanes 6 and 7, and
+                       units 6 and 7 take rings 0, 2, 4 and 6 of the next frame
+                       from those of lanes 0 and 1, flop to flop on repeated
+                       wires
+Output stage           each unit's slice stands above it and drives out_data
+                       word (L+2) mod 8, so the north pins run words 2 to 7
+                       and then 0 and 1 from west to east
+West shoulder          capture macro A (inner column), both profile macros
+                       (outer column), through-bus stage 1
+East shoulder          capture macro B (inner column), both estimator macros
+                       (outer column), through-bus stage 2
+ck_tx                  the shift-mode delay stands on the scan_clk input of the
+                       ck_tx clock mux, and stage 1's branch splits beside its
+                       registers
+Repair                 placement keeps no buffer of its own repair passes, and
+                       the repair after the tree gives spare slack back as
+                       area and power
+Band                   lowered until the top's region is at 52%
+=====================  ==========================================================
+
+A window of the halfband reaches two lanes either side of its centre ring, so
+no filter net runs further than about 110 um except the two wraps, which are
+32 bits wide each and run about 300 to 390 um through the band from the
+output pins of lanes 0, 1, 6 and 7. The repair after the tree repeats them in
+the band, and flat timing covers them as lane output paths. The regrouped decimator keeps the four cycles of section
+3.3. Its first cycle of frame k reads the gathered rings of frame k, the
+stored rings of frame k-1 and the wraps, and its second cycle the stored rings
+of frame k and a second copy of the rings of frame k-1 that units 0, 1, 6 and
+7 need. The extra copies add about 370 registers to release 1.0's 8,049.
+
+The outline follows the method of section 6.3. The height is the south rows,
+the lane height and a band that brings the top's region to 52% at the repair
+share that run top-28 measured, the growth of the top's cell area from the
+scan netlist to the routed database. The measured figures are listed below.
+
+=========================  ================  ================  ================
+Item                       Release 1.0       Release 1.1       Source
+=========================  ================  ================  ================
+Top cells, synthesized     29,222            30,456            commit of the
+                                                               regrouping
+Top flops, synthesized     8,049             8,419             same
+Repair share               0.85              pending           run top-28
+Core rows                  537               pending           run top-28
+Die, um2                   73,907            pending           run top-28
+Top utilization            49.6%             pending           run top-28
+=========================  ================  ================  ================
+
 7. Budgets
 ==========
 
@@ -579,7 +642,9 @@ balanced to the ck_core tree at its root.
 
 The limit of 3% per rail is shared between the levels because their drops add:
 2% at the top and 1% in each lane. The top's analysis uses the macro powers of
-section 6.2 (22 mW, 11 mW in each shoulder).
+section 6.2 (22 mW). In release 1.0 each shoulder carried 11 mW. In release
+1.1 the west shoulder carries 12 mW (capture A and both profile macros) and
+the east shoulder 10 mW (capture B and both estimator macros).
 
 The sign-off command judges each level alone. At the top it takes each lane
 as one load of its own run's power, and it draws that load on one row of
@@ -631,8 +696,10 @@ all synchronous ports, shift mode                       scan_clk  4,000        4
 ======================================================  ========  ===========  ============
 
 The top ports on ck_core take 500 ps for the top's own flop and the route
-over the band, up to about 250 um from a central unit, and leave the lane
-413 ps. The neighbour links sum to 1,360 ps of outside delay, so the top's
+over the band, and leave the lane 413 ps. The longest such route is a
+decimator wrap of release 1.1, about 390 um of repeated wire from a lane at
+one end of the die to a filter unit at the other, about 190 ps with 40 ps of
+pin skew and setup. The neighbour links sum to 1,360 ps of outside delay, so the top's
 wire between two lanes may take up to 447 ps. The longest is the lane 7 to
 lane 0 wrap of about 450 um of repeated M6 and M7, about 210 ps, plus 40 ps of
 pin skew, and each lane keeps 233 ps for its clock-to-output or its setup.

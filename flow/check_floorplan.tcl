@@ -35,11 +35,11 @@ proc microns {value} {
 # ----------------------------------------------------------------------------
 
 set targets [dict create \
-  lane [dict create utilization 58.0 top_layer M5 supply_layer M5 chains 6 channel 0.0] \
-  top  [dict create utilization 52.0 top_layer M7 supply_layer M9 chains 10 channel 10.0]]
+  lane [dict create utilization 58.0 over 4.0 top_layer M5 supply_layer M5 chains 6 channel 0.0] \
+  top  [dict create utilization 52.0 over 0.0 top_layer M7 supply_layer M9 chains 10 channel 10.0]]
 set target [dict get $targets $level]
 set utilization_low  [expr {[dict get $target utilization] - 6.0}]
-set utilization_high [expr {[dict get $target utilization] + 4.0}]
+set utilization_high [expr {[dict get $target utilization] + [dict get $target over]}]
 set max_chain_length 1000
 
 # Settings of the level's config.mk (plain assignments only)
@@ -236,6 +236,23 @@ if {$level eq "top"} {
     } else {
       pass "macros: [$inst getName] [$inst getOrient], pins toward the lanes"
     }
+
+    # Each macro stands in the shoulder of the logic that reads it
+    set name [$inst getName]
+    if {[string match *u_profile_store* $name] || [string match *u_capture_west* $name]} {
+      set home west
+    } elseif {[string match *u_estimator* $name] || [string match *u_capture_east* $name]} {
+      set home east
+    } else {
+      fail "macros: $name belongs to no shoulder"
+      continue
+    }
+    set side [expr {$west_side ? "west" : "east"}]
+    if {$side ne $home} {
+      fail "macros: $name in the $side shoulder, expected $home"
+    } else {
+      pass "macros: $name in the $home shoulder"
+    }
   }
 }
 
@@ -271,6 +288,7 @@ proc expected_side {level name} {
 }
 
 set misplaced 0
+set word_pins [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -297,6 +315,39 @@ foreach bterm [$block getBTerms] {
     if {[$box xMin] < [$lane_box xMin] || [$box xMax] > [$lane_box xMax]} {
       incr misplaced
       fail "pins: $name is not below u_lane$index"
+    }
+  }
+
+  # Filter unit L drives out_data word (L+2) mod 8 from above lane L
+  if {$level eq "top" && [regexp {^out_data\[(\d+)\]$} $name -> bit]} {
+    set index [expr {($bit / 32 + 6) % 8}]
+    set lane_box [[$block findInst u_lane$index] getBBox]
+    if {[$box xMin] < [$lane_box xMin] || [$box xMax] > [$lane_box xMax]} {
+      incr misplaced
+      if {$misplaced <= 10} {
+        fail "pins: $name is not above u_lane$index"
+      }
+    }
+    dict set word_pins [expr {$bit / 32}] [expr {$bit % 32}] [$box xMin]
+  }
+}
+
+# Bits of each out_data word ascend from west to east
+if {$level eq "top"} {
+  dict for {word bits} $word_pins {
+    set previous -1
+    for {set bit 0} {$bit < 32} {incr bit} {
+      if {![dict exists $bits $bit]} {
+        incr misplaced
+        fail "pins: out_data word $word has no bit $bit"
+        break
+      }
+      if {[dict get $bits $bit] <= $previous} {
+        incr misplaced
+        fail "pins: out_data word $word is not in ascending order at bit $bit"
+        break
+      }
+      set previous [dict get $bits $bit]
     }
   }
 }

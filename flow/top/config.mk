@@ -50,6 +50,9 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # The through-bus and wrap repeaters are set in the channels first.
 export PLACE_DENSITY                 = 0.60
+# Placement repairs in estimate only and keeps none of its buffers, so that
+# only the repair after the tree, on the built clocks, adds them.
+export GPL_KEEP_OVERFLOW             = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(DESIGN_DIR)/repeaters.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 

@@ -5,8 +5,9 @@
 # The eight lanes stand along the south edge in slice order, at the slice
 # pitch, with a channel of standard-cell rows between neighbours. Each
 # shoulder holds two macro columns: the capture macro in the inner column,
-# next to its four lanes, and a profile and an estimator macro in the outer
-# one. All macros stand upright with their pin edge towards the lanes.
+# next to its four lanes, and two profile (west) or estimator (east) macros
+# in the outer one. All macros stand upright with their pin edge towards the
+# lanes.
 
 source [file join [file dirname [info script]] dimensions.tcl]
 set block [ord::get_db_block]
@@ -50,7 +51,11 @@ foreach inst $lanes {
 set lane_right [expr {$lane_left + $row_width}]
 
 # Shoulder macros
-# The west capture macro serves lanes 0 to 3.
+# Each macro stands beside the logic that reads it: capture A (lanes 0 to
+# 3) and both profile macros in the west shoulder, where the profile store
+# sits, and capture B and both estimator macros in the east shoulder,
+# beside the estimator. The capture macro takes the inner column and the
+# other pair the outer one, stacked from the band down.
 set captures  [instances_of $block fakeram_256x128]
 set profiles  [instances_of $block fakeram_256x64]
 set estimates [instances_of $block fakeregfile_64x64]
@@ -59,7 +64,7 @@ set pin_gap 5.0
 set capture_width [expr {double([[[lindex $captures 0] getMaster] getWidth]) / $unit}]
 set profile_width [expr {double([[[lindex $profiles 0] getMaster] getWidth]) / $unit}]
 
-foreach side {west east} index {0 1} {
+foreach side {west east} index {0 1} outer [list $profiles $estimates] {
   if {$side eq "west"} {
     set orient MY
     set inner_x [expr {$lane_left - $pin_gap - $capture_width}]
@@ -74,25 +79,23 @@ foreach side {west east} index {0 1} {
 
   # Columns hang from the band, 2 um below the core top
   set capture [lindex $captures $index]
-  set profile [lindex $profiles $index]
-  set estimate [lindex $estimates $index]
   set capture_y [expr {$core_top - 2.0 - double([[$capture getMaster] getHeight]) / $unit}]
-  set profile_y [expr {$core_top - 2.0 - double([[$profile getMaster] getHeight]) / $unit}]
-  set estimate_y [expr {$profile_y - $pin_gap - double([[$estimate getMaster] getHeight]) / $unit}]
-
   place_macro -macro_name [$capture getName] \
     -location [list $inner_x [snap $capture_y $core_bottom $row_height]] -orientation $orient
-  place_macro -macro_name [$profile getName] \
-    -location [list $outer_x [snap $profile_y $core_bottom $row_height]] -orientation $orient
 
-  # The estimator is half as wide, so it keeps to the pin side of the column
-  set estimate_width [expr {double([[$estimate getMaster] getWidth]) / $unit}]
-  set estimate_x $outer_x
-  if {$side eq "west"} {
-    set estimate_x [snap [expr {$outer_x + $profile_width - $estimate_width}] $core_left $site_width]
+  # A macro narrower than the column keeps to its pin side
+  set top_y [expr {$core_top - 2.0}]
+  foreach macro $outer {
+    set width  [expr {double([[$macro getMaster] getWidth]) / $unit}]
+    set height [expr {double([[$macro getMaster] getHeight]) / $unit}]
+    set x $outer_x
+    if {$side eq "west"} {
+      set x [snap [expr {$outer_x + $profile_width - $width}] $core_left $site_width]
+    }
+    set y [snap [expr {$top_y - $height}] $core_bottom $row_height]
+    place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orient
+    set top_y [expr {$y - $pin_gap}]
   }
-  place_macro -macro_name [$estimate getName] \
-    -location [list $estimate_x [snap $estimate_y $core_bottom $row_height]] -orientation $orient
 }
 
 foreach inst [concat $lanes $captures $profiles $estimates] {
@@ -146,7 +149,9 @@ foreach side {west east} pattern {*u_through_bus.*west* *u_through_bus.*east*} i
   }
 
   set lowest $core_top
-  foreach macro [list [lindex $captures $index] [lindex $profiles $index] [lindex $estimates $index]] {
+  set shoulder_macros [concat [list [lindex $captures $index]] \
+    [expr {$side eq "west" ? $profiles : $estimates}]]
+  foreach macro $shoulder_macros {
     set lowest [expr {min($lowest, double([[$macro getBBox] yMin]) / $unit)}]
   }
   set top [expr {$lowest - $bus_gap}]

@@ -15,10 +15,11 @@ set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 
 # Targets
-# Repair at the top added 85% of the synthesized area by routing in run
-# top-22 (9,400 um2 of cells from 5,079 um2 at scan size), because of the
-# nets that cross the die, against 8% in the lane. The die is held to the
-# specification's outline goal.
+# The repair share is the growth of the top's cell area from the scan
+# netlist to the routed database. Release 1.0 measured 85%, when every
+# filter unit read every lane. The band is lowered only to the share that
+# a release 1.1 run has measured. The die stays within the specification's
+# outline goal.
 set utilization  0.52
 set repair_share 0.85
 set least_band   10.0

@@ -41,11 +41,39 @@ foreach edge {left right} region {bus_west bus_east} names [list $west $east] {
   set_io_pin_constraint -pin_names $names -region $edge:$low-$high
 }
 
-# North: stream, link, resets and scan
+# North: each filter unit's out_data word above its lane
+# Unit L carries word (L+2) mod 8 of the output frame.
 set north {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "adcbe_lane"} {
+    continue
+  }
+  regexp {(\d+)$} [$inst getName] -> index
+  set box  [$inst getBBox]
+  set low  [expr {double([$box xMin]) / $unit + 1.0}]
+  set high [expr {double([$box xMax]) / $unit - 1.0}]
+  set word [expr {($index + 2) % 8}]
+  set word_pins {}
+  for {set bit [expr {32 * $word}]} {$bit < 32 * $word + 32} {incr bit} {
+    lappend word_pins "out_data\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names $word_pins -region top:$low-$high
+  set_io_pin_constraint -pin_names $word_pins -group -order
+  lappend north {*}$word_pins
+}
+
+# North centre: link, forwarded clock, resets and scan controls
+set control [concat [port_names cfg_*] [port_names ck_div2_out] [port_names out_valid] \
+  [port_names rst_core_n] [port_names scan_clk] [port_names scan_mode] [port_names scan_en]]
+set_io_pin_constraint -pin_names $control \
+  -region top:[expr {$channel_centre - 30.0}]-[expr {$channel_centre + 30.0}]
+lappend north {*}$control
+
+# North: the scan chain ends, near their chains
+set rest {}
 foreach name [port_names *] {
-  if {[lsearch -exact [concat $south $west $east] $name] < 0} {
-    lappend north $name
+  if {[lsearch -exact [concat $south $west $east $north] $name] < 0} {
+    lappend rest $name
   }
 }
-set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $rest -region top:*

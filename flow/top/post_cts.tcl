@@ -95,25 +95,27 @@ dict for {macro entries} $pins_by_macro {
 }
 global_connect
 
-# ck_tx tree delay
+# Shift-mode delay of the ck_tx tree
 # In shift mode scan_clk reaches the through-bus registers over the ck_tx
 # tree, 37 ps (FF) and 79 ps (SS) before the mean of the top's other
 # registers in run top-24, so every shift path out of the bus needed hold
-# buffers. Three buffers at the root of the ck_tx tree, behind its clock
-# mux, bring it within 3 ps (FF) and 12 ps (SS) of that mean. In the
-# functional mode the bus ports count from the ck_tx registers themselves.
-set tx_root [[[$block findInst u_tx_clock_mux.u_mux] findITerm Y] getNet]
-lassign [[$block findInst u_tx_clock_mux.u_mux] getLocation] mux_x mux_y
+# buffers. Three buffers on the scan_clk input of the ck_tx clock mux bring
+# it close to that mean, and leave functional ck_tx as short as its two
+# stages allow.
+set tx_mux [$block findInst u_tx_clock_mux.u_mux]
+lassign [$tx_mux getLocation] mux_x mux_y
 set tx_location [list [expr {double($mux_x) / $unit}] [expr {double($mux_y) / $unit}]]
 foreach index {0 1 2} {
-  set loads {}
-  foreach iterm [$tx_root getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R -location $tx_location \
-    -buffer_name tx_tree_delay$index -net_name tx_tree_delay$index
+  insert_buffer -load_pins [list u_tx_clock_mux.u_mux/A2] -buffer_cell BUFx2_ASAP7_75t_R \
+    -location $tx_location -buffer_name tx_shift_delay$index -net_name tx_shift_delay$index
 }
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
+
+# Recovery
+# Paths that end with slack (ck_div4 and ck_div2 within themselves, ck_core
+# to ck_div4) give it back as smaller cells and fewer buffers, down to the
+# setup margin that the repair keeps.
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl               Routed top ECO for scan_mode slew and setup
+# eco.tcl               Routed top ECO for hold and setup
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -20,59 +20,6 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# scan_mode tree
-# ----------------------------------------------------------------------------
-# scan_mode is held by case analysis in both modes, and repair never sees
-# its slew. The SE pins of the divider's clock gates hung from a repeater
-# chain that ends 250 um away at the west edge. They are moved to the
-# branch that drives the core clock mux beside them, and the chain that
-# fed only them is taken out.
-proc pin_net {name} {
-  set iterm [[ord::get_db_block] findITerm $name]
-  if {$iterm eq "NULL"} {
-    utl::error FLW 980 "no pin $name"
-  }
-  return [$iterm getNet]
-}
-
-set gate_pins {
-  u_clock_reset.u_divider.u_gate_div2.u_icg/SE
-  u_clock_reset.u_divider.g_div4.u_gate_div4.u_icg/SE
-}
-set gate_branch [pin_net u_core_clock_mux.u_select_inv/A]
-set west_chain  [[pin_net [lindex $gate_pins 0]] getFirstDriverInst]
-foreach name $gate_pins {
-  set iterm [$block findITerm $name]
-  $iterm disconnect
-  $iterm connect $gate_branch
-}
-
-# Walk back from the chain's end while each repeater drives nothing else
-while {$west_chain ne "NULL" && [regexp {^BUF} [[$west_chain getMaster] getName]]} {
-  set output [[$west_chain findITerm Y] getNet]
-  if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
-    break
-  }
-  set input_term [$west_chain findITerm A]
-  set input [$input_term getNet]
-  utl::info FLW 981 "removing [$west_chain getName], which drives no load"
-  odb::dbInst_destroy $west_chain
-  if {$output ne "NULL"} {
-    odb::dbNet_destroy $output
-  }
-  set west_chain [$input getFirstDriverInst]
-}
-
-# Lane 0 gets a repeater of its own at its pin, because the lane's input
-# and 80 um of wire took the shared net to 357 ps.
-set lane_pin [$block findITerm u_lane0/scan_mode]
-set box [$lane_pin getBBox]
-set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
-set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
-insert_buffer -load_pins u_lane0/scan_mode -buffer_cell BUFx8_ASAP7_75t_R \
-  -location [list $pin_x $pin_y] -buffer_name scan_mode_lane0 -net_name scan_mode_lane0
-
-# ----------------------------------------------------------------------------
 # Forwarded clock
 # ----------------------------------------------------------------------------
 # ck_div2_out leaves the ck_div2 tree at a leaf, ahead of most of the
@@ -90,6 +37,31 @@ foreach index {0 1 2} {
   insert_buffer -load_pins $port_input -buffer_cell BUFx2_ASAP7_75t_R -location $delay_location \
     -buffer_name ck_div2_out_delay$index -net_name ck_div2_out_delay$index
 }
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+# The flow repairs shift-mode hold on global routes. Run top-32 left 40 bus
+# inputs up to 7 ps short at FF at sign-off, so the shift scenes are timed
+# again on the extracted wires, after the forwarded clock's delay, which no
+# hold repair can give. A margin of 15 ps put 989 buffers on 374 ends,
+# which detailed routing could not wire again, so it is 8 ps.
+set_mode shift
+foreach {scene corner_files} [list shift_slow $::env(SLOW_LIB_FILES) shift_fast $::env(FAST_LIB_FILES)] {
+  set libraries {}
+  foreach library [get_libs *] {
+    if {[get_property $library filename] in $corner_files} {
+      lappend libraries [get_name $library]
+    }
+  }
+  define_scene $scene -mode shift -liberty $libraries
+}
+set ::clock_tree_built 1
+read_sdc -mode shift $::env(BLOCK_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/5_route.spef
+repair_timing -hold -hold_margin 8 -verbose
+set_mode func
 
 # ----------------------------------------------------------------------------
 # Setup
@@ -145,10 +117,6 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
-}
-foreach name $gate_pins {
-  set net [[$block findITerm $name] getNet]
-  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -184,3 +184,93 @@ foreach side {west east} pattern {*u_through_bus.*west* *u_through_bus.*east*} i
   utl::info FLW 931 [format "bus_%s: %d instances, %.0f um2, strip %.2f x %.2f um" \
     $side [llength $members] $area $width $height]
 }
+
+# Filter units
+# Each filter unit reads the rings of two lanes either side of its own and
+# drives the out_data word above it, so it is held in a strip at the top of
+# the band above its lane, with its slice of the output stage. Left free in
+# run top-28, the placer pulled units 0, 1 and 7 towards the middle of the
+# band. A unit is its registers and their input cones down to other
+# registers, ports and macros. The frame wraps end in the strips at either
+# end, the tail registers in unit 0's and the head registers in unit 7's,
+# so that the long hop is the flop-to-flop wrap itself. Left free in run
+# top-31, the tail registers stood by lanes 6 and 7 and their path into
+# unit 0's adders missed setup by 29 ps at sign-off.
+proc input_cone {block seeds} {
+  set members [dict create]
+  foreach inst $seeds {
+    dict set members [$inst getName] $inst
+  }
+  set frontier $seeds
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver_term [$net getITerms] {
+          if {![$driver_term isOutputSignal]} {
+            continue
+          }
+          set driver [$driver_term getInst]
+          set master [$driver getMaster]
+          if {[$master isSequential] || [$master isBlock] || [dict exists $members [$driver getName]]} {
+            continue
+          }
+          dict set members [$driver getName] $driver
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $members]
+}
+
+set unit_utilization 0.55
+foreach lane_inst $lanes {
+  regexp {(\d+)$} [$lane_inst getName] -> index
+  set word [expr {($index + 2) % 8}]
+  set seeds {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set prefix "u_decimator.g_unit\[$index\]."
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      lappend seeds $inst
+    } elseif {($index == 0 && [string match u_decimator.tail_* $name]) ||
+              ($index == 7 && [string match u_decimator.head_* $name])} {
+      lappend seeds $inst
+    } elseif {[regexp {^u_output_stage\.(low_q|out_data_q)\[(\d+)\]} $name -> bank bit]} {
+      if {($bank eq "low_q" && $bit / 16 == $index) || ($bank eq "out_data_q" && $bit / 32 == $word)} {
+        lappend seeds $inst
+      }
+    }
+  }
+  set members [input_cone $block $seeds]
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+  }
+
+  set box [$lane_inst getBBox]
+  set left  [expr {double([$box xMin]) / $unit}]
+  set right [expr {double([$box xMax]) / $unit}]
+  set rows  [expr {int(ceil($area / $unit_utilization / ($right - $left) / $row_height))}]
+  set bottom [expr {$core_top - $rows * $row_height}]
+  set region [odb::dbRegion_create $block filter_unit$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $unit)}] [expr {round($bottom * $unit)}] \
+    [expr {round($right * $unit)}] [expr {round($core_top * $unit)}]
+  set group [odb::dbGroup_create $region filter_unit$index]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 935 [format "filter_unit%d: %d registers, %d instances, %.0f um2, strip %.2f x %.2f um" \
+    $index [llength $seeds] [llength $members] $area [expr {$right - $left}] [expr {$rows * $row_height}]]
+}

@@ -15,13 +15,13 @@ set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 
 # Targets
-# The repair share is the growth of the top's cell area from the scan
-# netlist to the routed database. Release 1.0 measured 85%, when every
-# filter unit read every lane. The band is lowered only to the share that
-# a release 1.1 run has measured. The die stays within the specification's
-# outline goal.
+# The repair share is the growth of the top's cell area, taps included,
+# from the scan netlist to the routed database. Release 1.0 measured 85%,
+# when every filter unit read every lane. Run top-29 of release 1.1
+# measured 55.5% (8,241 um2 routed from 5,299 um2 at scan size). The die
+# stays within the specification's outline goal.
 set utilization  0.52
-set repair_share 0.85
+set repair_share 0.555
 set least_band   10.0
 set die_goal     74000.0
 

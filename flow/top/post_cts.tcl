@@ -96,19 +96,19 @@ dict for {macro entries} $pins_by_macro {
 global_connect
 
 # Shift-mode delay of the ck_tx tree
-# In shift mode scan_clk reaches the through-bus registers over the ck_tx
-# tree, 37 ps (FF) and 79 ps (SS) before the mean of the top's other
-# registers in run top-24, so every shift path out of the bus needed hold
-# buffers. Three buffers on the scan_clk input of the ck_tx clock mux bring
-# it close to that mean, and leave functional ck_tx as short as its two
-# stages allow.
-set tx_mux [$block findInst u_tx_clock_mux.u_mux]
-lassign [$tx_mux getLocation] mux_x mux_y
-set tx_location [list [expr {double($mux_x) / $unit}] [expr {double($mux_y) / $unit}]]
-foreach index {0 1 2} {
-  insert_buffer -load_pins [list u_tx_clock_mux.u_mux/A2] -buffer_cell BUFx2_ASAP7_75t_R \
-    -location $tx_location -buffer_name tx_shift_delay$index -net_name tx_shift_delay$index
-}
+# Release 1.0 delayed the ck_tx tree at its root so that the through-bus
+# registers met the mean scan_clk arrival in shift mode. In release 1.1 the
+# functional tree is built for the two bus stages alone, and with the bus
+# strips at both die edges it already reaches them after that mean: with
+# six buffers on the mux's scan_clk input, run top-32 clocked them 107 ps
+# (FF) after the reference of the shift budgets, and each bus input took
+# hold buffers for it. So no delay is added in either mode.
+
+# scan_mode tree
+# scan_mode is held by case analysis in both modes, so the repair before
+# the tree left its net to the clock muxes and the divider's clock gates
+# unbuffered across the band (468 ps of slew at sign-off in run top-30).
+repair_design -case_ports
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 

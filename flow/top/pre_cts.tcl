@@ -35,3 +35,14 @@ foreach inst [$block getInsts] {
     utl::info FLW 964 "[$inst getName] held at the root of its tree"
   }
 }
+
+# Placement regions
+# The bus strips and the filter units' strips place their members, but a
+# region keeps every cell that joins later out of its box, so the repair
+# and hold buffers of those members were legalized outside it, up to tens
+# of um away (run top-32). The members are placed by now, and the regions
+# are taken off before the tree and the repairs.
+foreach region [$block getRegions] {
+  utl::info FLW 965 "region [$region getName] taken off after placement"
+  odb::dbRegion_destroy $region
+}

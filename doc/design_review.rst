@@ -133,10 +133,15 @@ listed below.
 |                | against 100 ps.                          |          |                                          |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R13            | The root buffers are common to the       | High     | Stage 1's branch splits close to its     | Trial run top-27x on the   |
-|                | reference and the capturing registers,   |          | registers. The target is one hold cell   | 1.0 database, then the bus |
-|                | so removing them leaves the 2,391 bus    |          | an input, or the floor that a trial on   | hold class of the buffer   |
-|                | hold buffers, which pay for the derate   |          | the 1.0 database measures.               | count                      |
-|                | below the split.                         |          |                                          |                            |
+|                | reference and the capturing registers,   |          | registers. The target is one hold cell   | 1.0 database: the port     |
+|                | so removing them leaves the 2,391 bus    |          | an input, or the floor that a trial on   | budgets get no common-path |
+|                | hold buffers, which pay for the derate   |          | the 1.0 database measures.               | credit, so a split near    |
+|                | below the split.                         |          |                                          | the registers gains        |
+|                |                                          |          |                                          | nothing. Floor 2,067 bus   |
+|                |                                          |          |                                          | hold buffers (six delay    |
+|                |                                          |          |                                          | buffers on the mux input), |
+|                |                                          |          |                                          | then the bus hold class of |
+|                |                                          |          |                                          | the buffer count           |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R14            | A target of 16,000 added buffers left    | Medium   | Target from a per-class estimate for the | ``make top-buffer-classes``|
 |                | 16,830 even with every estimator,        |          | new floorplan: 18,000 buffers and 49,000 | on the routed 1.1 top      |

@@ -44,7 +44,11 @@ Port                    Width  Dir  Clock        Edge      Function
 ``scan_out``            58     out  scan_clk     north     chain outputs
 ======================  =====  ===  ===========  ========  ===================================
 
-The slice ports of lane L sit below lane L in slice order. Top ``scan_in[6L+i]``
+The slice ports of lane L sit below lane L in slice order. Each 32-bit word
+w of ``out_data`` (samples 2w and 2w+1 of the frame) sits above lane
+(w+6) mod 8, bits ascending from west to east, so the words run 2 to 7 and
+then 0 and 1 from west to east. The link, ``ck_div2_out``, ``out_valid``,
+``rst_core_n`` and the scan controls sit at the north centre. Top ``scan_in[6L+i]``
 and ``scan_out[6L+i]`` belong to chain i of lane L, and bits 48 to 57 to the
 top's own ten chains. ``ck_div2_out`` is the phase reference for ``out_*`` and
 ``cfg_*``, which launch and capture on ck_div2 rising edges.

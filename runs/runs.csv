@@ -44,3 +44,14 @@ top-26,2026-12-21,top,GDS,0.0,0.0,13.9,3016,0,8434.9,62838
 top-26s,2026-12-21,top,full sign-off (OPEN: ir),38.0,0.0,13.8,3016,0,8435.0,62839
 lane-12s,2026-12-21,lane,full sign-off (PASS; release build),18.5,0.0,13.2,0,0,3156.6,20131
 top-27s,2026-12-21,top,full sign-off (OPEN: ir; release build),38.0,0.0,13.8,3016,0,8435.0,62839
+top-27x,2026-12-21,top,global route (trial on top-26; A6 routed),n/r,n/r,n/r,3333,0,n/r,n/r
+top-28,2026-12-21,top,detailed placement,-346.8,-66008.5,-7.2,n/r,n/a,6162.2,40395
+top-28,2026-12-21,top,GDS (not taken),-64.5,-18051.1,13.6,6498,0,8265.0,62466
+top-29,2026-12-21,top,detailed placement,-289.1,-24320.1,-6.9,n/r,n/a,6198.5,40858
+top-29,2026-12-21,top,GDS,0.0,0.0,13.6,6683,0,7909.0,56977
+top-30,2026-12-21,top,GDS (not taken),0.0,0.0,12.3,9903,0,7834.7,56861
+top-30x,2026-12-21,top,GDS (band experiment; 553 rows),n/r,n/r,n/r,1238,0,n/r,n/r
+top-31,2026-12-21,top,quick sign-off (not taken),-29.5,n/r,14.1,9247,0,n/r,n/r
+top-32,2026-12-21,top,quick sign-off (not taken),7.8,n/r,-7.2,10176,0,n/r,n/r
+top-33,2026-12-21,top,quick sign-off (not taken),-196.1,n/r,3.1,9621,0,n/r,n/r
+top-34,2026-12-21,top,quick sign-off (not taken: utilization 52.5%),0.9,n/r,14.3,13485,0,n/r,n/r

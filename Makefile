@@ -382,6 +382,18 @@ unit-image:
 	  { cat $(BUILD)/adcbe_units.png.log; exit 1; }
 	@cat $(BUILD)/adcbe_units.png.log
 
+# Global-route congestion of the top, over its final DEF
+CONGESTION_REPORT ?= $(TOP_WORK)/reports/asap7/adcbe/base/congestion.rpt
+
+.PHONY: congestion-image
+congestion-image:
+	@test -f $(UNIT_IMAGE_DEF) || { echo "congestion-image: no final DEF $(UNIT_IMAGE_DEF)"; exit 1; }
+	@mkdir -p doc/images $(BUILD)
+	$(PYTHON_EXE) flow/common/congestion_image.py --def $(UNIT_IMAGE_DEF) --lef $(UNIT_IMAGE_LEFS) \
+	  --report $(CONGESTION_REPORT) --out doc/images/adcbe_congestion.png --width 1600 \
+	  > $(BUILD)/adcbe_congestion.png.log 2>&1 || { cat $(BUILD)/adcbe_congestion.png.log; exit 1; }
+	@cat $(BUILD)/adcbe_congestion.png.log
+
 define picture
 mkdir -p $(dir $(3))
 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/runtime \
@@ -762,4 +774,4 @@ help:
 	@echo "Sign-off: signoff"
 	@echo "Views:    views lane-pins lane-pins-check lane-pins-check-bad"
 	@echo "CI:       ci"
-	@echo "Pictures: images unit-image"
+	@echo "Pictures: images unit-image congestion-image"

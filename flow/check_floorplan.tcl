@@ -131,11 +131,13 @@ if {$open_supplies > 0} {
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-# Standard cells over the core less the hard blocks, macros counted in
-# as cells at the top.
+# Standard cells over the die less the lanes, macros counted in as cells
+# at the top, as the specification counts its region. Counted over the
+# core, the margin round it is left out and the top read 52.5% in run
+# top-34 where the specification's figure is 49.7%.
 
-set core [$block getCoreArea]
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set die_box [$block getDieArea]
+set die_area [expr {[microns [$die_box dx]] * [microns [$die_box dy]]}]
 set cell_area 0.0
 set lane_area 0.0
 set blocks {}
@@ -152,7 +154,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {100.0 * $cell_area / ($core_area - $lane_area)}]
+set utilization [expr {100.0 * $cell_area / ($die_area - $lane_area)}]
 set text [format "utilization: %.1f%% (target %.0f%%, window %.0f to %.0f)" $utilization \
   [dict get $target utilization] $utilization_low $utilization_high]
 if {$utilization < $utilization_low || $utilization > $utilization_high} {

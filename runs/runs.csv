@@ -54,4 +54,7 @@ top-30x,2026-12-21,top,GDS (band experiment; 553 rows),n/r,n/r,n/r,1238,0,n/r,n/
 top-31,2026-12-21,top,quick sign-off (not taken),-29.5,n/r,14.1,9247,0,n/r,n/r
 top-32,2026-12-21,top,quick sign-off (not taken),7.8,n/r,-7.2,10176,0,n/r,n/r
 top-33,2026-12-21,top,quick sign-off (not taken),-196.1,n/r,3.1,9621,0,n/r,n/r
-top-34,2026-12-21,top,quick sign-off (not taken: utilization 52.5%),0.9,n/r,14.3,13485,0,n/r,n/r
+top-34,2026-12-21,top,detailed placement,-232.0,-40486.0,-7.0,n/r,n/a,6233.6,41345
+top-34,2026-12-21,top,GDS (before ECO),-17.6,-87.7,14.5,13485,0,8064.8,59943
+top-34s,2026-12-21,top,full sign-off (OPEN: ir; FAIL: levels),0.9,0.0,14.3,13485,0,8066.6,59987
+top-35,2026-12-21,top,quick sign-off (not taken),-3.5,n/r,11.5,6876,0,n/r,n/r

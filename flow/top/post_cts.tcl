@@ -98,11 +98,12 @@ global_connect
 # Shift-mode delay of the ck_tx tree
 # Release 1.0 delayed the ck_tx tree at its root so that the through-bus
 # registers met the mean scan_clk arrival in shift mode. In release 1.1 the
-# functional tree is built for the two bus stages alone, and with the bus
-# strips at both die edges it already reaches them after that mean: with
-# six buffers on the mux's scan_clk input, run top-32 clocked them 107 ps
-# (FF) after the reference of the shift budgets, and each bus input took
-# hold buffers for it. So no delay is added in either mode.
+# functional tree is built for the two bus stages alone. Six buffers on the
+# mux's scan_clk input clocked the bus registers 107 ps (FF) after the
+# reference of the shift budgets in run top-32, and the bus inputs' hold
+# then cost their functional setup at sign-off (run top-33). Without them
+# the bus registers arrive 59 ps (SS) before the mean, and the bus outputs
+# take the hold buffers instead (run top-34), so no delay is added.
 
 # scan_mode tree
 # scan_mode is held by case analysis in both modes, so the repair before

@@ -128,9 +128,10 @@ listed below.
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R12            | Without the ck_tx root buffers (run      | High     | The shift-mode delay moves to the        | Flat scan_clk skew and     |
 |                | top-24) the bus registers' scan_clk      |          | scan_clk input of the ck_tx clock mux,   | shift-mode hold at SS and  |
-|                | arrival was 402.3 ps against 481.0 ps,   |          | so only shift mode sees it.              | FF on the 1.1 top          |
-|                | and the flat scan_clk skew 123.4 ps      |          |                                          |                            |
-|                | against 100 ps.                          |          |                                          |                            |
+|                | arrival was 402.3 ps against 481.0 ps,   |          | so only shift mode sees it. Six buffers  | FF on the 1.1 top (own     |
+|                | and the flat scan_clk skew 123.4 ps      |          | there made the bus inputs' hold and      | checks, run top-34: 87.0   |
+|                | against 100 ps.                          |          | setup conflict (runs top-32, top-33), so | ps SS, 47.4 ps FF)         |
+|                |                                          |          | 1.1 adds none.                           |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R13            | The root buffers are common to the       | High     | Stage 1's branch splits close to its     | Trial run top-27x on the   |
 |                | reference and the capturing registers,   |          | registers. The target is one hold cell   | 1.0 database: the port     |

@@ -15,65 +15,95 @@ Carrara-ADCBE (``adcbe``) is the digital back end of one receive channel of a
 It is a hard top that holds eight hardened lanes (``adcbe_lane``, instances
 ``u_lane0`` to ``u_lane7``) and six SRAM macros. Its function, clocking and
 floorplan are given in "Carrara-ADCBE Specification", and its ports,
-registers and packets in "Carrara-ADCBE Interface".
+registers and packets in "Carrara-ADCBE Interface". These notes describe
+release 1.1, which changes the top's floorplan and decimator grouping
+("Carrara-ADCBE Specification", section 6.5) and keeps the lane of release
+1.0.
 
 The lane is signed off (run lane-11s, on the layout of run lane-09). The top
-is not signed off. Its sign-off run top-26s passes every check that applies
-but the static IR drop, which stays open together with the items of
-section 9. The own checks named below ran on the build of runs lane-09 and
-top-26.
+is not signed off. Its sign-off run top-34s passes every check that applies
+but two. The static IR drop stays open as a fault of the sign-off command,
+as in release 1.0 (section 5.3). The levels check fails only because the
+lane's sign-off report is older than the release 1.1 change to the top's
+RTL, although the lane itself did not change. The clean release build of
+both levels is recorded in the run record of the release 1.1 build, and its
+figures are not repeated here. The own checks named below ran on the build
+of runs lane-09 and top-34, and their misses stand with the IR drop in
+section 9.
 
 1.1 Outline
 -----------
 
-The outlines of both levels are listed below, from the sign-off runs top-26s
+The outlines of both levels are listed below, from the sign-off runs top-34s
 and lane-11s and the final DEF of each level. Coordinates are in um from the
 lower left corner of the die.
 
 =====================  ====================  ====================
 Item                   Top                   Lane
 =====================  ====================  ====================
-Die                    502.254 x 147.150     48.006 x 121.770
-Core                   500.094 x 144.990     45.954 x 119.610
+Die                    502.254 x 145.530     48.006 x 121.770
+Core                   500.094 x 143.370     45.954 x 119.610
 Core origin            (1.080, 1.080)        (1.026, 1.080)
 Site, row              0.054, 0.270          0.054, 0.270
 Signal routing         M2 to M7              M2 to M5
 Supply pins            M9                    M5
-Placed cells           62,839                20,131
+Placed cells           59,987                20,131
 =====================  ====================  ====================
 
-The top's core is 537 rows tall, the most that the specification's outline
-goal of 74,000 um2 allows ("Carrara-ADCBE Specification", section 6.3), so
-the die measures 73,907 um2. Its cells and macros fill 49.6% of the die less
-the lane outlines, against the specification's 52% (own checks, top-26).
+The top's core is 531 rows tall. Its band is sized so that the top's region
+is at the specification's 52% at the repair share measured in run top-29
+("Carrara-ADCBE Specification", section 6.5), and the die measures
+73,093 um2, over the release 1.1 target of 70,000 um2 (section 9). Its cells
+and macros (13,089 um2) fill 49.7% of the die less the lane outlines (own
+checks, top-34).
 
 1.2 Top pins
 ------------
 
 The pins of the top are placed by interface, as listed below from the final
-DEF of top-26. Signal pins are 0.024 x 0.084 um on M5 along the north and
-south edges and 0.084 x 0.024 um on M4 along the west and east edges.
+DEF of top-34. Signal pins are 0.024 x 0.084 um on M5 along the north and
+south edges and 0.084 x 0.024 um on M4 along the west and east edges. The
+north pins stand at y = 145.488 um.
 
 ==============================================  =====  =====  ============================================
 Pins                                            Edge   Layer  Position, um
 ==============================================  =====  =====  ============================================
 ``sliceL_data``, ``ck_smpL``, ``rst_smpL_n``    south  M5     below lane L, each within 2.3 um of the lane pin
                                                               that it feeds
-``ck_core``, ``frame_sync``                     south  M5     x = 252.108 and 252.012, in the channel
+``ck_core``, ``frame_sync``                     south  M5     x = 250.188 and 250.284, in the channel
                                                               between lanes 3 and 4
-``out_data``                                    north  M5     x = 64.524 to 219.084
-``out_valid``                                   north  M5     x = 391.404
-``ck_div2_out``                                 north  M5     x = 364.332
-``cfg_in_*``                                    north  M5     x = 399.564 to 412.140
-``cfg_out_*``                                   north  M5     x = 413.580 to 429.708
-``rst_core_n``                                  north  M5     x = 390.348
-``scan_clk``, ``scan_mode``, ``scan_en``        north  M5     x = 267.948, 261.804 and 260.268
-``scan_in``, ``scan_out``                       north  M5     x = 6.060 to 496.044
-``ck_tx``, ``rst_tx_n``                         west   M4     y = 58.860 and 1.164
-``tx_in_data``                                  west   M4     y = 1.260 to 39.948
-``tx_out_data``                                 east   M4     y = 1.164 to 42.444
+``out_data``                                    north  M5     x = 52.428 to 454.284, one word above each
+                                                              lane (next table)
+``cfg_in_*``                                    north  M5     x = 221.196 to 224.364
+``cfg_out_*``                                   north  M5     x = 224.460 to 227.628
+``out_valid``                                   north  M5     x = 227.724
+``rst_core_n``                                  north  M5     x = 227.916
+``scan_clk``                                    north  M5     x = 228.012
+``ck_div2_out``                                 north  M5     x = 232.716
+``scan_mode``, ``scan_en``                      north  M5     x = 247.884 and 247.980
+``scan_in``, ``scan_out``                       north  M5     x = 8.748 to 495.852
+``ck_tx``, ``rst_tx_n``                         west   M4     y = 52.428 and 1.164
+``tx_in_data``                                  west   M4     y = 1.260 to 38.028
+``tx_out_data``                                 east   M4     y = 1.164 to 41.676
 ``VDD``, ``VSS``                                area   M9     40 straps a rail (section 5)
 ==============================================  =====  =====  ============================================
+
+Filter unit L above lane L drives word (L+2) mod 8 of ``out_data``, so the
+words stand as listed below, each with its bits ascending from west to east
+("Carrara-ADCBE Interface", section 1).
+
+======  ==============  ==========  ========================
+Word    Bits            Above lane  Position, um
+======  ==============  ==========  ========================
+2       64 to 95        0           x = 52.428 to 55.404
+3       96 to 127       1           x = 124.620 to 127.596
+4       128 to 159      2           x = 163.596 to 166.572
+5       160 to 191      3           x = 241.836 to 244.812
+6       192 to 223      4           x = 279.180 to 282.156
+7       224 to 255      5           x = 337.356 to 340.332
+0       0 to 31         6           x = 382.188 to 385.164
+1       32 to 63        7           x = 451.308 to 454.284
+======  ==============  ==========  ========================
 
 1.3 Lanes in the top
 --------------------
@@ -83,8 +113,8 @@ with their lower edge at y = 3.264 um above the eight rows of the top's
 south port buffers. The pitch is the lane width plus a 4 um channel
 (52.006 um), snapped to the site grid, so the channels measure 3.978 to
 4.074 um against the specification's 10 um. Above the lanes the top's band
-is 21.036 um tall, and the shoulders beside lanes 0 and 7 are 44.040 and
-43.968 um wide. The origins are listed below, from the final DEF of top-26.
+is 19.416 um tall, and the shoulders beside lanes 0 and 7 are 44.040 and
+43.968 um wide. The origins are listed below, from the final DEF of top-34.
 
 ==========  ============  ==========================
 Instance    Origin x, um  Channel to the east, um
@@ -127,6 +157,43 @@ drives or reads, so lanes placed at one height get straight links across the
 channels. The wrap from lane 7 to lane 0 crosses the whole row and must be
 repeated in the channels ("Carrara-ADCBE Specification", section 6.4).
 
+1.5 Changes from release 1.0
+----------------------------
+
+Release 1.1 keeps the die width, the lane origins, the slice pins, the
+resets other than ``rst_core_n`` and the x positions of the M9 straps. What
+changed at the top's boundary is listed below, from the final DEFs of runs
+top-26 and top-34. The macros are inside the block, but their shoulders
+set where the macro power and the keep-outs fall. The power of each
+shoulder is counted at the specification's macro figures (section 7).
+
+============================  ===============================  ===============================
+Item                          Release 1.0 (top-26)             Release 1.1 (top-34)
+============================  ===============================  ===============================
+Die height, um                147.150                          145.530
+Die area, um2                 73,907                           73,093
+North pins, y, um             147.108                          145.488
+M9 straps, y, um              1.071 to 146.079                 1.071 to 144.459
+``out_data``                  x = 64.524 to 219.084, words     x = 52.428 to 454.284, word
+                              interleaved above lanes 0 to 3   (L+2) mod 8 above lane L
+``cfg_in_*``                  x = 399.564 to 412.140           x = 221.196 to 224.364
+``cfg_out_*``                 x = 413.580 to 429.708           x = 224.460 to 227.628
+``out_valid``                 x = 391.404                      x = 227.724
+``rst_core_n``                x = 390.348                      x = 227.916
+``ck_div2_out``               x = 364.332                      x = 232.716
+``scan_clk``                  x = 267.948                      x = 228.012
+``scan_mode``, ``scan_en``    x = 261.804 and 260.268          x = 247.884 and 247.980
+``scan_in``, ``scan_out``     x = 6.060 to 496.044             x = 8.748 to 495.852
+``ck_core``, ``frame_sync``   x = 252.108 and 252.012          x = 250.188 and 250.284
+``ck_tx``                     y = 58.860                       y = 52.428
+``tx_in_data``                y = 1.260 to 39.948              y = 1.260 to 38.028
+``tx_out_data``               y = 1.164 to 42.444              y = 1.164 to 41.676
+West shoulder macros          capture A, profile 0,            capture A, profiles 0 and 1
+                              estimator 0 (11 mW)              (12 mW)
+East shoulder macros          capture B, profile 1,            capture B, estimators 0 and 1
+                              estimator 1 (11 mW)              (10 mW)
+============================  ===============================  ===============================
+
 
 2. Clocks
 =========
@@ -139,33 +206,35 @@ register through the clock muxes, and the divider gates are held open.
 Insertion delay is the latest arrival at a register at SS, and skew is the
 spread of the registers' arrival (the mean of early and late) over the top
 and all eight lanes, both from the crossing report of the own checks on
-top-26.
+top-34.
 
 =================  ======================  ==========  ==================  =========  =======
 Clock              Port                    Period, ns  Shift mode          Insertion  Skew
                                                                            ps         ps
 =================  ======================  ==========  ==================  =========  =======
-ck_core            ``ck_core``, south      0.94118     carries scan_clk    544.8      39.2
-ck_div2            none, nine dividers     1.88236     carries scan_clk    534.9      18.6
-ck_div4            none, top divider       3.76471     carries scan_clk    577.5      50.9
+ck_core            ``ck_core``, south      0.94118     carries scan_clk    552.8      24.8
+ck_div2            none, nine dividers     1.88236     carries scan_clk    546.9      17.3
+ck_div4            none, top divider       3.76471     carries scan_clk    544.0      19.4
 ck_smp0 to 7       ``ck_smpL``, south      1.88236     held at 0           133.0      1.8
-ck_tx              ``ck_tx``, west         1.0         carries scan_clk    610.9      14.7
+ck_tx              ``ck_tx``, west         1.0         carries scan_clk    550.5      10.9
 ck_div2_out        ``ck_div2_out``, north  1.88236     carries scan_clk    see 2.3
-scan_clk           ``scan_clk``, north     not used    10.0                617.8      82.9
+scan_clk           ``scan_clk``, north     not used    10.0                532.7      87.0
 =================  ======================  ==========  ==================  =========  =======
 
 The limits are 595 ps of insertion for ck_core, 714 ps for the divided clocks
 and 100 ps of skew ("Carrara-ADCBE Specification", section 7.3). ck_tx has
 no insertion limit. The ck_smp skew is that of one lane.
 
-The ck_tx tree has three buffers at its root, behind its clock mux, which
-balance the through-bus registers to the ck_core tree in shift mode. They
-add 79 ps to the late ck_tx arrival at SS (top-26). The scan_clk spread
+In release 1.1 the ck_tx tree has no delay buffers at its root in either
+mode ("Carrara-ADCBE Specification", section 6.5). The scan_clk spread
 covers both the ck_core and the ck_tx tree, and the flat timing report holds
-it to the 100 ps at both corners. It reads 82.9 ps at SS and 41.7 ps at FF
-(top-26). The sign-off command gives its own clock skew of the top,
-79.8 ps (top-26s), over every clock of the top's registers together, and
-its clock check passes.
+it to the 100 ps at both corners. It reads 87.0 ps at SS and 47.4 ps at FF
+(top-34), and the earliest registers in shift mode are those of the
+through-bus. At the bus's port registers the sign-off command reads the
+scan_clk arrival 59.2 ps ahead of the mean at SS and passes its port skew
+check (top-34s). The sign-off command also gives its own clock skew of the
+top, 77.0 ps (top-34s), over every clock of the top's registers together,
+and its clock check passes.
 
 2.2 Divided clocks
 ------------------
@@ -176,8 +245,8 @@ of the ck_core tree and their registers are balanced with ck_core's. ck_div2
 is one generated clock over all nine gates (ck_core edges 1, 2 and 5) and
 ck_div4 is generated at the top's gate only (edges 1, 2 and 9). The crossings
 between ck_core, ck_div2 and ck_div4 are timed as single-cycle paths without
-exceptions. The arrival spread over ck_core and ck_div2 registers is 39.2 ps
-and over ck_core and ck_div4 registers 67.3 ps, at SS (own checks, top-26).
+exceptions. The arrival spread over ck_core and ck_div2 registers is 27.3 ps
+and over ck_core and ck_div4 registers 30.7 ps, at SS (own checks, top-34).
 
 2.3 Forwarded clock
 -------------------
@@ -187,11 +256,13 @@ The top's ck_div2 leaves on ``ck_div2_out`` as the phase reference of
 declared as a generated clock of ck_div2, divided by 1, on the port. Three
 buffers ahead of its port buffer, added in the ECO, delay the forwarded edge
 so that in shift mode it reaches the port after the mean scan_clk arrival at
-the registers, lanes included. The edge reaches the port 572.1 ps after the
-scan_clk edge at its port, at SS on the early path, against a mean arrival
-of 519.9 ps, and the port's flat shift-mode hold slack is 32.3 ps at SS
-(own checks, top-26). The budgets of ``out_*`` and ``cfg_*`` count from the
-mean ck_div2 arrival at their port registers, 491.3 ps at SS (top-26s).
+the registers, lanes included. The own timing reports of top-34 list the
+port's shift-mode path at FF only. There the edge reaches the port 295.0 ps
+after the scan_clk edge at its port on the early path, against a mean
+arrival of 268.2 ps, and the port's flat shift-mode hold slack is 9.5 ps,
+the worst shift-mode hold of the top. The figures of that path at SS are
+not reported for top-34. The budgets of ``out_*`` and ``cfg_*`` count from
+the mean ck_div2 arrival at their port registers, 500.5 ps at SS (top-34s).
 
 2.4 Clocks inside a lane
 ------------------------
@@ -248,7 +319,8 @@ four-state simulation through a core reset, four RESYNC packets and a second
 core reset. In run divider-sim all nine dividers were in one phase on each of
 the 253 compared ck_core cycles, no ck_div2 or ck_div4 period was shorter
 than nominal, and no control output was unknown from the fourth ck_div2 edge
-of the first reset on.
+of the first reset on. The own checks on the release 1.1 RTL repeated it
+with the same result.
 
 
 4. Port Budgets
@@ -298,9 +370,9 @@ all synchronous ports, shift mode                       scan_clk  4,000        4
 
 The neighbour links leave 447 ps for the top's wire between two lanes,
 including the wrap. The lane's constraints take a BUFx4 driver and a 5 fF
-load. In the flat timing of the own checks (top-26) the worst paths through
-the lane pins have 96.7 ps of setup slack at SS and 43.2 ps of hold slack at
-FF.
+load. In the flat timing of the own checks (top-34) the worst paths through
+the lane pins have 0.5 ps of setup slack at SS, from the coefficient arbiter
+into lane 7, and 47.5 ps of hold slack at FF.
 
 
 5. Power Grid
@@ -329,14 +401,14 @@ M9                                              vertical, 1.6 um, pitch 12.5 um,
 The lane's supply pins are its M5 straps, nine a rail over the whole height,
 and it has no metal above M5. A parent lands M6 straps across them at the
 lane's 5.4 um pitch and connects them with M5 to M6 vias, as the top does
-(198 such vias a rail in each lane, run top-26). The SRAMs' M4 supply pins
+(198 such vias a rail in each lane, run top-34). The SRAMs' M4 supply pins
 are picked up by M5.
 
 5.2 Connection of a parent
 --------------------------
 
 The top's supply pins are its 40 M9 straps a rail, 1.6 um wide at 12.5 um
-pitch, running from y = 1.071 to 146.079 um, with VDD centred at x = 9.680 to
+pitch, running from y = 1.071 to 144.459 um, with VDD centred at x = 9.680 to
 497.180 um and VSS 2.6 um west of each VDD strap. A parent connects on M9
 only, through V9 from its pad layer or with its own M9 straps laid on these.
 M8 is the top's own mesh under M9 and has no pins. The top routes no signal
@@ -355,18 +427,20 @@ section 7.4). The measured figures are listed below.
 Analysis                          Share   VDD     VSS     Run                 State
 ================================  ======  ======  ======  ==================  ====================
 Lane alone                        1%      0.24%   0.23%   lane-11s            pass
-Top alone, lanes as loads         2%      3.51%   3.55%   top-26s             open under sign-off
-Sum of both sign-off figures      3%      3.79%           own checks top-26   open (section 9)
-Lane and top flat                 3%      1.61%   1.60%   own checks top-26   pass
-Lanes' cells in the flat run              0.90%   0.84%   own checks top-26
+Top alone, lanes as loads         2%      3.46%   3.53%   top-34s             open under sign-off
+Sum of both sign-off figures      3%      3.77%           own checks top-34   open (section 9)
+Lane and top flat                 3%      1.65%   1.64%   own checks top-34   pass
+Lanes' cells in the flat run              0.89%   0.83%   own checks top-34
 ================================  ======  ======  ======  ==================  ====================
 
 The top's sign-off drop is listed in signoff/pending as a fault of the
 sign-off command. It draws each lane's power on one row of nodes across the
 lane's middle, so most of a lane's current enters the top grid through the
-few M5 to M6 vias next to that row. The flat check (``make top-flat-ir``)
-puts every lane cell into the top's layout with its own power and holds both
-levels together to the 3%. The power that both use rests on the SRAMs'
+few M5 to M6 vias next to that row, and its worst points lie in lanes 2
+(VDD, 24.2 mV) and 4 (VSS, 24.7 mV). Its figures are within 0.05% of
+release 1.0's. The flat check (``make top-flat-ir``) puts every lane cell
+into the top's layout with its own power and holds both levels together to
+the 3%. The power that both use rests on the SRAMs'
 typical models (section 7), so every drop is an estimate.
 
 
@@ -377,7 +451,7 @@ The design has 58 chains, six in each lane and ten of the top's own. Top
 ``scan_in[6L+i]`` and ``scan_out[6L+i]`` belong to chain i of lane L, and
 bits 48 to 57 to the top's chains. Every clock of the top has chains of its
 own, while each lane keeps one chain family for ck_core and ck_div2. The
-chains are listed below, from the routed netlists of lane-09 and top-26. An
+chains are listed below, from the routed netlists of lane-09 and top-34. An
 inverted chain delivers the complement of the bit shifted in.
 
 =====================  ==================  ===========================  ======  ==========
@@ -386,10 +460,10 @@ Chain                  Ports               Registers                    Flops   
 lane L, chain 0        bit 6L              ck_smp write side            479     inverted
 lane L, chain 1        bit 6L+1            ck_core, ck_div2             594     true
 lane L, chains 2 to 5  bits 6L+2 to 6L+5   ck_core, ck_div2             595     inverted
-top, chains 48 and 49  bits 48 and 49      ck_core                      903     inverted
-top, chain 50          bit 50              ck_core                      904     true
-top, chain 51          bit 51              ck_core                      903     inverted
-top, chain 52          bit 52              ck_core                      904     true
+top, chains 48 and 49  bits 48 and 49      ck_core                      977     inverted
+top, chain 50          bit 50              ck_core                      978     true
+top, chain 51          bit 51              ck_core                      977     inverted
+top, chain 52          bit 52              ck_core                      978     true
 top, chains 53 and 54  bits 53 and 54      ck_div2                      589     inverted
 top, chain 55          bit 55              ck_div4                      790     true
 top, chain 56          bit 56              ck_div4                      791     inverted
@@ -402,7 +476,7 @@ so the lane has no scan clock pin. The shift constraints are
 constraints/adcbe.shift.sdc and constraints/adcbe_lane.shift.sdc. Both put a
 300 ps setup and an 8 ps hold uncertainty on scan_clk, and the top's holds
 the ck_smp ports at 0. In shift mode the top's worst setup slack is
-1,561.6 ps at SS and its worst hold slack 13.8 ps at FF (top-26s), and the
+1,546.4 ps at SS and its worst hold slack 14.3 ps at FF (top-34s), and the
 lane's are 1,774.3 ps and 13.2 ps (lane-11s).
 
 ``make top-scan-shift`` and ``make lane-scan-shift`` simulate the shift
@@ -411,27 +485,30 @@ The testbench holds the functional clocks at 0, releases the resets, clocks
 ``scan_clk`` at 10 ns, shifts a random pattern into every chain and compares
 every bit that leaves, with the polarity above. The results are written to
 build/own/scan_top and build/own/scan_lane, and a pass prints ``SCAN PASS``.
-On the build of top-26 the top passed with 20,529 bits over 58 chains in 968
-cycles, and the lane, whose netlist is that of lane-09, with 507 bits over 6
-chains in 659 cycles.
+On the build of top-34 the top passed with 24,451 bits over 58 chains in
+1,042 cycles, and the lane, whose netlist is that of lane-09, with 507 bits
+over 6 chains in 659 cycles.
 
 
 7. Macros and Their Views
 =========================
 
 The six SRAMs stand upright in the shoulders with their pin edge towards the
-lanes. They are listed below, from the final DEF of top-26, with the origin
-of each in um.
+lanes. Each capture macro takes the inner column of its shoulder. Both
+profile macros stand in the outer column of the west shoulder and both
+estimator macros in that of the east shoulder ("Carrara-ADCBE
+Specification", section 6.5). The macros are listed below, from the final
+DEF of top-34, with the origin of each in um.
 
 ==========================================================  =================  ==================  ======  ===================
 Instance                                                    Macro              Origin              Orient  Use
 ==========================================================  =================  ==================  ======  ===================
-``u_capture.u_capture_west.u_ram``                          fakeram_256x128    (23.382, 59.952)    MY      capture, lanes 0 to 3
-``u_capture.u_capture_east.u_ram``                          fakeram_256x128    (462.132, 59.952)   R0      capture, lanes 4 to 7
-``u_control.u_profile_store.g_ram[0].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 102.096)    MY      bands 0 to 7
-``u_control.u_profile_store.g_ram[1].u_profile_ram.u_ram``  fakeram_256x64     (483.840, 102.096)  R0      bands 8 to 15
-``u_control.u_estimator.u_ram0.u_ram``                      fakeregfile_64x64  (10.044, 69.120)    MY      estimator macro 0
-``u_control.u_estimator.u_ram1.u_ram``                      fakeregfile_64x64  (483.840, 69.120)   R0      estimator macro 1
+``u_capture.u_capture_west.u_ram``                          fakeram_256x128    (23.382, 58.320)    MY      capture, lanes 0 to 3
+``u_capture.u_capture_east.u_ram``                          fakeram_256x128    (462.132, 58.320)   R0      capture, lanes 4 to 7
+``u_control.u_profile_store.g_ram[0].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 100.464)    MY      bands 0 to 7
+``u_control.u_profile_store.g_ram[1].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 53.472)     MY      bands 8 to 15
+``u_control.u_estimator.u_ram0.u_ram``                      fakeregfile_64x64  (483.840, 114.480)  R0      estimator macro 0
+``u_control.u_estimator.u_ram1.u_ram``                      fakeregfile_64x64  (483.840, 81.552)   R0      estimator macro 1
 ==========================================================  =================  ==================  ======  ===================
 
 Their footprints are 16.72 x 84.0 um (256x128), 16.72 x 42.0 um (256x64) and
@@ -439,13 +516,15 @@ Their footprints are 16.72 x 84.0 um (256x128), 16.72 x 42.0 um (256x64) and
 view each at typical conditions, which is used at both SS and FF with the
 macros' cell delays derated by 10% each way. Simulation uses the project's
 models in rtl/models. The SRAMs have no layout, so the top's GDS holds them
-as empty cells, and DRC and LVS take them as their LEF pins (top-26s). Their
+as empty cells, and DRC and LVS take them as their LEF pins (top-34s). Their
 power in the IR analyses is the specification's 8, 2 and 1 mW.
 
 Every figure that rests on these models is an estimate. This holds for the
-top's worst setup slack, 38.0 ps at SS, its power, 195.4 mW at TT on the
-testbench workload with each lane counted at 14.4 mW (top-26s and lane-11s),
-and every IR drop of section 5.
+top's worst setup slack, 0.9 ps at SS, its power, 193.6 mW at TT on the
+testbench workload with each lane counted at 14.4 mW (top-34s and lane-11s),
+and every IR drop of section 5. Of that power the eight lanes take
+115.0 mW, the top's own cells 44.4 mW and the six SRAMs the remaining
+34.2 mW (12.2 mW from their Liberty views and the specification's 22 mW).
 
 The lane is placed as a hard macro with its own LEF, Liberty views and GDS
 (section 8).
@@ -477,18 +556,46 @@ lane's pin order is given in "Lane Pin Order", which ``make views`` and
 9. Open Items
 =============
 
-Every item of signoff/pending is listed below with its figure. None is
-waived.
+Every item of signoff/pending is listed below with its figure and the limit
+or target that it misses. None is waived. The targets of the items named
+``release_1_1`` were set for the regrouped top in "Carrara-ADCBE Design
+Review", section 2, and their figures are the project's own on run top-34.
 
-==============================================  ==========  ======  ==================  ==========================================
-Item                                            Figure      Limit   Run                 Cause
-==============================================  ==========  ======  ==================  ==========================================
-``adcbe:ir:drop/*``                             3.51% VDD,  2%      top-26s             fault of the sign-off command, which draws
-                                                3.55% VSS                               each lane's power on one row of nodes
-                                                                                        (section 5.3)
-``ir_split_total``                              3.79%       3%      own checks top-26   fault of the sign-off command, the sum of
-                                                                                        the lane's 0.24% and the top's 3.55%
-==============================================  ==========  ======  ==================  ==========================================
+==============================================  ==============  ===========  ==================  ==========================================
+Item                                            Figure          Limit        Run                 Cause
+==============================================  ==============  ===========  ==================  ==========================================
+``adcbe:ir:drop/*``                             3.46% VDD,      2%           top-34s             fault of the sign-off command, which draws
+                                                3.53% VSS                                        each lane's power on one row of nodes
+                                                                                                 (section 5.3)
+``ir_split_total``                              3.77%           3%           own checks top-34   fault of the sign-off command, the sum of
+                                                                                                 the lane's 0.24% and the top's 3.53%
+``release_1_1:buffers``                         29,149          18,000       top-34              rebuffers of the repair after the tree on
+                                                                                                 the filter units' adder trees and the
+                                                                                                 estimator (about 11,200), slew buffers of
+                                                                                                 placement (about 6,300) and the bus hold
+                                                                                                 buffers
+``release_1_1:instances``                       59,987          49,000       top-34              the added buffers above
+``release_1_1:bus_hold``                        4,503           2,067        top-34              with six delay buffers in the ck_tx tree
+                                                                                                 the bus inputs' hold and setup could not
+                                                                                                 both close at sign-off (runs top-32 and
+                                                                                                 top-33), so the tree has none and the
+                                                                                                 bus registers' shift-mode arrival moved
+                                                                                                 (section 2.1)
+``release_1_1:die``                             73,093 um2      70,000 um2   top-34              the routed cells and macros (13,089 um2)
+                                                                                                 need 71,937 um2 at 52% of the die less
+                                                                                                 the lanes
+``release_1_1:overflow``                        13,485 tracks   0            top-34              global routing of the band's horizontal
+                                                                                                 layers above lanes 1 to 6, detailed
+                                                                                                 routing leaves no violation
+``flat_setup_top_func_SS``                      -39.1 ps        0 ps         own checks top-34   a stage 2 bus register through nine hold
+                                                                                                 buffers to ``tx_out_data``, against a
+                                                                                                 stage 1 reference register 85 ps earlier
+                                                                                                 in the tree, where sign-off reads +0.9 ps
+``group_setup_top_func_SS_ck_tx_ck_tx``         -39.1 ps        0 ps         own checks top-34   the paths of ``flat_setup_top_func_SS``
+``group_setup_top_func_SS_ck_core_ck_div2``     -17.6 ps        0 ps         own checks top-34   filter unit 7's sum registers to the
+                                                                                                 output stage through three hold buffers,
+                                                                                                 where sign-off passes
+==============================================  ==============  ===========  ==================  ==========================================
 
 
 ..
@@ -498,23 +605,28 @@ Item                                            Figure      Limit   Run         
    build/signoff/adcbe/report.json and SL is build/signoff/adcbe_lane/report.json.
 
    Sect  Figure                                File                                   Field or line
-   1     top die, core (top-26s)               SA                                     figures.die_width_um, die_height_um, core_width_um, core_height_um
+   1     top die, core (top-34s)               SA                                     figures.die_width_um, die_height_um, core_width_um, core_height_um
    1     lane die, core (lane-11s)             SL                                     the same fields
-   1     core origins, top rows (537)          B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  ROW lines
+   1     core origins, top rows (531)          B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  ROW lines
    1     placed cells                          SA, SL                                 figures.placed_cells
-   1     top utilization (49.6%)               B/own/top/floorplan_figures.log        utilization top
+   1     top utilization (49.7%)               B/own/top/floorplan_figures.log        utilization top
    1     top and lane pin edges, positions     B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  PINS
    1     slice pins below the lane pins (2.3)  both final DEFs                        x of sliceL_data, ck_smpL, rst_smpL_n less the lane origin and the lane pin's x
+   1     out_data words                        B/top/final/adcbe.def                  PINS out_data, bit / 32 for the word
    1     lane origins, channels, band,         B/top/final/adcbe.def                  COMPONENTS u_lane0 to u_lane7, with the lane width
-         shoulders                                                                    and the core of section 1.1
+         shoulders                                                                    and the core of section 1.1 (the band is the core
+                                                                                      top less the lane top edge)
+   1.5   release 1.0 positions, die, macros    these notes at release 1.0 (top-26)    sections 1.1, 1.2, 5.2 and 7
+   1.5   shoulder macro power                  "Carrara-ADCBE Specification"          section 7.4
    2.1   insertion delay                       B/own/top/crossing_report.txt          clock arrival table, SS, largest late_max of each clock
    2.1   skew                                  B/own/top/crossing_report.txt          clock arrival table, SS, largest mid_max less smallest mid_min
    2.1   scan_clk insertion and skew           B/own/top/shift_SS.txt, shift_FF.txt   arrival lines, the same rules
-   2.1   ck_tx root buffers (79 ps)            B/own/top/func_SS.setup.rpt            tx_tree_delay0 to 2 on the ck_tx clock path
+   2.1   bus registers ahead of the mean       SA                                     checks.clocks port_skew/shift/SS/scan_clk
    2.1   sign-off clock skew                   SA                                     figures.clock_skew_ns
    2.2   ck_core to ck_div2, ck_div4 spread    B/own/top/crossing_report.txt          rows ck_core+ck_div2 all, ck_core+ck_div4 all, SS
-   2.3   ck_div2_out edge, hold slack          B/own/top/shift_SS.hold.rpt            path to ck_div2_out, data arrival time and slack
-   2.3   mean scan_clk arrival (519.9 ps)      B/own/top/crossing_report.txt          mean clock arrival, shift SS scan_clk all
+   2.3   ck_div2_out edge, hold slack          B/own/top/shift_FF.hold.rpt            path to ck_div2_out, data arrival time and slack
+                                                                                      (shift_SS.hold.rpt lists no such path for top-34)
+   2.3   mean scan_clk arrival (268.2 ps)      B/own/top/crossing_report.txt          mean clock arrival, shift FF scan_clk all
    2.3   mean ck_div2 arrival                  SA                                     figures.clock_arrival_ck_div2_func_SS_ns
    2.4   lane mean arrivals                    SL                                     figures.clock_arrival_{ck_core,ck_div2,ck_smp}_func_SS_ns
    2.4   lane clock skew                       SL                                     figures.clock_skew_ns
@@ -523,7 +635,7 @@ Item                                            Figure      Limit   Run         
    5.1   M5 to M6 vias a lane (198)            B/top/final/adcbe.def                  SPECIALNETS, via5_6 vias of each rail inside each lane outline
    5.2   M9 strap positions                    B/top/final/adcbe.def                  PINS VDD and VSS
    5.3   lane drop                             SL                                     checks.ir.items drop/VDD, drop/VSS
-   5.3   top drop                              SA                                     checks.ir.items drop/VDD, drop/VSS (also in section 9)
+   5.3   top drop, worst points                SA                                     checks.ir.items drop/VDD, drop/VSS (also in section 9)
    5.3   sum of both                           B/own/top/floorplan_figures.log        ir_split_total (also in section 9)
    5.3   flat drops                            B/own/flat_ir/flat_ir.log              "pass flat IR VDD", "pass flat IR VSS"
    5.3   lanes' cells in the flat run          B/own/flat_ir/flat_ir.log              "worst in the lanes' cells" lines
@@ -536,4 +648,6 @@ Item                                            Figure      Limit   Run         
    7     SRAM black boxes                      SA                                     checks.drc.notes, checks.lvs.notes
    7     top setup slack                       SA                                     figures.setup_slack_func_SS_ns
    7     top and lane power                    SA, SL                                 figures.power_mw
+   7     power split                           B/signoff/adcbe/power/instances.tsv    total_w summed by cell (top cells, SRAMs), with the
+                                                                                      lane's power_mw eight times, SRAMs as the rest
    9     open items and figures                signoff/pending                        every key, with B/own/top/*.txt for the own checks

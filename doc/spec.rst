@@ -389,10 +389,10 @@ Lanes              ``u_lane0`` (west) to ``u_lane7`` (east), slice pins on
                    north centre, neighbour pins west and east at the north end
 North band         ck_core tree, lane gathers, decimator, output stage,
                    configuration and arbiter, north-edge pins
-West shoulder      capture macro A (lanes 0 to 3), one profile macro, one
-                   estimator macro, through-bus stage 1
-East shoulder      capture macro B (lanes 4 to 7), the other profile and
-                   estimator macros, through-bus stage 2
+West shoulder      capture macro A (lanes 0 to 3), both profile macros,
+                   through-bus stage 1 (release 1.1, section 6.5)
+East shoulder      capture macro B (lanes 4 to 7), both estimator macros,
+                   through-bus stage 2 (release 1.1, section 6.5)
 Channels           repeaters and hold buffers, ck_core spine between lanes 3
                    and 4
 South rows         port buffers of the top's south pins
@@ -545,9 +545,10 @@ West shoulder          capture macro A (inner column), both profile macros
                        (outer column), through-bus stage 1
 East shoulder          capture macro B (inner column), both estimator macros
                        (outer column), through-bus stage 2
-ck_tx                  the shift-mode delay stands on the scan_clk input of the
-                       ck_tx clock mux, and stage 1's branch splits beside its
-                       registers
+ck_tx                  no delay at the root: the functional tree is built for
+                       the two bus stages alone, and no delay is added on the
+                       mux's scan_clk input either, where six buffers made
+                       the bus inputs' hold and setup conflict at sign-off
 Repair                 placement keeps no buffer of its own repair passes, and
                        the repair after the tree gives spare slack back as
                        area and power
@@ -566,8 +567,14 @@ of frame k and a second copy of the rings of frame k-1 that units 0, 1, 6 and
 
 The outline follows the method of section 6.3. The height is the south rows,
 the lane height and a band that brings the top's region to 52% at the repair
-share that run top-28 measured, the growth of the top's cell area from the
-scan netlist to the routed database. The measured figures are listed below.
+share that run top-29 measured, the growth of the top's cell area, taps
+included, from the scan netlist (5,299 um2) to the routed database (8,241
+um2). Each filter unit, with its slice of the output stage, is placed in a
+strip at the top of the band above its lane, 48 um wide and sized at 55%,
+and the frame wraps end in the strips of units 0 and 7. The strips are
+taken off after placement, so that later buffers stand beside their cells,
+which raised the share to 58.7% in run top-34. The measured figures are
+listed below.
 
 =========================  ================  ================  ================
 Item                       Release 1.0       Release 1.1       Source
@@ -575,10 +582,12 @@ Item                       Release 1.0       Release 1.1       Source
 Top cells, synthesized     29,222            30,456            commit of the
                                                                regrouping
 Top flops, synthesized     8,049             8,419             same
-Repair share               0.85              pending           run top-28
-Core rows                  537               pending           run top-28
-Die, um2                   73,907            pending           run top-28
-Top utilization            49.6%             pending           run top-28
+Repair share               0.85              0.555, 0.587      runs top-29, 34
+Core rows                  537               531               run top-34
+Die, um2                   73,907            73,093            run top-34
+Top utilization            49.6%             49.7%             run top-34
+Placed instances           62,839            59,987            run top-34
+Added buffers              32,426            29,149            run top-34
 =========================  ================  ================  ================
 
 7. Budgets

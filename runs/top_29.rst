@@ -2,9 +2,9 @@
 .. top_29.rst          Filter units above their lanes
 .. ============================================================================
 
-==============================================
+===============================================
 Run top-29: filter units held above their lanes
-==============================================
+===============================================
 
 1. Changes
 ==========

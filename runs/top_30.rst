@@ -2,9 +2,9 @@
 .. top_30.rst          Outline from the release 1.1 repair share
 .. ============================================================================
 
-=================================================
+==================================================
 Run top-30: outline from the measured repair share
-=================================================
+==================================================
 
 1. Change
 =========

@@ -53,9 +53,8 @@ top-27x found on release 1.0's shorter tree, clocked the bus registers
 107 ps (FF) after the reference of the shift budgets in run top-32. Each
 bus input then needed about 100 ps of hold delay in shift mode, which the
 functional setup of the same input could not spare once the ECO added it
-(run top-33, tx_in_data[75] to its stage 1 register, nine hold cells). The
-ck_tx tree of release 1.1 reaches the bus after the mean scan_clk arrival
-without any delay, so run top-34 adds none.
+(run top-33, tx_in_data[75] to its stage 1 register, nine hold cells). Run
+top-34 adds no delay.
 
 3. ECO attempts that were dropped
 =================================

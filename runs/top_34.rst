@@ -93,9 +93,9 @@ Die                                   73,907 um2     73,093 um2
 Utilization, die less lanes           49.6%          49.7%
 Global-route overflow                 3,016          13,485
 Workload power                        195.4 mW       193.6 mW
-  lanes                               137.0 mW       137.0 mW
+  lanes (8 x 14.38 mW)                115.0 mW       115.0 mW
   top cells                           46.2 mW        44.4 mW
-  SRAM macros                         12.2 mW        12.2 mW
+  SRAM macros                         34.2 mW        34.2 mW
 Static IR drop, sign-off, VDD / VSS   3.51 / 3.55%   3.46 / 3.53%
 Flat IR drop, VDD / VSS               1.61 / 1.60%   1.65 / 1.64%
 scan_clk skew, SS / FF                82.9 / n/r ps  87.0 / 47.4 ps

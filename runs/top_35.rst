@@ -10,10 +10,11 @@ Run top-35: outline at run top-34's repair share (not taken)
 =========
 
 Run top-34 passed the sign-off command's slack and electrical groups, but
-its cells and macros filled 52.5% of the top's region, over the
-specification's 52%: taking the regions off after placement had raised the
-repair share from 55.5% to 58.7%. Run top-35 took the outline from that
-share, 533 rows and a die of 502.254 x 146.070 um (73,364 um2)::
+the floorplan check read its cells and macros at 52.5% of the core less the
+lanes, over the 52% it then held the top to: taking the regions off after
+placement had raised the repair share from 55.5% to 58.7%. Run top-35 took
+the outline from that share, 533 rows and a die of 502.254 x 146.070 um
+(73,364 um2)::
 
     [INFO FLW-0942] top outline: region 25176 um2, 9261 sites by 533 rows, die 0 0 502.254 146.070
 
@@ -43,5 +44,7 @@ at -18.8 ps, where sign-off read -3.5 ps and -9.4 ps. The address runs
 about 400 um from the arbiter in the west of the band through eight slew
 buffers, and the two extractions differ most on such long wires, so no
 repair in the flow sees that miss, and every edit of that chain moved the
-arbiter's read-back. The run was not taken. Release 1.1 takes run top-34,
-whose utilization miss is listed.
+arbiter's read-back. The run was not taken. The specification counts its
+region over the die less the lanes, where run top-34 reads 49.7%, so the
+floorplan check was corrected to count so, and release 1.1 takes run
+top-34.

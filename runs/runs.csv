@@ -52,9 +52,11 @@ top-29,2026-12-21,top,GDS,0.0,0.0,13.6,6683,0,7909.0,56977
 top-30,2026-12-21,top,GDS (not taken),0.0,0.0,12.3,9903,0,7834.7,56861
 top-30x,2026-12-21,top,GDS (band experiment; 553 rows),n/r,n/r,n/r,1238,0,n/r,n/r
 top-31,2026-12-21,top,quick sign-off (not taken),-29.5,n/r,14.1,9247,0,n/r,n/r
-top-32,2026-12-21,top,quick sign-off (not taken),7.8,n/r,-7.2,10176,0,n/r,n/r
-top-33,2026-12-21,top,quick sign-off (not taken),-196.1,n/r,3.1,9621,0,n/r,n/r
-top-34,2026-12-21,top,detailed placement,-232.0,-40486.0,-7.0,n/r,n/a,6233.6,41345
-top-34,2026-12-21,top,GDS (before ECO),-17.6,-87.7,14.5,13485,0,8064.8,59943
-top-34s,2026-12-21,top,full sign-off (OPEN: ir; FAIL: levels),0.9,0.0,14.3,13485,0,8066.6,59987
-top-35,2026-12-21,top,quick sign-off (not taken),-3.5,n/r,11.5,6876,0,n/r,n/r
+top-32,2026-12-22,top,quick sign-off (not taken),7.8,n/r,-7.2,10176,0,n/r,n/r
+top-33,2026-12-22,top,quick sign-off (not taken),-196.1,n/r,3.1,9621,0,n/r,n/r
+top-34,2026-12-22,top,detailed placement,-232.0,-40486.0,-7.0,n/r,n/a,6233.6,41345
+top-34,2026-12-22,top,GDS (before ECO),-17.6,-87.7,14.5,13485,0,8064.8,59943
+top-34s,2026-12-22,top,full sign-off (OPEN: ir; FAIL: levels),0.9,0.0,14.3,13485,0,8066.6,59987
+top-35,2026-12-22,top,quick sign-off (not taken),-3.5,n/r,11.5,6876,0,n/r,n/r
+lane-13s,2026-12-22,lane,full sign-off (PASS; release build),18.5,0.0,13.2,0,0,3156.6,20131
+top-36s,2026-12-22,top,full sign-off (OPEN: ir; release build),0.9,0.0,14.3,13485,0,8066.6,59987

@@ -436,6 +436,7 @@ ci:
 	  --out $(CI_DIR)/signoff_top_early; \
 	step model-checks python3 model/test_model.py; \
 	step decimator-compare $(MAKE) --no-print-directory decimator-compare decimator-compare-cases; \
+	step correlation-case $(MAKE) --no-print-directory top-correlation-case; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/steps.txt || true); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/steps.txt || true); \
 	echo "ci took $$((SECONDS - begin_all)) s"; \
@@ -453,9 +454,9 @@ ci:
 
 OWN_DIR        := $(BUILD)/own
 LANE_FLAT_V    ?= $(LANE_RESULTS)/6_final.v
-LANE_FLAT_SPEF ?= $(LANE_RESULTS)/6_final.spef
 TOP_FLAT_V     ?= $(TOP_ECO_RESULTS)/6_final.v
-TOP_FLAT_SPEF  ?= $(TOP_ECO_RESULTS)/6_final.spef
+LANE_FLAT_SIGNOFF ?= $(LANE_SIGNOFF)
+TOP_FLAT_SIGNOFF  ?= $(TOP_SIGNOFF)
 LANE_FUNC_SDC  ?= constraints/adcbe_lane.func.sdc
 LANE_SHIFT_SDC ?= constraints/adcbe_lane.shift.sdc
 TOP_FUNC_SDC   ?= constraints/adcbe.func.sdc
@@ -469,27 +470,31 @@ TOP_SIGNOFF    := $(BUILD)/signoff/adcbe
         top-flat-ir lane-scan-shift top-scan-shift divider-sim
 
 # Flat timing
-# One session a mode and corner, then the report over all four.
+# One session a mode and corner on the levels' sign-off outputs, up to
+# OWN_CHECK_THREADS of them at once, then the report over all four. The
+# sessions run in the open timer, which counts a port budget from its
+# reference register as the sign-off does (runs/flat_check_1_2.rst).
+FLAT_TIMING_SESSION = sta -no_init -no_splash -exit -threads 1
+
 define flat_timing
 mkdir -p $(2)
-for mode in func shift; do \
-  for corner in SS FF; do \
-    sdc=$(3); [ $$mode = shift ] && sdc=$(4); \
-    LEVEL=$(1) MODE=$$mode CORNER=$$corner SDC_FILE=$$sdc NETLIST=$(5) SPEF=$(6) \
-    LANE_NETLIST=$(LANE_FLAT_V) LANE_SPEF=$(LANE_FLAT_SPEF) EXTRA_LIBS="$(7)" \
-    PLATFORM_DIR=$(PLATFORM_DIR) RESULT_FILE=$(2)/$${mode}_$$corner.txt \
-      $(TIMING_SESSION) flow/signoff/flat_timing.tcl > $(2)/$${mode}_$$corner.log 2>&1 || \
-      { grep -E '^(ERROR|\[ERROR)' $(2)/$${mode}_$$corner.log; rm -f $(2)/$${mode}_$$corner.txt; }; \
-  done; \
-done; \
+printf '%s\n' func:SS func:FF shift:SS shift:FF | xargs -P $(OWN_CHECK_THREADS) -I {} bash -c '\
+  mode=$${0%:*}; corner=$${0#*:}; sdc=$(3); [ $$mode = shift ] && sdc=$(4); \
+  log=$(2)/$${mode}_$$corner.log; \
+  LEVEL=$(1) MODE=$$mode CORNER=$$corner SDC_FILE=$$sdc SIGNOFF_DIR=$(5) \
+  LANE_SIGNOFF_DIR=$(LANE_FLAT_SIGNOFF) EXTRA_LIBS="$(6)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) RESULT_FILE=$(2)/$${mode}_$$corner.txt \
+    $(FLAT_TIMING_SESSION) flow/signoff/flat_timing.tcl > $$log 2>&1 || true; \
+  grep -q "^flat timing $(1) $$mode $$corner done" $$log || \
+    { grep -E "^(ERROR|\[ERROR|Error)" $$log; rm -f $(2)/$${mode}_$$corner.txt; }' {}; \
 tclsh flow/signoff/timing_report.tcl $(1) $(2) func=$(3) shift=$(4)
 endef
 
 lane-flat-timing:
-	$(call flat_timing,lane,$(OWN_DIR)/lane,$(LANE_FUNC_SDC),$(LANE_SHIFT_SDC),$(LANE_FLAT_V),$(LANE_FLAT_SPEF),)
+	$(call flat_timing,lane,$(OWN_DIR)/lane,$(LANE_FUNC_SDC),$(LANE_SHIFT_SDC),$(LANE_FLAT_SIGNOFF),)
 
 top-flat-timing:
-	$(call flat_timing,top,$(OWN_DIR)/top,$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(TOP_FLAT_V),$(TOP_FLAT_SPEF),$(SRAM_LIBS))
+	$(call flat_timing,top,$(OWN_DIR)/top,$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(TOP_FLAT_SIGNOFF),$(SRAM_LIBS))
 
 # The flat check must fail on a hold budget at ck_div2_out that no
 # forwarded clock meets, and by about that budget.
@@ -506,6 +511,30 @@ top-flat-timing-case:
 	awk '$$1 == "shift" && $$2 == "SS" && $$5 < -500.0 { found = 1 } END { exit !found }' \
 	  $(FLAT_TIMING_CASE)/top/crossing_report.txt || { echo "FAIL  the miss is not the bad budget's"; exit 1; }; \
 	echo "pass  the flat timing fails the bad hold budget"
+
+# The flat check must refuse a level without its sign-off parasitics, and
+# port budgets that count from the clock port instead of the tree.
+FLAT_INPUT_CASE := $(OWN_DIR)/flat_input_case
+
+.PHONY: flat-timing-input-case
+flat-timing-input-case:
+	rm -rf $(FLAT_INPUT_CASE)
+	mkdir -p $(FLAT_INPUT_CASE)/signoff/layout
+	ln -s $(abspath $(LANE_FLAT_SIGNOFF))/layout/final.v $(FLAT_INPUT_CASE)/signoff/layout/final.v
+	@if $(MAKE) --no-print-directory lane-flat-timing OWN_DIR=$(FLAT_INPUT_CASE) \
+	     LANE_FLAT_SIGNOFF=$(FLAT_INPUT_CASE)/signoff > $(FLAT_INPUT_CASE)/missing.log 2>&1; then \
+	  echo "FAIL  the flat timing passed without the lane's parasitics"; exit 1; \
+	fi; \
+	grep -m1 '^ERROR missing lane sign-off output' $(FLAT_INPUT_CASE)/missing.log || \
+	  { echo "FAIL  the miss is not the missing parasitics'"; exit 1; }; \
+	if $(MAKE) --no-print-directory lane-flat-timing OWN_DIR=$(FLAT_INPUT_CASE) \
+	     LANE_FUNC_SDC=tests/cases/flat_timing/ideal_reference.sdc > $(FLAT_INPUT_CASE)/ideal.log 2>&1; then \
+	  echo "FAIL  the flat timing passed budgets that ignore the tree"; exit 1; \
+	fi; \
+	grep -m1 '^ERROR the SDC named no reference register' $(FLAT_INPUT_CASE)/ideal.log || \
+	  { echo "FAIL  the miss is not the ideal reference's"; exit 1; }; \
+	grep '^MISS  flat_timing_lane_func_' $(FLAT_INPUT_CASE)/ideal.log; \
+	echo "pass  the flat timing fails without parasitics and on budgets that ignore the tree"
 
 # Crossing report
 # The document is generated from the flat sessions of both levels and names
@@ -639,6 +668,42 @@ BUFFER_FINAL    ?= $(TOP_FINAL_DEF)
 BUFFER_LANE_LEF ?= $(LANE_ABSTRACT)/adcbe_lane.lef
 BUFFER_LEFS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(SRAM_LEFS) $(BUFFER_LANE_LEF)
+
+# Flow against sign-off
+# The flow's timer reads the final top and the sign-off's own parasitics, one
+# session a mode and corner, with the flow's libraries and SDC and the timer
+# settings of TOP_CORRELATION_SETTINGS (empty for the flow as it is). The
+# comparison fails where an endpoint within 50 ps of its limit differs from
+# the sign-off's by more than 10 ps, or where an input is missing.
+TOP_CORRELATION          := $(OWN_DIR)/correlation
+TOP_CORRELATION_DB       ?= $(TOP_VIEW_ODB)
+TOP_CORRELATION_SETTINGS ?= flow/signoff/port_budgets.tcl
+
+.PHONY: top-correlation top-correlation-case
+top-correlation:
+	rm -rf $(TOP_CORRELATION) && mkdir -p $(TOP_CORRELATION)
+	for mode in func shift; do for corner in SS FF; do \
+	  role=slow; [ $$corner = FF ] && role=fast; \
+	  sdc=$(TOP_FUNC_SDC); [ $$mode = shift ] && sdc=$(TOP_SHIFT_SDC); \
+	  CORRELATE_DB=$(TOP_CORRELATION_DB) CORRELATE_CORNER=$$role CORRELATE_SDC=$$sdc \
+	  CORRELATE_SLOW_LIBS="$(call view_libs,SS) $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib" \
+	  CORRELATE_FAST_LIBS="$(call view_libs,FF) $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.fast.lib" \
+	  CORRELATE_WIRES=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	  CORRELATE_SETTINGS=$(TOP_CORRELATION_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CORRELATE_OUT=$(TOP_CORRELATION)/$${mode}_$$corner.txt \
+	    $(TIMING_SESSION) flow/signoff/correlate.tcl > $(TOP_CORRELATION)/$${mode}_$$corner.log 2>&1 || \
+	    rm -f $(TOP_CORRELATION)/$${mode}_$$corner.txt; \
+	done; done
+	python3 flow/signoff/correlate.py --require $(TOP_SIGNOFF)/timing $(TOP_CORRELATION)
+
+# The comparison must fail on a truncated line of the flow's slacks.
+top-correlation-case:
+	mkdir -p $(OWN_DIR)
+	@if python3 flow/signoff/correlate.py tests/cases/correlation/signoff tests/cases/correlation/bad \
+	     --modes func --corners SS > $(OWN_DIR)/correlation_case.log 2>&1; then \
+	  echo "FAIL  the comparison passed a truncated line"; exit 1; \
+	fi; \
+	grep '^FAIL .*unparsed line' $(OWN_DIR)/correlation_case.log
 
 .PHONY: top-buffer-classes
 top-buffer-classes:

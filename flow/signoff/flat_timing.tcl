@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Environment: LEVEL (lane or top), MODE, CORNER (SS or FF), SDC_FILE,
-# NETLIST, SPEF, LANE_NETLIST and LANE_SPEF (top only), EXTRA_LIBS,
-# PLATFORM_DIR, RESULT_FILE.
+# SIGNOFF_DIR (the level's sign-off output), LANE_SIGNOFF_DIR (top only),
+# EXTRA_LIBS, PLATFORM_DIR, RESULT_FILE.
 
 set level  $::env(LEVEL)
 set mode   $::env(MODE)
@@ -13,15 +13,27 @@ set corner $::env(CORNER)
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# The kit has two fast SIMPLE views of RVT. The flow uses the older one, and
-# so does this session.
+# The kit's output timing groups draw one warning each.
+suppress_msg 1212
 
+# The kit has two fast SIMPLE views of RVT. The flow uses the older one, and
+# so do the sign-off and this session. The timer passes no edge through a
+# clock gate whose arcs are conditioned on an enable held at 1, which leaves
+# the divided clocks' flops untimed in shift mode. The sign-off keeps copies
+# of the kit's views without those conditions, and the session reads a copy
+# wherever the level has one.
 set platform $::env(PLATFORM_DIR)
+set copies [file normalize $::env(SIGNOFF_DIR)]/liberty
 foreach vt {L R SL} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
-    if {![string match *FAKE* $lib] && ![string match *250407* $lib]} {
-      read_liberty $lib
+    if {[string match *FAKE* $lib] || [string match *250407* $lib]} {
+      continue
     }
+    set copy $copies[file normalize $lib]
+    if {[file exists $copy]} {
+      set lib $copy
+    }
+    read_liberty $lib
   }
 }
 foreach lib $::env(EXTRA_LIBS) {
@@ -31,29 +43,47 @@ foreach lib $::env(EXTRA_LIBS) {
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
-# At the top every lane is linked from the lane's routed netlist and takes
-# the lane's own parasitics under its instance name.
+# Each level is read from its own sign-off output: the netlist it wrote and
+# the parasitics it extracted at this corner. At the top every lane is
+# linked from the lane's netlist and takes the lane's parasitics under its
+# instance name.
 
-foreach name {NETLIST SPEF LANE_NETLIST LANE_SPEF} {
-  if {[info exists ::env($name)] && $::env($name) ne "" && ![file exists $::env($name)]} {
-    puts "ERROR missing $name $::env($name)"
-    exit 1
+set levels [list $level $::env(SIGNOFF_DIR)]
+if {$level eq "top"} {
+  lappend levels lane $::env(LANE_SIGNOFF_DIR)
+}
+set netlists {}
+set parasitics {}
+foreach {name folder} $levels {
+  dict set netlists $name $folder/layout/final.v
+  dict set parasitics $name $folder/parasitics/$corner.spef
+  foreach file [list [dict get $netlists $name] [dict get $parasitics $name]] {
+    if {![file exists $file]} {
+      puts "ERROR missing $name sign-off output $file"
+      exit 1
+    }
   }
 }
 
 if {$level eq "top"} {
-  read_verilog $::env(LANE_NETLIST)
-  read_verilog $::env(NETLIST)
+  read_verilog [dict get $netlists lane]
+  read_verilog [dict get $netlists top]
   link_design adcbe
-  read_spef $::env(SPEF)
-  foreach lane {0 1 2 3 4 5 6 7} {
-    read_spef -path u_lane$lane $::env(LANE_SPEF)
-  }
 } else {
-  read_verilog $::env(NETLIST)
+  read_verilog [dict get $netlists lane]
   link_design adcbe_lane
-  read_spef $::env(SPEF)
 }
+
+proc read_parasitics {} {
+  global level parasitics
+  read_spef [dict get $parasitics $level]
+  if {$level eq "top"} {
+    foreach lane {0 1 2 3 4 5 6 7} {
+      read_spef -path u_lane$lane [dict get $parasitics lane]
+    }
+  }
+}
+read_parasitics
 
 # ----------------------------------------------------------------------------
 # Exception record
@@ -88,7 +118,10 @@ foreach name $exception_commands {
 # Constraints
 # ----------------------------------------------------------------------------
 # The SDC takes its sign-off branch (scan_en held by case analysis) and its
-# port budgets from the built tree.
+# port budgets from the built tree, so the parasitics are read before it.
+# They are read again after it, as the sign-off does, because the timer
+# keeps each net's reduced model from the SDC's first arrival query and a
+# later set_load would not reach it.
 
 set ::SIGNOFF_MODE   $mode
 set ::SIGNOFF_CORNER $corner
@@ -100,17 +133,26 @@ foreach name $exception_commands {
   trace remove execution $name enter note_exception
 }
 
+read_parasitics
+
 set result [open $::env(RESULT_FILE) w]
 puts $result [list session $level $mode $corner]
 
 # ----------------------------------------------------------------------------
-# Mean clock arrival
+# Port budget reference
 # ----------------------------------------------------------------------------
-# The SDC counts the port budgets from the register nearest the mean clock
-# arrival over every register of the clock, which at the top includes the
-# lanes' registers. The top's own sign-off sees only the top's registers.
-# Both means and their registers are written. Arrivals are midway between
-# early and late, kit flops only.
+# The SDC names, for every clock with port budgets, the register nearest
+# the mean clock arrival, and the timer counts those budgets from that
+# register's clock pin. Each such register is written with its arrival and
+# the mean, over every register of the clock, which at the top includes
+# the lanes' registers. The top's own sign-off sees only the top's
+# registers, so the register nearest their mean is written beside it.
+# Arrivals are midway between early and late, kit flops only.
+
+# The timer gives an infinite arrival for an edge that does not reach a pin.
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
 
 proc clock_sinks {clock exclude} {
   set name [get_name $clock]
@@ -129,7 +171,7 @@ proc clock_sinks {clock exclude} {
     }
     set late  [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
-    if {$late ne "" && $early ne ""} {
+    if {[finite $early] && [finite $late]} {
       lappend sinks [list $pin_name [expr {($early + $late) / 2.0}]]
     }
   }
@@ -152,8 +194,25 @@ proc nearest_to_mean {sinks} {
   return [list [lindex [lsort -real -index 1 $ranked] 0 0] $mean [llength $sinks]]
 }
 
+# A session whose SDC named no reference register did not count its
+# budgets from the tree, and its port slacks mean nothing.
+set references [dict create]
+foreach key [array names ::clock_arrival::chosen] {
+  set clock [lindex [split $key ,] 0]
+  dict set references $clock [get_full_name $::clock_arrival::chosen($key)]
+}
+if {[dict size $references] == 0} {
+  puts "ERROR the SDC named no reference register for its port budgets"
+  exit 1
+}
+
 foreach clock [all_clocks] {
-  set line [list reference [get_name $clock] {*}[nearest_to_mean [clock_sinks $clock {}]]]
+  set name [get_name $clock]
+  lassign [nearest_to_mean [clock_sinks $clock {}]] pin mean count
+  if {[dict exists $references $name]} {
+    set pin [dict get $references $name]
+  }
+  set line [list reference $name $pin $mean $count]
   if {$level eq "top"} {
     lappend line {*}[nearest_to_mean [clock_sinks $clock u_lane*/*]]
   }
@@ -420,7 +479,7 @@ foreach clock [all_clocks] {
     }
     set late  [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq ""} {
+    if {![finite $early] || ![finite $late]} {
       continue
     }
     set region $level

@@ -138,10 +138,11 @@ if {$level eq "top"} {
 }
 
 # Port budget reference
-# The port budgets count from the register nearest the mean clock arrival
-# over all of a clock's registers. At the top the mean over the top's own
-# registers, which the top's own sign-off takes, is shown beside it.
-line "Mean clock arrival at the registers, ps, and the register nearest it"
+# The port budgets count from the register that the SDC named, nearest the
+# mean clock arrival over all of a clock's registers. At the top the
+# register nearest the mean over the top's own registers, which the top's
+# own sign-off takes, is shown beside it.
+line "Mean clock arrival at the registers, ps, and the SDC's reference register"
 dict for {mode sdc} $modes {
   foreach corner $corners {
     foreach record [records $mode $corner reference] {

@@ -175,3 +175,177 @@ listed below.
 |                | justified by routes of at most 250 um,   |          | the 500 ps budget.                       |                            |
 |                | while the wraps run up to about 390 um.  |          |                                          |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+
+
+3. Release 1.2 plan
+===================
+
+R16 to R19 are the review of the release 1.2 plan (section 6.6 of
+"Carrara-ADCBE Specification"), taken before its flow, layout and RTL
+changes. The 1.2 review cases are the findings of a review of the revised
+specification before the first layout run. The review of the plan found
+three cases sound: lane 0's sample path to the estimator in the east
+shoulder within the 828 ps of a ck_core to ck_div4 crossing, the arbiter at
+the band centre about 205 um from the farthest coefficient pin, and the
+configuration ports within their 886 ps budget. The first named the wrong
+crossing (1.2 review, case 1), and the arbiter, placed without a region,
+stands 230.4 um from the farthest pin in run top-37d. The findings and
+their coverage are listed below.
+
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Case           | Failing case                             | Severity | Fix                                      | Covered by                 |
++================+==========================================+==========+==========================================+============================+
+| R16            | The die width is fixed at 502.254 um, so | High     | The release 1.2 placement was globally   | Runs top-37a to top-37d    |
+|                | 70,000 um2 allows 508 rows and a band of |          | routed at 508 to 537 rows before the     | and top-37p, then zero     |
+|                | 13.2 um, against 19.4 um in release 1.1. |          | outline was taken. No height within      | overflow on the final      |
+|                | No 1.1 global route within the 74,000    |          | 74,000 um2 routed without overflow. The  | top's first global route   |
+|                | um2 goal was free of overflow (6,683 at  |          | three attempts were the plan's regions,  | (open, best 473)           |
+|                | 537 rows in run top-29, 6,876 at 533 in  |          | no centre region with more south rows,   |                            |
+|                | top-35, 9,903 and 13,485 at 531 in       |          | and the band's long nets on M6 and M7.   |                            |
+|                | top-30 and top-34), and only 553 rows    |          | The best, 473 tracks at 537 rows, is the |                            |
+|                | (76,077 um2, run top-30x) came down to   |          | outline. The link, registers and arbiter |                            |
+|                | 1,238. The link and registers in the     |          | have no region, which raised the         |                            |
+|                | west shoulder would add about 160 nets   |          | overflow, and are placed near the band   |                            |
+|                | of about 210 um across the band.         |          | centre by their pins.                    |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R17            | Over the same 400 um run to lane 7 (run  | High     | The flow's timer read the sign-off's     | ``make top-correlation``   |
+|                | top-35) the flow was 101.1 ps optimistic |          | parasitics of run top-34. The            | on run top-34 and ``make   |
+|                | on the coefficient address (+97.6        |          | differences left were port budgets       | top-correlation-case``.    |
+|                | against -3.5 ps) and 9.4 ps pessimistic  |          | counted from a reference register. Set   | The flat check on run      |
+|                | on the read-back (-18.8 against -9.4     |          | against the clock with the reference     | top-34s, seen to fail on   |
+|                | ps). A per-layer factor moves both the   |          | arrival added as a number, every         | its bad inputs (``make     |
+|                | same way, and a repeated run of that     |          | endpoint under 50 ps agrees within 10    | top-flat-timing-case``,    |
+|                | length takes only about 200 ps in all,   |          | ps. This is applied in the comparison    | ``make                     |
+|                | so the gap is not one of extraction      |          | and is open in the flow's repairs, whose | flat-timing-input-case``)  |
+|                | rules. The flat check read the flow's    |          | sessions hold both corners in one mode.  |                            |
+|                | own parasitics at both levels, so such a |          | No per-layer factor is applied, because  |                            |
+|                | factor would move the check with the     |          | the two arbiter chains differ in         |                            |
+|                | flow.                                    |          | opposite directions. The flat check      |                            |
+|                |                                          |          | reads each level's sign-off outputs.     |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R18            | The band classes do not change with the  | Medium   | Buffer, instance and die targets from a  | ``make                     |
+|                | moves (lane ports 1,983, capture 2,056,  |          | budget by class, with the band classes   | top-buffer-classes`` on    |
+|                | decimator 4,963, output stage 1,153),    |          | at their top-34 counts: about 22,300     | run top-37d and on the     |
+|                | and the bus needs its hold floor of      |          | buffers and 53,200 placed instances.     | routed 1.2 top, class by   |
+|                | 2,067 and 3,905 repeaters and repair     |          | Closure, margin and zero overflow rank   | class against the budget   |
+|                | buffers. A target of 18,000 then leaves  |          | ahead of the counts. Run top-37d counted |                            |
+|                | 1,873 for the scan, configuration,       |          | 28,205 at global route, so the buffer    |                            |
+|                | estimator and other classes, which held  |          | target is expected to be missed.         |                            |
+|                | 10,586 in run top-34 and are estimated   |          |                                          |                            |
+|                | at 6,200. Raising the sign-off setup     |          |                                          |                            |
+|                | slack to +20 ps adds repair in the band. |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| R19            | In trial run top-27x the count nearest   | Medium   | The count is chosen last, on the final   | Delay-count trial, run     |
+|                | the shift reference at both corners was  |          | outline and ck_core tree, from a trial   | top-38, on the 537-row     |
+|                | five buffers (-2 ps SS, -3 ps FF) with   |          | of 0 to 6 buffers held with              | outline, then the bus hold |
+|                | 2,106 bus hold buffers, while six (+21   |          | set_dont_touch, by the bus hold count,   | class and the flat         |
+|                | and +9 ps) gave the floor of 2,067,      |          | the bus setup at SS and a scan_clk skew  | scan_clk skew of the       |
+|                | because early bus registers cost output  |          | under 100 ps at SS and FF. The bus hold  | routed top                 |
+|                | hold and late ones input hold in unequal |          | target is that trial's best figure.      |                            |
+|                | numbers. Six buffers were 9 ps late at   |          |                                          |                            |
+|                | FF in top-27x but 107 ps late in run     |          |                                          |                            |
+|                | top-32, so a count does not carry        |          |                                          |                            |
+|                | between trees, and the outline and       |          |                                          |                            |
+|                | ck_core tree that set the shift          |          |                                          |                            |
+|                | reference change after the step.         |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | The east region was seeded by every      | High     | The east region is seeded by the         | FLW-0939 and FLW-0936      |
+| case 1         | estimator register but the sampler's, so |          | registers on the ck_div4 branch of the   | lines of runs top-37b to   |
+|                | it took the ck_core sample word and ring |          | divider gate, 1,581 of 1,583. The        | top-37d. ck_core to        |
+|                | select (about 340 flops and the select   |          | ck_core stages stay in the band, and     | ck_div4 group of the flat  |
+|                | over all sample bits) to the east        |          | only the 64 select nets, the ring index  | timing on the routed top   |
+|                | shoulder, and the gathered word crossed  |          | and a few control nets cross, within 828 |                            |
+|                | the band twice. The sample path named    |          | ps. Run top-37a, seeded the old way, was |                            |
+|                | the wrong crossing.                      |          | stopped.                                 |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | The specification held no release 1.2    | High     | Section 6.6.7 lists the plan's targets,  | ``make top-correlation``,  |
+| case 2         | targets, and its correlation section     |          | each once. Section 6.6.6 gives the 10 ps | which fails on a missing   |
+|                | gave no acceptance rule and no           |          | rule over the endpoints under 50 ps, the | input, and the targets on  |
+|                | derivation of the margins.               |          | finding on extraction and the margins    | the routed top             |
+|                |                                          |          | (26, 18 and 38 ps) with their sources.   |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | The centre region's size left out the 2  | Medium   | The centre region was dropped. On the    | Run top-37p. FLW-0967 in   |
+| case 3         | um of gather rows that the script        |          | placed top at 537 rows the overflow was  | the clock-tree log of      |
+|                | reserves, so it needed a band of 19.4    |          | 3,745 with it, 2,146 without it and      | every run                  |
+|                | um, not 17.4 um, and at 508 rows would   |          | 4,951 with a flatter one. The arbiter's  |                            |
+|                | have been 282 um wide and 3.4 um tall    |          | place is measured instead, 230.4 um from |                            |
+|                | over lanes 1 to 6.                       |          | the farthest coefficient pin.            |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | By the specification's content estimate  | Medium   | Open. Run top-37d at 537 rows holds      | Floorplan check on the     |
+| case 4         | only 514 to 536 rows passed the          |          | 49.1% after global route but about 42.7% | placed and routed 1.2 top  |
+|                | floorplan check's window of 46 to 52%,   |          | after placement, under the check's floor |                            |
+|                | and 537 rows read 45.9%. A 531-row build |          | of 46%, which the check on the placed    |                            |
+|                | already read 43.5%.                      |          | top in CI would fail. The floor at       |                            |
+|                |                                          |          | placement is not yet settled.            |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | The shoulder classes were cut from       | Medium   | The class counts of run top-37d at 537   | ``make                     |
+| case 5         | 10,586 to about 6,200 and the bus hold   |          | rows stand beside the budget: 28,205 in  | top-buffer-classes`` on    |
+|                | set at 2,067 without a run, and the      |          | all, 9,437 in the shoulder classes and   | run top-37d and on the     |
+|                | trial heights and the 22,300 and 53,200  |          | 3,407 bus hold buffers with no ck_tx     | routed top                 |
+|                | targets rested on them.                  |          | delay. The targets stay as set, and the  |                            |
+|                |                                          |          | buffer count is expected to miss.        |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | The 52% counted the die margin as room   | Medium   | Both bases are given in section 6.6.3.   | Floorplan check and the    |
+| case 6         | for cells. On the core less the lanes    |          | After the global route of run top-37d at | core figure on the routed  |
+|                | the estimate read 57.0% at 508 rows and  |          | 537 rows the top holds 49.1% of the die  | top                        |
+|                | 48.4% at 537.                            |          | less the lanes and 51.8% of the core     |                            |
+|                |                                          |          | less the lanes. The die basis stays the  |                            |
+|                |                                          |          | specification's, as set in release 1.1   |                            |
+|                |                                          |          | (run top-35).                            |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | The shoulder regions lay in the macros'  | Medium   | The congestion of the shoulders was read | Congestion reports of runs |
+| case 7         | pin channels and across the bus's way    |          | from each trial. At 537 rows (run        | top-37c and top-37d        |
+|                | into stage 2, no congestion figure was   |          | top-37d) the pin channels carry no       |                            |
+|                | given for them, and the profile store's  |          | overflow, the east shoulder's rows 18    |                            |
+|                | channel held 363 um2, not 444.           |          | tracks and the bus strips 33 of the 473. |                            |
+|                |                                          |          | Box areas are those of the script.       |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | The moves added band traffic that was    | Medium   | The sample word stays in the band (case  | Runs top-37c and top-37d   |
+| case 8         | not counted: about 140 nets of about 230 |          | 1). The congestion was read by unit (run | (FLW-0991)                 |
+|                | um from the profile store to the         |          | top-37c), and every band net that runs   |                            |
+|                | arbiter, and up to 834 nets of the       |          | over 30 um west to east is kept to M6    |                            |
+|                | sample word to the east shoulder.        |          | and M7 over the lanes, which took run    |                            |
+|                |                                          |          | top-37c's overflow at 537 rows from      |                            |
+|                |                                          |          | 1,292 to 299.                            |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | Figures of sections 6.6.1 and 6.6.2 had  | Low      | Section 6.6 takes the region lines, box  | Log and DEF of run top-37d |
+| cases 9, 10    | no run record or came from another run   |          | corners and lane positions from the log  |                            |
+| and 12         | (the unit table, the strip heights of    |          | and DEF of run top-37d, drops the unit   |                            |
+|                | units 7 and 0 given for 3 and 4, the     |          | table and the pitch, and states that a   |                            |
+|                | shoulder areas), the lane positions were |          | shoulder region takes every free box and |                            |
+|                | interpolated at a pitch of 52.011 um,    |          | fails above 60%.                         |                            |
+|                | and every region was said to be sized at |          |                                          |                            |
+|                | 0.55 where only the centre region was.   |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | The dimensions held 531 rows, the        | Low      | The comment is reworded and TOP_ROWS is  | Outline line FLW-0942 and  |
+| case 11        | outline of a 13,485 overflow, and the    |          | checked as an integer (FLW-0945). Open:  | the floorplan check of the |
+|                | outline script's comment called them     |          | the dimensions still hold 531 rows and   | 1.2 top                    |
+|                | routable. TOP_ROWS came from the         |          | not the 537 taken, TOP_ROWS is still     |                            |
+|                | environment, untracked by make and       |          | read from the environment, and           |                            |
+|                | unchecked, and macro_area lost its       |          | macro_area is unused.                    |                            |
+|                | caller.                                  |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | The outline was to be chosen from one    | Low      | 537 rows were routed on three placements | First global route of the  |
+| case 13        | global route a height, while overflow    |          | (6,262, 1,292 and 473 in runs top-37b to | final top                  |
+|                | varied widely between routes at one      |          | top-37d). It is the tallest height the   |                            |
+|                | height, and no way back was stated if    |          | goal allows, so an overflow of the final |                            |
+|                | the final route overflowed.              |          | top is met by a further cut of the       |                            |
+|                |                                          |          | band's demand, unit by unit, before any  |                            |
+|                |                                          |          | detailed route.                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | The die height, the macros and the tx    | Low      | Section 6.6 gives the moves and states   | Integration notes from the |
+| case 14        | pin ranges move with the outline, and    |          | that the integration notes give the 1.2  | final DEF, floorplan check |
+|                | the integration notes were not said to   |          | die and pin positions from the final     |                            |
+|                | follow.                                  |          | DEF. Open until that DEF exists, the     |                            |
+|                |                                          |          | notes still give release 1.1's.          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | Section 6.6 said nothing of IR drop,     | Low      | ``make top-flat-ir`` is run again on the | ``make top-flat-ir`` and   |
+| case 15        | although the top already missed its      |          | 537-row outline against 3% per rail for  | sign-off IR on the routed  |
+|                | share and the estimator logic moves      |          | both levels together (section 6.6). Not  | 1.2 top                    |
+|                | beside the east shoulder's 10 mW of      |          | yet run.                                 |                            |
+|                | macros.                                  |          |                                          |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| 1.2 review,    | Run records were cited by file name and  | Low      | The documents cite runs top-37a to       | Run records of runs        |
+| case 16        | did not exist yet.                       |          | top-37d, top-37p and top-38 by name, and | top-37a to top-37d         |
+|                |                                          |          | the comparison as that on run top-34.    |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+

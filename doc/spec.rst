@@ -402,7 +402,9 @@ The six macros stand upright in the shoulders and are turned so that their
 pins face the lanes, because their power pins are M4 stripes and their signal
 pins sit on one vertical edge. The pin edges are given in "Carrara-ADCBE
 Interface", section 1. ``frame_sync`` is placed at the south centre beside
-``ck_core``.
+``ck_core``. The arrangement of release 1.2, which moves the estimator's
+ck_div4 logic and the profile store logic into the shoulders, is given in
+section 6.6.
 
 6.2 Sizes
 ---------
@@ -589,6 +591,299 @@ Top utilization            49.6%             49.7%             run top-34
 Placed instances           62,839            59,987            run top-34
 Added buffers              32,426            29,149            run top-34
 =========================  ================  ================  ================
+
+
+6.6 Release 1.2 floorplan
+-------------------------
+
+Release 1.2 keeps the lane, the die width of 502.254 um, the macro columns,
+the through-bus strips and the filter units' strips of release 1.1. The
+band keeps the logic that must stand above the lanes or beside the north
+pins. The estimator's ck_div4 logic moves to the east shoulder beside its
+register files, and the profile store to the west shoulder beside its
+macros. The outline is 537 rows, taken from the outline trial, and the
+band's long nets are routed on M6 and M7 over the lanes. The placement of
+the units is listed below.
+
+=====================  ==========================================================
+Item                   Release 1.2
+=====================  ==========================================================
+Band                   lane gathers, decimator with its frame wraps, output
+                       stage, the estimator's ck_core stages (sample word, ring
+                       select and ``u_control.u_estimator.u_sampler``), link,
+                       registers and coefficient arbiter
+East shoulder          the estimator's ck_div4 logic in a region beside both
+                       estimator macros, capture macro B, through-bus stage 2
+                       in its strip below the macros
+West shoulder          profile store logic (``u_control.u_profile_store``) in
+                       a region beside both profile macros, capture macro A,
+                       through-bus stage 1 in its strip below the macros
+South rows             6 rows (1.62 um), lanes at y = 2.736 um
+Outline                537 rows, die 502.254 x 147.150 um (73,907 um2), band
+                       21.60 um above the lanes
+=====================  ==========================================================
+
+The die is 1.62 um taller than in release 1.1, the lanes stand 0.528 um
+lower and the macros, which hang from the core's top edge, about 1.6 um
+higher. The integration notes give the 1.2 die and pin positions, from the
+final DEF, and the change from release 1.1. The static IR drop of section
+7.4 is measured again on this outline (``make top-flat-ir``) against the
+same 3% per rail for both levels together.
+
+6.6.1 Shoulder regions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script holds each moved unit in a placement region, which is
+removed before the clock tree, as for the filter units of release 1.1. A
+region holds its seed registers and their input cones down to other
+registers, ports and macros. The east region is seeded by the registers
+on the ck_div4 branch of the top's divider gate, found by tracing that
+gate's output through the clock buffers. The estimator's ck_core stages
+(``smp_q``, ``frame_phase_q``, the ``select*_q`` registers and their 33-way
+ring select) stay in the band with the sampler. Only the ck_core to ck_div4
+crossing from the four 16-bit select registers into the ``factor*_q``
+registers (64 nets), the 6-bit ring index that returns from the shoulder
+and a few control nets cross between the band and the shoulder. A path into ck_div4 has one
+ck_core period less the ck_div4 setup uncertainty, 828 ps.
+The west region is seeded by every register of the profile store.
+
+Each region takes every free box of its shoulder, and the script fails when
+the region's cells exceed 60% of its boxes. The boxes at 537 rows, from the
+placed DEF of run top-37d, are listed below (x0, y0, x1, y1 in um).
+
+==============================  ========================================  =========
+Box                             Corners, um                               Area, um2
+==============================  ========================================  =========
+East, register files' pins       479.352   83.184  483.340  146.070       250.8
+East, beside register files      492.700   82.184  501.174  146.070       541.4
+East, below register files       479.352   58.952  501.174   82.184       507.0
+East, below capture B            458.206    1.080  493.114   58.952       2,020.2
+West, profile macros' pins        18.894   55.104   22.882  146.070       362.8
+West, below profile macros         9.788   42.104   40.102   54.104       363.8
+==============================  ========================================  =========
+
+The macros and bus strips around them stand as listed below at 537 rows.
+
+=========================  =========================================
+Object                     Box, um
+=========================  =========================================
+Capture A                  23.382   59.952   40.102   143.952
+Capture B                  462.132  59.952   478.852  143.952
+Estimator macros           483.840  116.112  492.200  144.112
+                           483.840  83.184   492.200  111.184
+Profile macros             1.674    102.096  18.394   144.096
+                           1.674    55.104   18.394   97.104
+Bus strip, stage 1         1.080    1.080    9.288    54.104
+Bus strip, stage 2         493.614  1.080    501.174  58.952
+=========================  =========================================
+
+Run top-37d reports the regions as follows::
+
+    [INFO FLW-0939] estimator: 1581 of 1583 ck_div4 registers go east
+    [INFO FLW-0936] estimator_shoulder: 5979 instances, 1024 um2 in 3319 um2 (31%), 4 boxes
+    [INFO FLW-0936] profile_shoulder: 1275 instances, 233 um2 in 727 um2 (32%), 2 boxes
+
+The link, registers and arbiter have no region. A region at the band
+centre packed their pins into a wall across the band, and the placed top
+of run top-37p then overflowed by 3,745 tracks at 537 rows, against 2,146
+without the region and 4,951 with a flatter one. Without a region the
+placer still puts them near the band centre, beside their north-centre
+pins.
+
+6.6.2 Coefficient arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes are 48.006 um wide and 121.77 um tall. Their x positions, from
+the DEF of run top-37d, are 45.120, 97.104, 149.136, 201.120, 253.104,
+305.136, 357.120 and 409.200 um, with channels of 3.978 to 4.074 um. Every
+lane's coefficient pins lie on its north edge between offsets 29.484 um
+(``coef_data[6]``) and 46.956 um (``coef_rdata[10]``), given in "Lane Pin
+Order", section 1. The pre-tree hook reports the mean place of the link,
+registers and arbiter registers and the farthest coefficient pin from it.
+In run top-37d it reads::
+
+    [INFO FLW-0967] control registers centred at (230.1, 128.9) um, farthest coefficient pin 230.4 um
+
+The distance from that centre to each lane's pins, along x and up from the
+lane's north edge, is listed below.
+
+======  =============  ==============================  ======================
+Lane    Lane x0, um    Inputs (``coef_we`` to          Read-back
+                       ``coef_data``), um              (``coef_rdata``), um
+======  =============  ==============================  ======================
+0       45.120         159.9 to 153.2                  147.2 to 142.4
+1       97.104         107.9 to 101.2                  95.2 to 90.4
+2       149.136        55.9 to 49.2                    43.2 to 38.4
+3       201.120        4.9 to 11.6                     17.6 to 22.4
+4       253.104        56.9 to 63.6                    69.6 to 74.4
+5       305.136        108.9 to 115.6                  121.6 to 126.4
+6       357.120        160.9 to 167.6                  173.6 to 178.4
+7       409.200        213.0 to 219.7                  225.7 to 230.5
+======  =============  ==============================  ======================
+
+The farthest pin is lane 7's read-back at about 230 um, against about
+205 um from a centre between lanes 3 and 4 and about 400 um from the west
+of the band in release 1.1 (run top-35). If the arbiter's paths still fail,
+its lane ports get a register stage for each group of lanes, as an RTL
+change with its report and a proof of the read-back.
+
+6.6.3 Outline
+~~~~~~~~~~~~~
+
+The height is the smallest row count whose first global route of the
+release 1.2 placement ends without overflow at the release 1.0 layer
+adjustments, within the outline goal of 74,000 um2. The core height is the
+rows times 0.27 um, and the band is the core height less the 6 south rows
+and the lane height. The trial heights of run top-37d give the figures
+below.
+
+======  ===========  ==========  =========  ==============  ==========
+Rows    Core height  Die, um2    Band, um   Region, um2     Overflow
+        um                                  (die less
+                                            lanes)
+======  ===========  ==========  =========  ==============  ==========
+520     140.40       71,601      17.01      24,836          11,077
+530     143.10       72,957      19.71      26,192          1,540
+537     144.99       73,907      21.60      27,141          473
+======  ===========  ==========  =========  ==============  ==========
+
+No height within the goal routed without overflow. Three attempts were
+made, each with its own runs: the plan's regions (run top-37b, 6,262 at
+537 rows), no centre region and more band rows (run top-37c, 1,292), and
+the band's long nets on M6 and M7 (run top-37d, 473). Every over-capacity
+edge still has free tracks. The outline is 537 rows, the best of these and
+the tallest that the goal allows, since 538 rows make 74,042 um2. If the
+final top's first global route overflows at this height, the band's demand
+is cut further, unit by unit from the congestion map, before any detailed
+route.
+
+The long nets are those that have a pin in the band and run more than
+30 um from west to east (``BAND_NET_SPAN``). The step before global routing
+keeps them to M6 and M7, which the lanes leave free, so they pass over the
+lanes (4,671 nets in run top-37d).
+
+The top's region (its cells and macros over the die less the lanes) must be
+at 52% or less on the routed top. After the global route of run top-37d at
+537 rows it holds 13,338 um2, which is 49.1% of the die less the lanes and
+51.8% of the core less the lanes.
+
+6.6.4 Buffer budget
+~~~~~~~~~~~~~~~~~~~
+
+The buffer, instance and die targets of release 1.2 come from a budget by
+class (``make top-buffer-classes``). The band classes keep their top-34
+counts, the through-bus keeps its repeaters and repair buffers at its hold
+floor, and the classes of the units that move to the shoulders, with scan
+and the other classes, are cut to about 6,200. The budget is listed below
+against run top-34 and the global route of run top-37d at 537 rows, which
+had no ck_tx delay.
+
+=================================  ==========  =============  ============
+Class                              top-34      Budget 1.2     top-37d
+=================================  ==========  =============  ============
+Lane ports                         1,983       1,983          1,787
+Capture                            2,056       2,056          1,924
+Decimator                          4,963       4,963          4,878
+Output stage                       1,153       1,153          1,551
+Through-bus, hold                  4,503       2,067          3,407
+Through-bus, repeaters and repair  3,905       3,905          4,398
+Scan, configuration, estimator     10,586      about 6,200    9,437
+and other
+Clock and neighbour                none        none           823
+**Buffers and inverters**          29,149      about 22,300   28,205
+**Placed instances**               59,987      about 53,200   not counted
+=================================  ==========  =============  ============
+
+The shoulder classes fell by 1,149 and not by the 4,386 of the budget, so
+the top is not expected to reach about 22,300 buffers. Closure, setup
+margin and a global route without overflow rank ahead of these counts.
+
+6.6.5 ck_tx delay count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan_clk input of the ck_tx clock mux gets a chain of delay buffers
+(``TX_SHIFT_DELAY_BUFFERS``), held with set_dont_touch, so that in shift
+mode the bus registers meet the port budgets' reference, the mean scan_clk
+arrival at the port registers. The count is chosen on the final outline and
+ck_core tree, because that tree sets the reference and a count does not
+carry from one tree to another (six buffers were 9 ps late at FF in run
+top-27x and 107 ps late in run top-32). It is chosen by the trial of run
+top-38, over counts from 0 to 6, by the bus hold count, the bus setup at SS
+and a scan_clk skew under 100 ps at SS and FF.
+
+6.6.6 Flow correlation and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's timer was compared with the sign-off's, endpoint by endpoint in
+both modes at SS and FF, on the final database of run top-34 with the
+sign-off's own parasitics (``make top-correlation``). The comparison fails
+when an endpoint within 50 ps of its limit differs by more than 10 ps, or
+when an input is missing. Every such endpoint agrees within 10 ps once each
+port budget that counts from a reference register is set against its clock
+alone, with the reference register's arrival added as a number. This
+conversion is made in the comparison and not yet in the flow's repairs,
+because those sessions hold both corners in one mode and a port delay
+cannot differ by corner. One number for both corners moved the other
+corner's port checks by up to 232 ps.
+
+The flow's extraction and the sign-off's differ by either sign on the long
+nets, so no per-layer factor is applied. On the two 400 um chains from the
+arbiter to lane 7 a factor that closes one opens the other. The project's
+flat timing reads each level's sign-off netlist and parasitics and counts
+each port budget from its reference register's late arrival, as the
+sign-off does.
+
+The repair margins follow from that comparison and are listed below.
+
+==================================  ========  ===================================================
+Margin                              Value     Source
+==================================  ========  ===================================================
+Setup, placement to global route    26 ps     largest optimism of the global-route estimate
+(``SETUP_SLACK_MARGIN``)                      against sign-off, 25.4 ps, over the endpoints within
+                                              50 ps of their limit
+Hold, placement to global route     18 ps     largest hold optimism near the limit, 18.0 ps at
+(``HOLD_SLACK_MARGIN``)                       SS, which also covers the 99.9% point at FF
+                                              (13.2 ps)
+Setup, routed ECO (sizes and        38 ps     the release's 20 ps of sign-off setup slack plus
+swaps only)                                   17.5 ps, the largest difference in stage delay
+                                              between the flow's extraction and the sign-off's
+                                              on a long path (the coefficient address to lane 7)
+==================================  ========  ===================================================
+
+6.6.7 Targets
+~~~~~~~~~~~~~
+
+The targets of release 1.2 are measured on the routed top by the project's
+own scripts and the sign-off command, against run top-34, as listed below.
+
+================================  ===============  ================================  ============================
+Figure                            Run top-34       Target                            Measured by
+================================  ===============  ================================  ============================
+Own flat timing, both modes,      -39.1 ps setup   every group at 0 or more          ``make top-flat-timing``
+SS and FF, sign-off parasitics    (func, SS)
+Sign-off setup slack at SS        +0.9 ps          +20 ps or more (1.0: +38.0)       sign-off command
+Flow against sign-off, every      up to 100 ps     within 10 ps, setup and hold      ``make top-correlation``
+endpoint under 50 ps of slack
+Global-route overflow before      13,485           0                                 first global route of the
+detailed routing, 1.0 layer                                                          routed top
+adjustments
+Die                               73,093 um2       smallest outline without          floorplan check
+                                                   overflow within 74,000 um2, top
+                                                   region at 52% or less
+Hold buffers on the through-bus   4,503            best count of the trial of run    ``make top-buffer-classes``
+                                                   top-38 (section 6.6.5)
+Buffers and inverters added by    29,149           22,300 or fewer                   ``make top-buffer-classes``
+layout
+Placed instances                  59,987           53,200 or fewer                   ``make top-buffer-classes``
+Workload power of the block       193.6 mW         no higher, split into lanes,      sign-off power report
+                                                   top cells and macros
+================================  ===============  ================================  ============================
+
+Every target of releases 1.0 and 1.1 that was met still holds, and detailed
+routing starts only from a global route without overflow. A target that
+three different, well-founded attempts miss stays in the pending list and
+the README with its best figure and cause, each attempt named with its run.
+
 
 7. Budgets
 ==========

@@ -75,13 +75,18 @@ export CTS_ARGS               = -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 export BLOCK_SDC_FILE         = $(SDC_FILE)
+# Shift-mode delay on the ck_tx mux's scan_clk input (post_cts.tcl). Of 0
+# to 6 buffers, 5 kept the scan_clk skew under 100 ps at SS and FF with the
+# fewest bus hold buffers (run top-38).
+export TX_SHIFT_DELAY_BUFFERS ?= 5
 
 # Repair
-# Setup is repaired to 30 ps in hand, because the decimator's adder trees
-# lose 50 to 90 ps from placement estimates to the global routes of the
-# band.
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 30
+# The margins cover the largest optimism of the global-route timing against
+# sign-off's on run top-34's layout, endpoint by endpoint: 25.4 ps of setup
+# and 18.0 ps of hold (correlation study of release 1.2). The ECO on the
+# routed top adds the setup margin of the release.
+export HOLD_SLACK_MARGIN  = 18
+export SETUP_SLACK_MARGIN = 26
 
 # Global route
 # The router's own repair after global routing cut 10,587 long top nets
@@ -89,6 +94,10 @@ export SETUP_SLACK_MARGIN = 30
 # and then hold in both modes are repaired on the global routes by the
 # hook instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Band nets that run more than 30 um from west to east are kept to M6 and
+# M7 over the lanes (outline trial of release 1.2).
+export PRE_GLOBAL_ROUTE_TCL    = $(DESIGN_DIR)/../../tools/band_layers.tcl
+export BAND_NET_SPAN           = 30
 export POST_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/global_route.tcl
 export BLOCK_SHIFT_SDC_FILE   = $(SDC_FILE:.func.sdc=.shift.sdc)
 

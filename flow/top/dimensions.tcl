@@ -4,7 +4,7 @@
 
 # Lane row
 set channel     4.0
-set south_rows  8
+set south_rows  6
 
 # Shoulders beside the lanes, margin round the core
 set shoulder    44.0
@@ -13,3 +13,6 @@ set margin      1.08
 # Grid
 set site_width  0.054
 set row_height  0.270
+
+# Top height
+set top_rows 537

@@ -66,9 +66,10 @@ set_mode func
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
-# Sizes and swaps only, with a small margin, so that just the few
-# decimator ends within reach of the miss change.
-repair_timing -setup -setup_margin 10 -sequence "size swap vt_swap" -skip_last_gasp \
+# Sizes and swaps only, so that routing barely changes. The margin is the
+# release's 20 ps of sign-off setup slack and the 8.1 ps by which the
+# flow's extraction read a wrap path faster than sign-off's on run top-34.
+repair_timing -setup -setup_margin 28 -sequence "size swap vt_swap" -skip_last_gasp \
   -skip_gate_cloning -skip_buffering -verbose
 
 # ----------------------------------------------------------------------------

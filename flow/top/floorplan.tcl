@@ -274,3 +274,134 @@ foreach lane_inst $lanes {
   utl::info FLW 935 [format "filter_unit%d: %d registers, %d instances, %.0f um2, strip %.2f x %.2f um" \
     $index [llength $seeds] [llength $members] $area [expr {$right - $left}] [expr {$rows * $row_height}]]
 }
+
+# Shoulder units
+# The estimator's ck_div4 statistics and update logic stand beside its
+# register files in the east shoulder and the profile store beside its
+# macros in the west one, so that the band keeps the units that must stand
+# above the lanes. With the two shoulders balanced, the link, registers and
+# coefficient arbiter are drawn to the band centre by their north-centre
+# pins. A region that held them there packed their pins into a wall across
+# the band, and global routing of the placed top overflowed by 3,745
+# tracks with it against 2,146 without it.
+proc unit_region {block name boxes members} {
+  set unit [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set room 0.0
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$right - $left < 1.0 || $top - $bottom < 1.0} {
+      continue
+    }
+    odb::dbBox_create $region [expr {round($left * $unit)}] [expr {round($bottom * $unit)}] \
+      [expr {round($right * $unit)}] [expr {round($top * $unit)}]
+    set room [expr {$room + ($right - $left) * ($top - $bottom)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  set members [lmap inst $members {expr {[$inst getGroup] eq "NULL" ? $inst : [continue]}}]
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+  }
+  utl::info FLW 936 [format "%s: %d instances, %.0f um2 in %.0f um2 (%.0f%%), %d boxes" \
+    $name [llength $members] $area $room [expr {100.0 * $area / $room}] [llength [$region getBoundaries]]]
+  if {$area > 0.6 * $room} {
+    utl::error FLW 937 "$name has too little room"
+  }
+}
+
+proc register_seeds {block include exclude} {
+  set seeds {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [regexp $include $name] &&
+        ($exclude eq "" || ![regexp $exclude $name])} {
+      lappend seeds $inst
+    }
+  }
+  return $seeds
+}
+
+proc bbox_um {inst} {
+  set unit [[$inst getBlock] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    {expr {double($value) / $unit}}]
+}
+
+# East shoulder: the register files' pin channel, the rows east of them,
+# below them, and below the capture macro down to the core edge, clear of
+# the bus strip
+lassign [bbox_um [lindex $captures 1]] capture_left capture_bottom capture_right capture_top
+set ram_left 1e9
+set ram_right 0.0
+set ram_bottom 1e9
+foreach macro $estimates {
+  lassign [bbox_um $macro] left bottom right top
+  set ram_left   [expr {min($ram_left, $left)}]
+  set ram_right  [expr {max($ram_right, $right)}]
+  set ram_bottom [expr {min($ram_bottom, $bottom)}]
+}
+lassign [bbox_um [lindex $lanes end]] - - lane_east -
+set bus_box [lindex [[$block findRegion bus_east] getBoundaries] 0]
+set bus_left [expr {double([$bus_box xMin]) / $unit}]
+set bus_top  [expr {double([$bus_box yMax]) / $unit}]
+set estimator_boxes [list \
+  [list [expr {$capture_right + 0.5}] $ram_bottom [expr {$ram_left - 0.5}] $core_top] \
+  [list [expr {$ram_right + 0.5}] [expr {$ram_bottom - $bus_gap}] $core_right $core_top] \
+  [list [expr {$capture_right + 0.5}] $bus_top $core_right [expr {$ram_bottom - $bus_gap}]] \
+  [list [expr {$lane_east + 1.0}] $core_bottom [expr {$bus_left - 0.5}] $bus_top]]
+
+# Only the estimator's ck_div4 registers go east. Its ck_core stages (the
+# sample word and the ring select) stay in the band with the sampler, so
+# that only the selected factors cross to the shoulder.
+set div4_gate [$block findInst u_clock_reset.u_divider.g_div4.u_gate_div4.u_icg]
+set div4_registers [dict create]
+set nets [list [[$div4_gate findITerm GCLK] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[[$inst getMaster] isSequential]} {
+        dict set div4_registers [$inst getName] 1
+      } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+set estimator_seeds {}
+foreach inst [register_seeds $block {^u_control\.u_estimator\.} ""] {
+  if {[dict exists $div4_registers [$inst getName]]} {
+    lappend estimator_seeds $inst
+  }
+}
+utl::info FLW 939 [format "estimator: %d of %d ck_div4 registers go east" \
+  [llength $estimator_seeds] [dict size $div4_registers]]
+unit_region $block estimator_shoulder $estimator_boxes [input_cone $block $estimator_seeds]
+
+# West shoulder: the profile macros' pin channel, and rows below them
+lassign [bbox_um [lindex $captures 0]] capture_left capture_bottom capture_right capture_top
+set profile_right 0.0
+set profile_bottom 1e9
+foreach macro $profiles {
+  lassign [bbox_um $macro] left bottom right top
+  set profile_right  [expr {max($profile_right, $right)}]
+  set profile_bottom [expr {min($profile_bottom, $bottom)}]
+}
+set bus_box [lindex [[$block findRegion bus_west] getBoundaries] 0]
+set bus_right [expr {double([$bus_box xMax]) / $unit}]
+set profile_store [input_cone $block [register_seeds $block {^u_control\.u_profile_store\.} ""]]
+set below_top [expr {$profile_bottom - $bus_gap}]
+set profile_boxes [list \
+  [list [expr {$profile_right + 0.5}] $profile_bottom [expr {$capture_left - 0.5}] $core_top] \
+  [list [expr {$bus_right + 0.5}] [expr {$below_top - 12.0}] $capture_right $below_top]]
+unit_region $block profile_shoulder $profile_boxes $profile_store

@@ -96,14 +96,25 @@ dict for {macro entries} $pins_by_macro {
 global_connect
 
 # Shift-mode delay of the ck_tx tree
-# Release 1.0 delayed the ck_tx tree at its root so that the through-bus
-# registers met the mean scan_clk arrival in shift mode. In release 1.1 the
-# functional tree is built for the two bus stages alone. Six buffers on the
-# mux's scan_clk input clocked the bus registers 107 ps (FF) after the
-# reference of the shift budgets in run top-32, and the bus inputs' hold
-# then cost their functional setup at sign-off (run top-33). Without them
-# the bus registers arrive 59 ps (SS) before the mean, and the bus outputs
-# take the hold buffers instead (run top-34), so no delay is added.
+# In shift mode scan_clk reaches the through-bus registers over the ck_tx
+# tree, whose functional branch is built for the two bus stages alone, so
+# they are clocked before the mean scan_clk arrival that the shift budgets
+# count from (59 ps at SS in run top-34), and the bus outputs take hold
+# buffers for it. Buffers on the mux's scan_clk input delay shift mode
+# alone. Their count is chosen on the final outline and tree, because a
+# count does not carry between trees (six were 9 ps late at FF in run
+# top-27x and 107 ps late in run top-32).
+set tx_mux [$block findInst u_tx_clock_mux.u_mux]
+lassign [$tx_mux getLocation] mux_x mux_y
+set tx_location [list [expr {double($mux_x) / $unit}] [expr {double($mux_y) / $unit}]]
+unset_dont_touch [get_cells u_tx_clock_mux.u_mux]
+for {set index 0} {$index < $::env(TX_SHIFT_DELAY_BUFFERS)} {incr index} {
+  set buffer [insert_buffer -load_pins [list u_tx_clock_mux.u_mux/A2] -buffer_cell BUFx2_ASAP7_75t_R \
+    -location $tx_location -buffer_name tx_shift_delay$index -net_name tx_shift_delay$index]
+  set_dont_touch $buffer
+}
+set_dont_touch [get_cells u_tx_clock_mux.u_mux]
+utl::info FLW 966 "$::env(TX_SHIFT_DELAY_BUFFERS) buffers on the ck_tx mux's scan_clk input"
 
 # scan_mode tree
 # scan_mode is held by case analysis in both modes, so the repair before

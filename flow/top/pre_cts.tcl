@@ -36,6 +36,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Arbiter distance
+# The farthest coefficient pin from the mean place of the link, registers
+# and arbiter registers, against the 205 um of the floorplan.
+set unit [$block getDbUnitsPerMicron]
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] &&
+      [regexp {^u_control\.(u_link|u_registers|u_coef_arbiter)\.} [string map {\\ {}} [$inst getName]]]} {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+}
+set centre_x [expr {$sum_x / $count}]
+set centre_y [expr {$sum_y / $count}]
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "adcbe_lane"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match coef_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set distance [expr {(abs($pin_x - $centre_x) + abs($pin_y - $centre_y)) / $unit}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+}
+utl::info FLW 967 [format "control registers centred at (%.1f, %.1f) um, farthest coefficient pin %.1f um" \
+  [expr {$centre_x / $unit}] [expr {$centre_y / $unit}] $farthest]
+
 # Placement regions
 # The bus strips and the filter units' strips place their members, but a
 # region keeps every cell that joins later out of its box, so the repair

@@ -1,0 +1,226 @@
+.. ============================================================================
+.. outline_1_2.rst     Release 1.2 outline trial
+.. ============================================================================
+
+====================================================================
+Runs top-37a to top-37d and top-37p: outline trial of release 1.2
+====================================================================
+
+1. Method
+=========
+
+The outline of release 1.2 keeps the die width of 502.254 um and takes its
+height from global routes of the top at several row counts. Each trial run
+placed the top's synthesized netlist at a given row count (``TOP_ROWS``),
+built the clock tree with no delay buffers on the ck_tx mux's scan_clk
+input, and globally routed it at the release 1.0 layer adjustments (the
+stock 0.25 on M2 to M7). The figure compared is the overflow at the end of
+the first global route, the tracks by which gcell edges exceed the
+adjusted capacity, before the global-route hook repairs timing. Runs
+top-37a and top-37b used the repair margins of release 1.1 (30 ps setup,
+15 ps hold), runs top-37c and top-37d those of the correlation on run
+top-34 (26 ps and 18 ps). The trials differ as listed below.
+
+=========  ====================================================================
+Run        Arrangement
+=========  ====================================================================
+top-37a    Shoulder regions seeded by hierarchy (``u_control.u_estimator``
+           less ``u_sampler`` east, ``u_control.u_profile_store`` west), a
+           centre region for the link, registers and arbiter, 8 south rows
+top-37b    East region seeded by the estimator's ck_div4 registers alone,
+           centre region, 8 south rows
+top-37p    Placement and global route only, at 537 rows, with and without
+           the centre region
+top-37c    No centre region, 4 south rows
+top-37d    As top-37c with 6 south rows, and the band's long nets kept to M6
+           and M7 before global routing
+=========  ====================================================================
+
+2. Overflow by height
+=====================
+
+Run top-37a was stopped at global routing, after the review of the revised
+specification ("Carrara-ADCBE Design Review", section 3, 1.2 review,
+case 1) showed that its east
+region took the estimator's ck_core sample word and ring select out of the
+band (7,104 instances, 1,237 um2, where run top-37b moves 5,979 and
+1,024 um2). Its first routes read 343,197 tracks over at 520 rows and
+301,168 at 537 rows before the router's iterations. Its 508-row run was
+stopped before global routing.
+
+Run top-37b seeds the east region with the registers on the ck_div4 branch
+of the top's divider gate, at 537 rows::
+
+    [INFO FLW-0939] estimator: 1581 of 1583 ck_div4 registers go east
+    [INFO FLW-0936] estimator_shoulder: 5979 instances, 1024 um2 in 3319 um2 (31%), 4 boxes
+    [INFO FLW-0936] profile_shoulder: 1275 instances, 233 um2 in 727 um2 (32%), 2 boxes
+
+The table gives the first global route's overflow of each trial height and
+the tightest area that the router reported. At 508 rows the router stopped
+with ``GRT-0116`` and the figure is the total of its final congestion
+report (the last iteration of run top-37c read 68,275).
+
+=========  ======  ==========  =========  =============  ==========================
+Run        Rows    Die, um2    Band, um   Overflow       Tightest area, um
+=========  ======  ==========  =========  =============  ==========================
+top-37b    508     69,974      13.23      91,888         (282.7, 122.0), 201%
+top-37b    520     71,601      16.47      24,382         (347.7, 114.0), 132%
+top-37b    537     73,907      21.06      6,262          (347.7, 137.9), 111%
+top-37c    508     69,974      14.31      69,555         (88.9, 120.8), 166%
+top-37c    520     71,601      17.55      19,679         (240.5, 118.6), 121%
+top-37c    537     73,907      22.14      1,292          (90.1, 0.0), 113%
+top-37d    520     71,601      17.01      11,077         (347.7, 116.3), 123%
+top-37d    530     72,957      19.71      1,540          (261.1, 132.2), 106%
+top-37d    537     73,907      21.60      473            (408.1, 136.8), 109%
+=========  ======  ==========  =========  =============  ==========================
+
+No height within the outline goal of 74,000 um2 routed without overflow.
+The best figure is 473 tracks at 537 rows (run top-37d), and 538 rows
+would already exceed the goal (74,042 um2). Every over-capacity edge of
+every trial height above 508 rows still had free tracks::
+
+    [INFO GRT-9010] 471 gcell edges exceed the adjusted capacity by 473 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (408.1, 136.8) (410.4, 139.1) um: 109% of what detailed routing can fill; 0.2% of the die is above 100%.
+
+3. Centre region
+================
+
+Run top-37b held the link, registers and arbiter in a region at the band
+centre, 846 um2 at 54%. The placement-only global routes of run top-37p at
+537 rows gave the figures below.
+
+==============================================  =========
+Placement at 537 rows (run top-37p)             Overflow
+==============================================  =========
+Centre region, as run top-37b                   3,745
+No centre region                                2,146
+Flatter centre region (1,329 um2, 34%)          4,951
+No centre region, 2 south rows                  993
+==============================================  =========
+
+The region packed the control units' pins into a wall across the band.
+Without it the placer still put the link and arbiter near the band centre,
+beside their north-centre pins, so the region was dropped. With 2 south
+rows the congestion moved to lane 0's south pins (tightest area at
+(90.1, 0.0) um).
+
+4. Cause
+========
+
+The congestion report of run top-37c at 537 rows was read net by net and
+each congested edge counted against the unit that drives most of its nets.
+The shares are decimator 36.8%, estimator sampler 16.9%, link and arbiter
+14.3%, gathers 9.3%, flow buffers 7.1%, capture 6.1% and through-bus 5.6%.
+The overflow stands in columns of horizontal overflow through the full
+band height above lanes 3 to 6. Over the lanes, M6 and M7 belong to the top
+alone, and the lanes' abstract blocks M1 to M5, so the band's long nets can
+cross there instead.
+
+5. Band nets on M6 and M7
+=========================
+
+The fix keeps every signal net that has a pin in the band and runs more
+than 30 um from west to east to M6 and M7 before global routing
+(``tools/band_layers.tcl``, ``BAND_NET_SPAN``), so that such nets pass over
+the lanes. The variants were routed on the clock tree of run top-37c at
+537 rows, as listed below.
+
+================================================  ===========  ================
+Variant on run top-37c, 537 rows                  Nets         Overflow
+================================================  ===========  ================
+None                                              none         1,292
+Band nets over 30 um on M6 and M7                 4,635        299
+Band nets over 20 um on M6 and M7                 6,645        359 to 477
+Band nets over 30 um on M4 to M7                  about 4,600  2,513 to 2,785
+================================================  ===========  ================
+
+Six south rows in place of four cut the overflow at lane 0's south pins
+from about 100 tracks to about 21. Run top-37d carries both changes::
+
+    [INFO FLW-0942] top outline: 9261 sites by 537 rows, band 21.60 um, die 0 0 502.254 147.150 (73907 um2)
+    [INFO FLW-0991] 4671 band nets over 30 um kept to M6 and M7
+
+Neither 100 router iterations nor routing without timing weights lowered
+the 473 of run top-37d.
+
+6. Outline taken
+================
+
+The outline is 537 rows, a die of 502.254 x 147.150 um (73,907 um2) with a
+band of 21.60 um above the lanes and 6 south rows. The congestion of run
+top-37d at each height is shown below, from the first global route.
+
+.. image:: images/outline_1_2_520_rows.png
+
+.. image:: images/outline_1_2_530_rows.png
+
+.. image:: images/outline_1_2_537_rows.png
+
+Of the 473 tracks at 537 rows, 264 lie in the band (163 of them above lanes
+4 and 5), 138 over the north ends of the lanes, mostly vertical, 51 in the
+bus strips and shoulder rows (31 in the west bus strip) and 11 in the south
+rows. The macros' pin channels carry none.
+
+The mean place of the link, registers and arbiter registers and the
+farthest lane coefficient pin from it are given below (``FLW-0967``, after
+placement).
+
+=======  ==========================  ==========================
+Rows     Centre, um                  Farthest coefficient pin
+=======  ==========================  ==========================
+520      (217.3, 118.1)              245.3 um
+530      (227.0, 126.4)              231.1 um
+537      (230.1, 128.9)              230.4 um
+=======  ==========================  ==========================
+
+The plan expected about 205 um from a centre at the channel between lanes
+3 and 4, and release 1.1 ran about 400 um.
+
+7. Buffers
+==========
+
+The buffers and inverters that layout had added by the end of the global
+route of run top-37d at 537 rows (``make top-buffer-classes`` on its
+``5_1_grt.def``) are given below against run top-34, whose figures are
+from the routed top.
+
+==============  ==========  ==========  ==========
+Class           top-34      top-37d     Hold kind
+                                        top-37d
+==============  ==========  ==========  ==========
+Clock           none        310         0
+Scan            2,698       2,212       715
+Neighbour       none        513         0
+Through-bus     8,408       7,805       3,407
+Lane ports      1,983       1,787       331
+Capture         2,056       1,924       326
+Decimator       4,963       4,878       60
+Output stage    1,153       1,551       866
+Configuration   1,613       2,089       256
+Estimator       5,345       5,103       149
+Other classes   930         33          0
+**Total**       29,149      28,205      6,110
+==============  ==========  ==========  ==========
+
+Run top-34's record gives no clock or neighbour class, so the two columns
+do not match row for row.
+
+8. Not checked
+==============
+
+No trial was detail-routed, so no DRC count, sign-off slack or power exists
+for the 1.2 outline. The global-route hook's repair of run top-37d raised
+the overflow again, to 1,291 and then 1,317 tracks, after 3,929 hold
+buffers in shift mode, and left ``ck_div2_out`` 8.3 ps short of hold::
+
+    [INFO GRT-9010] 1298 gcell edges exceed the adjusted capacity by 1317 tracks; all have free tracks.
+
+Detailed routing may start only from a global route without overflow, so
+the target of zero overflow stays open. The floorplan check was not run on
+the trial databases. By the placer's own figures run top-37d holds 49.1% of
+the die less the lanes (51.8% of the core less the lanes) after the global
+route, but only about 42.7% after placement, under the check's lower bound
+of 46%. The ck_tx delay count was not tried on these runs. The placement of
+the estimator sampler beside the gathers and the slew of the band nets that
+now run on M6 and M7 over the lanes (no run over the lanes above 150 um)
+were not checked.

@@ -94,10 +94,6 @@ export SETUP_SLACK_MARGIN = 26
 # and then hold in both modes are repaired on the global routes by the
 # hook instead.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Band nets that run more than 30 um from west to east are kept to M6 and
-# M7 over the lanes (outline trial of release 1.2).
-export PRE_GLOBAL_ROUTE_TCL    = $(DESIGN_DIR)/../../tools/band_layers.tcl
-export BAND_NET_SPAN           = 30
 export POST_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/global_route.tcl
 export BLOCK_SHIFT_SDC_FILE   = $(SDC_FILE:.func.sdc=.shift.sdc)
 

@@ -4,7 +4,7 @@
 
 # Lane row
 set channel     4.0
-set south_rows  6
+set south_rows  4
 
 # Shoulders beside the lanes, margin round the core
 set shoulder    44.0

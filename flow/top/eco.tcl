@@ -39,6 +39,26 @@ foreach index {0 1 2} {
 }
 
 # ----------------------------------------------------------------------------
+# scan_mode at the ck_div4 gate
+# ----------------------------------------------------------------------------
+# scan_mode is held by case analysis in both modes, so no repair buffers
+# it. The ck_div4 gate stands in the east shoulder by its estimator
+# registers, and the net ran about 300 um from the north pin to its SE pin,
+# 337 ps of slew at SS against the 320 ps limit (run top-40). One buffer in
+# the band above lane 7 still had 387 ps at its input (run top-41), so a
+# second one stands half way from the pin.
+set lane7 [[$block findInst u_lane7] getBBox]
+set far_x [expr {([$lane7 xMin] + [$lane7 xMax]) / 2.0 / $unit}]
+set band_y [expr {[$lane7 yMax] / double($unit) + 3.0}]
+set far_buffer [insert_buffer -load_pins u_clock_reset.u_divider.g_div4.u_gate_div4.u_icg/SE \
+  -buffer_cell BUFx4_ASAP7_75t_R -location [list $far_x $band_y] -buffer_name scan_mode_div4 \
+  -net_name scan_mode_div4]
+set pin_box [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
+set near_x [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit + $far_x) / 2.0}]
+insert_buffer -load_pins "[get_full_name $far_buffer]/A" -buffer_cell BUFx4_ASAP7_75t_R \
+  -location [list $near_x $band_y] -buffer_name scan_mode_div4_near -net_name scan_mode_div4_near
+
+# ----------------------------------------------------------------------------
 # Shift-mode hold
 # ----------------------------------------------------------------------------
 # The flow repairs shift-mode hold on global routes. Run top-32 left 40 bus
@@ -46,6 +66,11 @@ foreach index {0 1 2} {
 # again on the extracted wires, after the forwarded clock's delay, which no
 # hold repair can give. A margin of 15 ps put 989 buffers on 374 ends,
 # which detailed routing could not wire again, so it is 8 ps.
+# A second mode drops what the first one was given, so the functional
+# constraints are read again for their own mode first. Without them the
+# setup repair below found no path to repair (run top-40).
+set ::clock_tree_built 1
+read_sdc -mode func $::env(BLOCK_SDC_FILE)
 set_mode shift
 foreach {scene corner_files} [list shift_slow $::env(SLOW_LIB_FILES) shift_fast $::env(FAST_LIB_FILES)] {
   set libraries {}
@@ -62,6 +87,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_route.spef
 repair_timing -hold -hold_margin 8 -verbose
 set_mode func
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
 
 # ----------------------------------------------------------------------------
 # Setup

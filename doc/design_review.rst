@@ -189,24 +189,30 @@ shoulder within the 828 ps of a ck_core to ck_div4 crossing, the arbiter at
 the band centre about 205 um from the farthest coefficient pin, and the
 configuration ports within their 886 ps budget. The first named the wrong
 crossing (1.2 review, case 1), and the arbiter, placed without a region,
-stands 230.4 um from the farthest pin in run top-37d. The findings and
-their coverage are listed below.
+stands 230.4 um from the farthest pin in run top-37d and 233.4 um in run
+top-41. The last case below was found by the project's own run top-40 on
+the first routed 1.2 top. The findings and their coverage are listed
+below.
 
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | Case           | Failing case                             | Severity | Fix                                      | Covered by                 |
 +================+==========================================+==========+==========================================+============================+
-| R16            | The die width is fixed at 502.254 um, so | High     | The release 1.2 placement was globally   | Runs top-37a to top-37d    |
-|                | 70,000 um2 allows 508 rows and a band of |          | routed at 508 to 537 rows before the     | and top-37p, then zero     |
-|                | 13.2 um, against 19.4 um in release 1.1. |          | outline was taken. No height within      | overflow on the final      |
+| R16            | The die width is fixed at 502.254 um, so | High     | The release 1.2 placement was globally   | Runs top-37a to top-37d,   |
+|                | 70,000 um2 allows 508 rows and a band of |          | routed at 508 to 537 rows before the     | top-37p and top-39 to      |
+|                | 13.2 um, against 19.4 um in release 1.1. |          | outline was taken. No height within      | top-41. Open: the final    |
 |                | No 1.1 global route within the 74,000    |          | 74,000 um2 routed without overflow. The  | top's first global route   |
-|                | um2 goal was free of overflow (6,683 at  |          | three attempts were the plan's regions,  | (open, best 473)           |
-|                | 537 rows in run top-29, 6,876 at 533 in  |          | no centre region with more south rows,   |                            |
-|                | top-35, 9,903 and 13,485 at 531 in       |          | and the band's long nets on M6 and M7.   |                            |
-|                | top-30 and top-34), and only 553 rows    |          | The best, 473 tracks at 537 rows, is the |                            |
-|                | (76,077 um2, run top-30x) came down to   |          | outline. The link, registers and arbiter |                            |
-|                | 1,238. The link and registers in the     |          | have no region, which raised the         |                            |
-|                | west shoulder would add about 160 nets   |          | overflow, and are placed near the band   |                            |
-|                | of about 210 um across the band.         |          | centre by their pins.                    |                            |
+|                | um2 goal was free of overflow (6,683 at  |          | three attempts were the plan's regions,  | overflows by 1,445 tracks  |
+|                | 537 rows in run top-29, 6,876 at 533 in  |          | no centre region with more south rows,   | (run top-41), and detailed |
+|                | top-35, 9,903 and 13,485 at 531 in       |          | and the band's long nets on M6 and M7    | routing started from it    |
+|                | top-30 and top-34), and only 553 rows    |          | (473 tracks at 537 rows, run top-37d).   |                            |
+|                | (76,077 um2, run top-30x) came down to   |          | The layer hold was tried on the final    |                            |
+|                | 1,238. The link and registers in the     |          | top and dropped, because detailed        |                            |
+|                | west shoulder would add about 160 nets   |          | routing left 93,722 violations (run      |                            |
+|                | of about 210 um across the band.         |          | top-39). The outline is 537 rows with 4  |                            |
+|                |                                          |          | south rows. The link, registers and      |                            |
+|                |                                          |          | arbiter have no region, which raised the |                            |
+|                |                                          |          | overflow, and are placed near the band   |                            |
+|                |                                          |          | centre by their pins.                    |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R17            | Over the same 400 um run to lane 7 (run  | High     | The flow's timer read the sign-off's     | ``make top-correlation``   |
 |                | top-35) the flow was 101.1 ps optimistic |          | parasitics of run top-34. The            | on run top-34 and ``make   |
@@ -225,27 +231,27 @@ their coverage are listed below.
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R18            | The band classes do not change with the  | Medium   | Buffer, instance and die targets from a  | ``make                     |
 |                | moves (lane ports 1,983, capture 2,056,  |          | budget by class, with the band classes   | top-buffer-classes`` on    |
-|                | decimator 4,963, output stage 1,153),    |          | at their top-34 counts: about 22,300     | run top-37d and on the     |
-|                | and the bus needs its hold floor of      |          | buffers and 53,200 placed instances.     | routed 1.2 top, class by   |
-|                | 2,067 and 3,905 repeaters and repair     |          | Closure, margin and zero overflow rank   | class against the budget   |
+|                | decimator 4,963, output stage 1,153),    |          | at their top-34 counts: about 22,300     | runs top-37d and top-42,   |
+|                | and the bus needs its hold floor of      |          | buffers and 53,200 placed instances.     | class by class against the |
+|                | 2,067 and 3,905 repeaters and repair     |          | Closure, margin and zero overflow rank   | budget                     |
 |                | buffers. A target of 18,000 then leaves  |          | ahead of the counts. Run top-37d counted |                            |
-|                | 1,873 for the scan, configuration,       |          | 28,205 at global route, so the buffer    |                            |
-|                | estimator and other classes, which held  |          | target is expected to be missed.         |                            |
-|                | 10,586 in run top-34 and are estimated   |          |                                          |                            |
+|                | 1,873 for the scan, configuration,       |          | 28,205 at global route and the routed    |                            |
+|                | estimator and other classes, which held  |          | top of run top-42 counts 26,760, so the  |                            |
+|                | 10,586 in run top-34 and are estimated   |          | buffer target is missed.                 |                            |
 |                | at 6,200. Raising the sign-off setup     |          |                                          |                            |
 |                | slack to +20 ps adds repair in the band. |          |                                          |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | R19            | In trial run top-27x the count nearest   | Medium   | The count is chosen last, on the final   | Delay-count trial, run     |
-|                | the shift reference at both corners was  |          | outline and ck_core tree, from a trial   | top-38, on the 537-row     |
-|                | five buffers (-2 ps SS, -3 ps FF) with   |          | of 0 to 6 buffers held with              | outline, then the bus hold |
-|                | 2,106 bus hold buffers, while six (+21   |          | set_dont_touch, by the bus hold count,   | class and the flat         |
+|                | the shift reference at both corners was  |          | outline and ck_core tree, from a trial   | top-38, then the bus hold  |
+|                | five buffers (-2 ps SS, -3 ps FF) with   |          | of 0 to 6 buffers held with              | class of run top-42        |
+|                | 2,106 bus hold buffers, while six (+21   |          | set_dont_touch, by the bus hold count,   | (1,724) and the flat       |
 |                | and +9 ps) gave the floor of 2,067,      |          | the bus setup at SS and a scan_clk skew  | scan_clk skew of the       |
 |                | because early bus registers cost output  |          | under 100 ps at SS and FF. The bus hold  | routed top                 |
-|                | hold and late ones input hold in unequal |          | target is that trial's best figure.      |                            |
-|                | numbers. Six buffers were 9 ps late at   |          |                                          |                            |
-|                | FF in top-27x but 107 ps late in run     |          |                                          |                            |
-|                | top-32, so a count does not carry        |          |                                          |                            |
-|                | between trees, and the outline and       |          |                                          |                            |
+|                | hold and late ones input hold in unequal |          | target is that trial's best figure. The  |                            |
+|                | numbers. Six buffers were 9 ps late at   |          | trial chose five, on 6 south rows and    |                            |
+|                | FF in top-27x but 107 ps late in run     |          | with the band-net hook in its global     |                            |
+|                | top-32, so a count does not carry        |          | routes. The final top has 4 south rows   |                            |
+|                | between trees, and the outline and       |          | and a new tree, and was not tried again. |                            |
 |                | ck_core tree that set the shift          |          |                                          |                            |
 |                | reference change after the step.         |          |                                          |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
@@ -301,12 +307,16 @@ their coverage are listed below.
 |                |                                          |          | Box areas are those of the script.       |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | 1.2 review,    | The moves added band traffic that was    | Medium   | The sample word stays in the band (case  | Runs top-37c and top-37d   |
-| case 8         | not counted: about 140 nets of about 230 |          | 1). The congestion was read by unit (run | (FLW-0991)                 |
-|                | um from the profile store to the         |          | top-37c), and every band net that runs   |                            |
-|                | arbiter, and up to 834 nets of the       |          | over 30 um west to east is kept to M6    |                            |
-|                | sample word to the east shoulder.        |          | and M7 over the lanes, which took run    |                            |
-|                |                                          |          | top-37c's overflow at 537 rows from      |                            |
-|                |                                          |          | 1,292 to 299.                            |                            |
+| case 8         | not counted: about 140 nets of about 230 |          | 1), and the congestion was read by unit  | (FLW-0991), detailed       |
+|                | um from the profile store to the         |          | (run top-37c). Holding every band net    | routes of runs top-39 to   |
+|                | arbiter, and up to 834 nets of the       |          | over 30 um west to east to M6 and M7     | top-41                     |
+|                | sample word to the east shoulder.        |          | took run top-37c's overflow at 537 rows  |                            |
+|                |                                          |          | from 1,292 to 299, but was dropped,      |                            |
+|                |                                          |          | because detailed routing of run top-39   |                            |
+|                |                                          |          | left 93,722 violations, most of them on  |                            |
+|                |                                          |          | M6. The added traffic is routed without  |                            |
+|                |                                          |          | a layer hold. Open: 1,445 tracks of      |                            |
+|                |                                          |          | overflow in run top-41.                  |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | 1.2 review,    | Figures of sections 6.6.1 and 6.6.2 had  | Low      | Section 6.6 takes the region lines, box  | Log and DEF of run top-37d |
 | cases 9, 10    | no run record or came from another run   |          | corners and lane positions from the log  |                            |
@@ -326,12 +336,13 @@ their coverage are listed below.
 |                | caller.                                  |          |                                          |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | 1.2 review,    | The outline was to be chosen from one    | Low      | 537 rows were routed on three placements | First global route of the  |
-| case 13        | global route a height, while overflow    |          | (6,262, 1,292 and 473 in runs top-37b to | final top                  |
+| case 13        | global route a height, while overflow    |          | (6,262, 1,292 and 473 in runs top-37b to | final top, run top-41      |
 |                | varied widely between routes at one      |          | top-37d). It is the tallest height the   |                            |
-|                | height, and no way back was stated if    |          | goal allows, so an overflow of the final |                            |
-|                | the final route overflowed.              |          | top is met by a further cut of the       |                            |
-|                |                                          |          | band's demand, unit by unit, before any  |                            |
-|                |                                          |          | detailed route.                          |                            |
+|                | height, and no way back was stated if    |          | goal allows. Open: the final top's first |                            |
+|                | the final route overflowed.              |          | global route overflowed by 1,445 tracks  |                            |
+|                |                                          |          | (run top-41), and detailed routing       |                            |
+|                |                                          |          | started from it without a further cut of |                            |
+|                |                                          |          | the band's demand, against the plan.     |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
 | 1.2 review,    | The die height, the macros and the tx    | Low      | Section 6.6 gives the moves and states   | Integration notes from the |
 | case 14        | pin ranges move with the outline, and    |          | that the integration notes give the 1.2  | final DEF, floorplan check |
@@ -348,4 +359,15 @@ their coverage are listed below.
 | 1.2 review,    | Run records were cited by file name and  | Low      | The documents cite runs top-37a to       | Run records of runs        |
 | case 16        | did not exist yet.                       |          | top-37d, top-37p and top-38 by name, and | top-37a to top-37d         |
 |                |                                          |          | the comparison as that on run top-34.    |                            |
++----------------+------------------------------------------+----------+------------------------------------------+----------------------------+
+| Run top-40     | Found by the project's own run top-40,   | High     | The ECO reads the functional constraints | Quick groups of sign-off   |
+|                | not by a review. The ECO's setup repair  |          | for their own mode before the shift mode | on run top-42 (electrical  |
+|                | found nothing to repair, because its     |          | is made, which took the flow's worst     | passes, setup +33.9 ps,    |
+|                | shift mode dropped the functional        |          | setup from -21.5 to +28.3 ps by 105      | hold +16.3 ps), then the   |
+|                | constraints, as it had since release     |          | resized cells (run top-41). One          | full sign-off of run       |
+|                | 1.1. scan_mode, held by case analysis,   |          | scan_mode buffer above lane 7 still left | top-42s                    |
+|                | ran about 300 um unbuffered from its     |          | 387 ps at its input (run top-41), so two |                            |
+|                | north pin to the ck_div4 gate in the     |          | buffers in the band split the net (run   |                            |
+|                | east shoulder, with 337 ps of slew at SS |          | top-42).                                 |                            |
+|                | against 320 ps at the gate's SE pin.     |          |                                          |                            |
 +----------------+------------------------------------------+----------+------------------------------------------+----------------------------+

@@ -62,10 +62,30 @@ that shift-mode repair puts on the output paths, since the delay acts on
 scan_clk alone. The overflow varies by a few hundred tracks from count to
 count on one placement, because the repair after the tree differs.
 
-3. Not checked
+3. Band-net hook and the final top
+==================================
+
+Every global route of the trial kept the band's long nets to M6 and M7, as
+run top-37d did, through a global-route hook that was removed after
+detailed routing failed with it (run top-39). The overflow column and the
+global-route hold counts of the table therefore include the hook. The hook
+acted only in the global-route step, so the placement and clock tree of
+each count do not depend on it. Run top-39, with the same south rows,
+reports the same control register centre as run top-37d (FLW-0967).
+
+The final top went back to 4 south rows (run top-41), so its placement and
+ck_core tree are new. The tree builder's ck_core pass made 414 buffers,
+against 264 in run top-39, and five delay buffers were kept without a new
+trial. On the routed top of run top-42 the through-bus class holds 1,724
+hold buffers (``make top-buffer-classes``), against 2,100 at the global
+route of the trial's count of five.
+
+4. Not checked
 ==============
 
 The skew here is taken on global-route parasitics over a sample of the top
 registers and without the lanes' registers. The release's skew figure is
-the flat check's on the routed top. The final run top-39 repeats the
-placement at eight threads, so its tree is not identical to the trial's.
+the flat check's on the routed top. Run top-39 repeated the placement at
+eight threads, and the final top was placed at 4 south rows, so the final
+tree is not the trial's. The scan_clk skew of the final top was not read
+for this record.

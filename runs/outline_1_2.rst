@@ -1,10 +1,10 @@
 .. ============================================================================
-.. outline_1_2.rst     Release 1.2 outline trial
+.. outline_1_2.rst     Release 1.2 outline trial and routed outline
 .. ============================================================================
 
-====================================================================
-Runs top-37a to top-37d and top-37p: outline trial of release 1.2
-====================================================================
+=======================================================================
+Runs top-37a to top-37d, top-37p and top-39 to top-41: 1.2 outline
+=======================================================================
 
 1. Method
 =========
@@ -16,7 +16,7 @@ built the clock tree with no delay buffers on the ck_tx mux's scan_clk
 input, and globally routed it at the release 1.0 layer adjustments (the
 stock 0.25 on M2 to M7). The figure compared is the overflow at the end of
 the first global route, the tracks by which gcell edges exceed the
-adjusted capacity, before the global-route hook repairs timing. Runs
+adjusted capacity, before the global-route step repairs timing. Runs
 top-37a and top-37b used the repair margins of release 1.1 (30 ps setup,
 15 ps hold), runs top-37c and top-37d those of the correlation on run
 top-34 (26 ps and 18 ps). The trials differ as listed below.
@@ -33,7 +33,7 @@ top-37p    Placement and global route only, at 537 rows, with and without
            the centre region
 top-37c    No centre region, 4 south rows
 top-37d    As top-37c with 6 south rows, and the band's long nets kept to M6
-           and M7 before global routing
+           and M7 before global routing (a global-route hook, since removed)
 =========  ====================================================================
 
 2. Overflow by height
@@ -57,7 +57,7 @@ of the top's divider gate, at 537 rows::
 
 The table gives the first global route's overflow of each trial height and
 the tightest area that the router reported. At 508 rows the router stopped
-with ``GRT-0116`` and the figure is the total of its final congestion
+with an error and the figure is the total of its final congestion
 report (the last iteration of run top-37c read 68,275).
 
 =========  ======  ==========  =========  =============  ==========================
@@ -77,10 +77,10 @@ top-37d    537     73,907      21.60      473            (408.1, 136.8), 109%
 No height within the outline goal of 74,000 um2 routed without overflow.
 The best figure is 473 tracks at 537 rows (run top-37d), and 538 rows
 would already exceed the goal (74,042 um2). Every over-capacity edge of
-every trial height above 508 rows still had free tracks::
-
-    [INFO GRT-9010] 471 gcell edges exceed the adjusted capacity by 473 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (408.1, 136.8) (410.4, 139.1) um: 109% of what detailed routing can fill; 0.2% of the die is above 100%.
+every trial height above 508 rows still had free tracks by the router's
+report: at 537 rows 471 gcell edges were 473 tracks over the adjusted
+capacity, and the tightest area, (408.1, 136.8) to (410.4, 139.1) um, asked
+for 109% of what detailed routing fills.
 
 3. Centre region
 ================
@@ -119,11 +119,11 @@ cross there instead.
 5. Band nets on M6 and M7
 =========================
 
-The fix keeps every signal net that has a pin in the band and runs more
-than 30 um from west to east to M6 and M7 before global routing
-(``tools/band_layers.tcl``, ``BAND_NET_SPAN``), so that such nets pass over
-the lanes. The variants were routed on the clock tree of run top-37c at
-537 rows, as listed below.
+The trial's fix kept every signal net that has a pin in the band and runs
+more than 30 um from west to east to M6 and M7 before global routing, so
+that such nets pass over the lanes. It was a global-route hook, since
+removed (section 8). The variants were routed on the clock tree of run
+top-37c at 537 rows, as listed below.
 
 ================================================  ===========  ================
 Variant on run top-37c, 537 rows                  Nets         Overflow
@@ -143,12 +143,14 @@ from about 100 tracks to about 21. Run top-37d carries both changes::
 Neither 100 router iterations nor routing without timing weights lowered
 the 473 of run top-37d.
 
-6. Outline taken
-================
+6. Outline of the trial
+=======================
 
-The outline is 537 rows, a die of 502.254 x 147.150 um (73,907 um2) with a
-band of 21.60 um above the lanes and 6 south rows. The congestion of run
-top-37d at each height is shown below, from the first global route.
+The trial took 537 rows, a die of 502.254 x 147.150 um (73,907 um2) with a
+band of 21.60 um above the lanes and 6 south rows. The row count stands,
+but the south rows and the band-net hook did not survive detailed routing
+(section 8). The congestion of run top-37d at each height is shown below,
+from the first global route.
 
 .. image:: images/outline_1_2_520_rows.png
 
@@ -205,22 +207,136 @@ Other classes   930         33          0
 Run top-34's record gives no clock or neighbour class, so the two columns
 do not match row for row.
 
-8. Not checked
-==============
+8. Detailed routing, runs top-39 to top-41
+==========================================
 
-No trial was detail-routed, so no DRC count, sign-off slack or power exists
-for the 1.2 outline. The global-route hook's repair of run top-37d raised
-the overflow again, to 1,291 and then 1,317 tracks, after 3,929 hold
-buffers in shift mode, and left ``ck_div2_out`` 8.3 ps short of hold::
+Run top-39 built the final top on the trial's outline: 537 rows, 6 south
+rows, the band-net hook and five delay buffers on the ck_tx mux's scan_clk
+input (the record of run top-38). Its placement is that of run top-37d::
 
-    [INFO GRT-9010] 1298 gcell edges exceed the adjusted capacity by 1317 tracks; all have free tracks.
+    [INFO FLW-0942] top outline: 9261 sites by 537 rows, band 21.60 um, die 0 0 502.254 147.150 (73907 um2)
+    [INFO FLW-0991] 4670 band nets over 30 um kept to M6 and M7
+    [INFO FLW-0967] control registers centred at (230.1, 128.9) um, farthest coefficient pin 230.4 um
 
-Detailed routing may start only from a global route without overflow, so
-the target of zero overflow stays open. The floorplan check was not run on
-the trial databases. By the placer's own figures run top-37d holds 49.1% of
-the die less the lanes (51.8% of the core less the lanes) after the global
-route, but only about 42.7% after placement, under the check's lower bound
-of 46%. The ck_tx delay count was not tried on these runs. The placement of
-the estimator sampler beside the gathers and the slew of the band nets that
-now run on M6 and M7 over the lanes (no run over the lanes above 150 um)
-were not checked.
+Its first global route ended 583 tracks over the adjusted capacity and the
+last global route of the step 542. Detailed routing did not converge. After
+two calls 93,722 violations were left, 48,185 of them shorts on M6 and
+10,682 cut spacing faults on V6, and the router reported that the layout
+would not close::
+
+    [INFO FLW-0971] 93723 routing violations left, second routing call
+
+The final extraction refused the layout (9,840 faults), so run top-39 has no
+parasitics and no sign-off figure. The faults stood on the two layers to
+which the hook had held the band's long nets, so a low global-route
+overflow on M6 and M7 did not mean that they could be detail-routed. The
+hook was removed, and run top-40 repeated run top-39 without it. Run top-41
+then went back from 6 south rows to 4. The three runs are compared below.
+
+=======  ==========  ===========  ============  ============  ==================
+Run      South       Band-net     First global  Last global   Detailed routing
+         rows        hook         route         route of the  violations
+                                                step
+=======  ==========  ===========  ============  ============  ==================
+top-39   6           4,670 nets   583           542           93,722 after two
+                                                              calls
+top-40   6           none         2,341         2,553         0
+top-41   4           none         1,445         1,571         0
+=======  ==========  ===========  ============  ============  ==================
+
+Without the hook the first global route rose to 2,341 tracks, but detailed
+routing finished without a violation. Four south rows give the band
+22.14 um in place of 21.60 um and took the first global route down to
+1,445 tracks, again routed without a violation. Run top-37c, with the
+same south rows and no hook or delay buffers, had read 1,292. The tightest area of run
+top-41's first global route is at lane 0's south pins, (90.1, 0.0) um at
+115%, the congestion that the trial's two extra south rows had eased.
+
+The quick groups of sign-off were run on each routed top and read as
+follows. Run top-41's figures are after its ECO, and run top-42 is a second
+ECO on run top-41's routed top.
+
+=======  ==========  ==========  ==============================================
+Run      Setup, ps   Hold, ps    Electrical group
+=======  ==========  ==========  ==============================================
+top-40   +4.7        +11.6       failed, 337 ps of slew at SS against 320 ps on
+                                 ``u_clock_reset.u_divider.g_div4.u_gate_div4.
+                                 u_icg/SE``
+top-41   +33.8       +16.3       failed, 387 ps at the input of the scan_mode
+                                 buffer above lane 7
+top-42   +33.9       +16.3       passed
+=======  ==========  ==========  ==============================================
+
+Two faults outside the outline showed in run top-40. The ECO's setup repair
+had found nothing to repair, because its second (shift) mode dropped the
+functional constraints, as it had since release 1.1. The ECO now reads the
+functional constraints for their own mode, and in run top-41 it took the
+flow's worst setup from -21.5 ps to +28.3 ps with 105 resized cells.
+scan_mode, held by case analysis, runs about 300 um unbuffered from its
+north pin to the ck_div4 gate, which now stands in the east shoulder. One
+buffer above lane 7 (run top-41) still left 387 ps at its input, and two
+buffers in the band (run top-42) pass.
+
+9. Final outline
+================
+
+The final outline is 537 rows with 4 south rows (1.08 um), a band of
+22.14 um above the lanes and a die of 502.254 x 147.150 um (73,907 um2).
+The lanes stand at y = 2.160 um in the final DEF of run top-41::
+
+    [INFO FLW-0942] top outline: 9261 sites by 537 rows, band 22.14 um, die 0 0 502.254 147.150 (73907 um2)
+    [INFO FLW-0967] control registers centred at (226.3, 127.5) um, farthest coefficient pin 233.4 um
+
+The first global route of the final top ended 1,445 tracks over the
+adjusted capacity (run top-41). No height within 74,000 um2 routed without
+overflow, and 1,445 is the lowest overflow from which detailed routing
+could finish. Detailed routing of the final top started from that global
+route, against the plan's rule that it start only from a global route
+without overflow. The target of zero overflow is open.
+
+The buffers and inverters of the routed top of run top-42
+(``make top-buffer-classes``) are given below.
+
+==============  ==========
+Class           top-42
+==============  ==========
+Clock           469
+Scan            2,083
+Neighbour       516
+Through-bus     6,186
+Lane ports      2,012
+Capture         1,981
+Decimator       4,737
+Output stage    1,681
+Configuration   2,194
+Estimator       4,874
+Other classes   27
+**Total**       26,760
+==============  ==========
+
+By kind the total is 10,868 rebuffer, 4,865 hold, 6,617 load and slew,
+829 wire, 1,446 port, 1,458 repeater, 459 clock and 218 other buffers. The
+through-bus holds 1,724 hold buffers.
+
+10. Not checked
+===============
+
+No trial run was detail-routed, so the trial gave no DRC count, sign-off
+slack or power for the 1.2 outline. The repair of the global-route step of
+run top-37d raised the overflow again, to 1,291 and then 1,317 tracks,
+after 3,929 hold buffers in shift mode, and left ``ck_div2_out`` 8.3 ps
+short of hold (1,298 gcell edges 1,317 tracks over the adjusted capacity,
+all with free tracks).
+
+The floorplan check was not run on the trial databases. By the placer's
+own figures run top-37d holds 49.1% of the die less the lanes (51.8% of the
+core less the lanes) after the global route, but only about 42.7% after
+placement, under the check's lower bound of 46%. The ck_tx delay count was
+not tried on these runs. The placement of the estimator sampler beside the
+gathers and the slew of the band nets that ran on M6 and M7 over the lanes
+in run top-37d were not checked.
+
+The congestion of the final top was not counted by unit as in section 4,
+and no cut of the band's demand was made before its detailed route. The
+floorplan figures and the full sign-off of the routed top (run top-42s)
+are not part of this record.

@@ -60,3 +60,19 @@ top-34s,2026-12-22,top,full sign-off (OPEN: ir; FAIL: levels),0.9,0.0,14.3,13485
 top-35,2026-12-22,top,quick sign-off (not taken),-3.5,n/r,11.5,6876,0,n/r,n/r
 lane-13s,2026-12-22,lane,full sign-off (PASS; release build),18.5,0.0,13.2,0,0,3156.6,20131
 top-36s,2026-12-22,top,full sign-off (OPEN: ir; release build),0.9,0.0,14.3,13485,0,8066.6,59987
+top-37a,2026-12-22,top,global route stopped (east region by hierarchy; not taken),n/r,n/r,n/r,n/r,n/a,n/r,n/r
+top-37b,2026-12-22,top,global route (508 rows; not taken),n/r,n/r,n/r,91888,n/a,n/r,n/r
+top-37b,2026-12-22,top,global route (520 rows; not taken),n/r,n/r,n/r,24382,n/a,n/r,n/r
+top-37b,2026-12-22,top,global route (537 rows; not taken),n/r,n/r,n/r,6262,n/a,n/r,n/r
+top-37c,2026-12-22,top,global route (508 rows; not taken),n/r,n/r,n/r,69555,n/a,n/r,n/r
+top-37c,2026-12-22,top,global route (520 rows; not taken),n/r,n/r,n/r,19679,n/a,n/r,n/r
+top-37c,2026-12-22,top,global route (537 rows; not taken),n/r,n/r,n/r,1292,n/a,n/r,n/r
+top-37d,2026-12-22,top,global route (520 rows; band-net hook; not taken),n/r,n/r,n/r,11077,n/a,n/r,n/r
+top-37d,2026-12-22,top,global route (530 rows; band-net hook; not taken),n/r,n/r,n/r,1540,n/a,n/r,n/r
+top-37d,2026-12-22,top,global route (537 rows; band-net hook; not taken),n/r,n/r,n/r,473,n/a,n/r,n/r
+top-38,2026-12-22,top,global route (ck_tx delay count trial 0 to 6; best 5),n/r,n/r,n/r,473 to 1106,n/a,n/r,n/r
+top-39,2026-12-22,top,detailed route (band-net hook; 93722 violations; not taken),n/r,n/r,n/r,583,93722,n/r,n/r
+top-40,2026-12-22,top,quick sign-off (6 south rows; electrical fail; not taken),4.7,0.0,11.6,2341,0,n/r,n/r
+top-41,2026-12-22,top,quick sign-off (electrical fail; not taken),33.8,0.0,16.3,1445,0,n/r,n/r
+top-42,2026-12-22,top,quick sign-off (ECO again on top-41),33.9,0.0,16.3,1445,0,7889.4,57639
+top-42s,2026-12-22,top,full sign-off (OPEN: ir; FAIL: levels),33.9,0.0,16.3,1445,0,7889.4,57639

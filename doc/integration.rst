@@ -16,75 +16,81 @@ It is a hard top that holds eight hardened lanes (``adcbe_lane``, instances
 ``u_lane0`` to ``u_lane7``) and six SRAM macros. Its function, clocking and
 floorplan are given in "Carrara-ADCBE Specification", and its ports,
 registers and packets in "Carrara-ADCBE Interface". These notes describe
-release 1.1, which changes the top's floorplan and decimator grouping
-("Carrara-ADCBE Specification", section 6.5) and keeps the lane of release
-1.0.
+release 1.2, which changes the top's outline and moves the estimator's
+ck_div4 logic and the profile store into the shoulders beside their macros
+("Carrara-ADCBE Specification", section 6.6). It keeps the RTL and
+constraints of release 1.1 and the lane of release 1.0.
 
 The lane is signed off (run lane-11s, on the layout of run lane-09). The top
-is not signed off. Its sign-off run top-34s passes every check that applies
-but two. The static IR drop stays open as a fault of the sign-off command,
-as in release 1.0 (section 5.3). The levels check fails only because the
-lane's sign-off report is older than the release 1.1 change to the top's
-RTL, although the lane itself did not change. The clean release build of
-both levels is recorded in the run record of the release 1.1 build, and its
-figures are not repeated here. The own checks named below ran on the build
-of runs lane-09 and top-34, and their misses stand with the IR drop in
-section 9.
+is not signed off. The final layout of release 1.2 is run top-42, and its
+sign-off run top-42s leaves the static IR drop open and fails the levels
+check. In the clean release build of both levels the lane reads SIGNOFF
+PASS and the top SIGNOFF OPEN, with the static IR drop as its only open
+check, as in releases 1.0 and 1.1 (section 5.3). The outline, pins, lane
+and macro positions and supply straps in these notes are read from the
+final DEF of that release build. The DEF of run top-42 itself was not read
+for them. The figures that name runs top-34 and top-34s were measured on
+release 1.1 and have not been measured again on the release 1.2 top for
+these notes. The own checks named below ran on the build of runs lane-09
+and top-34, and their misses stand with the IR drop in section 9.
 
 1.1 Outline
 -----------
 
-The outlines of both levels are listed below, from the sign-off runs top-34s
-and lane-11s and the final DEF of each level. Coordinates are in um from the
-lower left corner of the die.
+The outlines of both levels are listed below, the top's from the final DEF
+and the sign-off report of the release 1.2 build, and the lane's from run
+lane-11s and its final DEF. Coordinates are in um from the lower left
+corner of the die.
 
 =====================  ====================  ====================
 Item                   Top                   Lane
 =====================  ====================  ====================
-Die                    502.254 x 145.530     48.006 x 121.770
-Core                   500.094 x 143.370     45.954 x 119.610
+Die                    502.254 x 147.150     48.006 x 121.770
+Core                   500.094 x 144.990     45.954 x 119.610
 Core origin            (1.080, 1.080)        (1.026, 1.080)
 Site, row              0.054, 0.270          0.054, 0.270
 Signal routing         M2 to M7              M2 to M5
 Supply pins            M9                    M5
-Placed cells           59,987                20,131
+Placed cells           57,639                20,131
 =====================  ====================  ====================
 
-The top's core is 531 rows tall. Its band is sized so that the top's region
-is at the specification's 52% at the repair share measured in run top-29
-("Carrara-ADCBE Specification", section 6.5), and the die measures
-73,093 um2, over the release 1.1 target of 70,000 um2 (section 9). Its cells
-and macros (13,089 um2) fill 49.7% of the die less the lane outlines (own
-checks, top-34).
+The top's core is 537 rows tall, and the lanes stand on four rows of the
+top's south port buffers. The row count was taken from a trial of global
+routes at several heights ("Carrara-ADCBE Specification", section 6.6.3).
+It is the tallest that the specification's outline goal of 74,000 um2
+allows, so the die measures 73,907 um2. The top's cells and macros
+(12,915 um2) fill 47.6% of the die less the lane outlines, against the
+specification's 52% (own checks, release 1.2 build).
 
 1.2 Top pins
 ------------
 
 The pins of the top are placed by interface, as listed below from the final
-DEF of top-34. Signal pins are 0.024 x 0.084 um on M5 along the north and
-south edges and 0.084 x 0.024 um on M4 along the west and east edges. The
-north pins stand at y = 145.488 um.
+DEF of the release 1.2 build. Signal pins are 0.024 x 0.084 um on M5 along
+the north and south edges and 0.084 x 0.024 um on M4 along the west and
+east edges. The north pins stand at y = 147.108 um.
 
 ==============================================  =====  =====  ============================================
 Pins                                            Edge   Layer  Position, um
 ==============================================  =====  =====  ============================================
 ``sliceL_data``, ``ck_smpL``, ``rst_smpL_n``    south  M5     below lane L, each within 2.3 um of the lane pin
                                                               that it feeds
-``ck_core``, ``frame_sync``                     south  M5     x = 250.188 and 250.284, in the channel
+``ck_core``, ``frame_sync``                     south  M5     x = 252.108 and 252.012, in the channel
                                                               between lanes 3 and 4
 ``out_data``                                    north  M5     x = 52.428 to 454.284, one word above each
                                                               lane (next table)
-``cfg_in_*``                                    north  M5     x = 221.196 to 224.364
-``cfg_out_*``                                   north  M5     x = 224.460 to 227.628
-``out_valid``                                   north  M5     x = 227.724
-``rst_core_n``                                  north  M5     x = 227.916
-``scan_clk``                                    north  M5     x = 228.012
 ``ck_div2_out``                                 north  M5     x = 232.716
-``scan_mode``, ``scan_en``                      north  M5     x = 247.884 and 247.980
-``scan_in``, ``scan_out``                       north  M5     x = 8.748 to 495.852
-``ck_tx``, ``rst_tx_n``                         west   M4     y = 52.428 and 1.164
-``tx_in_data``                                  west   M4     y = 1.260 to 38.028
-``tx_out_data``                                 east   M4     y = 1.164 to 41.676
+``scan_mode``, ``scan_en``                      north  M5     x = 244.812 and 244.908
+``rst_core_n``                                  north  M5     x = 252.396
+``cfg_in_*``                                    north  M5     x = 221.388 to 278.700, in no bit order and
+                                                              mixed with ``cfg_out_*``
+``cfg_out_*``                                   north  M5     x = 259.212 to 270.060, in no bit order
+``scan_clk``                                    north  M5     x = 276.780
+``out_valid``                                   north  M5     x = 276.876
+``scan_in``, ``scan_out``                       north  M5     x = 7.116 to 499.980
+``ck_tx``, ``rst_tx_n``                         west   M4     y = 54.060 and 3.468
+``tx_in_data``                                  west   M4     y = 1.164 to 38.028
+``tx_out_data``                                 east   M4     y = 1.164 to 42.540
 ``VDD``, ``VSS``                                area   M9     40 straps a rail (section 5)
 ==============================================  =====  =====  ============================================
 
@@ -96,12 +102,12 @@ words stand as listed below, each with its bits ascending from west to east
 Word    Bits            Above lane  Position, um
 ======  ==============  ==========  ========================
 2       64 to 95        0           x = 52.428 to 55.404
-3       96 to 127       1           x = 124.620 to 127.596
-4       128 to 159      2           x = 163.596 to 166.572
-5       160 to 191      3           x = 241.836 to 244.812
-6       192 to 223      4           x = 279.180 to 282.156
-7       224 to 255      5           x = 337.356 to 340.332
-0       0 to 31         6           x = 382.188 to 385.164
+3       96 to 127       1           x = 135.276 to 138.252
+4       128 to 159      2           x = 164.364 to 167.340
+5       160 to 191      3           x = 218.316 to 221.292
+6       192 to 223      4           x = 278.796 to 281.772
+7       224 to 255      5           x = 324.492 to 327.468
+0       0 to 31         6           x = 381.132 to 384.108
 1       32 to 63        7           x = 451.308 to 454.284
 ======  ==============  ==========  ========================
 
@@ -109,12 +115,13 @@ Word    Bits            Above lane  Position, um
 --------------------
 
 The lanes stand along the south edge in slice order, all in orientation R0,
-with their lower edge at y = 3.264 um above the eight rows of the top's
+with their lower edge at y = 2.160 um above the four rows of the top's
 south port buffers. The pitch is the lane width plus a 4 um channel
 (52.006 um), snapped to the site grid, so the channels measure 3.978 to
 4.074 um against the specification's 10 um. Above the lanes the top's band
-is 19.416 um tall, and the shoulders beside lanes 0 and 7 are 44.040 and
-43.968 um wide. The origins are listed below, from the final DEF of top-34.
+is 22.140 um tall, and the shoulders beside lanes 0 and 7 are 44.040 and
+43.968 um wide. The origins are listed below, from the final DEF of the
+release 1.2 build.
 
 ==========  ============  ==========================
 Instance    Origin x, um  Channel to the east, um
@@ -135,8 +142,9 @@ u_lane7     409.200
 The lane's outline is given in section 1.1. It routes on M1 to M5 only, so a
 parent can route M6 and M7 across it, as the top does with the through-bus
 and the lane 7 to lane 0 wrap. Its pins are placed as listed below, from the
-final DEF of lane-09, with positions from the lane's origin. The order of
-every pin is given in "Lane Pin Order".
+final DEF of lane-09, with positions from the lane's origin. The lane's DEF
+of the release 1.2 build gives the same positions. The order of every pin
+is given in "Lane Pin Order".
 
 =========================================  =====  =====  ============================================
 Pins                                       Edge   Layer  Position, um
@@ -157,42 +165,63 @@ drives or reads, so lanes placed at one height get straight links across the
 channels. The wrap from lane 7 to lane 0 crosses the whole row and must be
 repeated in the channels ("Carrara-ADCBE Specification", section 6.4).
 
-1.5 Changes from release 1.0
+1.5 Changes from release 1.1
 ----------------------------
 
-Release 1.1 keeps the die width, the lane origins, the slice pins, the
-resets other than ``rst_core_n`` and the x positions of the M9 straps. What
-changed at the top's boundary is listed below, from the final DEFs of runs
-top-26 and top-34. The macros are inside the block, but their shoulders
-set where the macro power and the keep-outs fall. The power of each
-shoulder is counted at the specification's macro figures (section 7).
+Release 1.2 changes the top's outline and placement but not its RTL,
+constraints or lane, so the top's port list and the pins' names and
+directions are those of release 1.1. What changed at the top's boundary is
+listed below. The release 1.1 figures are those of these notes at release
+1.1 (run top-34), and the release 1.2 figures are read from the final DEF of
+the release 1.2 build. A range that moved as a whole has one change, and a
+range whose ends moved apart has one for each end.
 
-============================  ===============================  ===============================
-Item                          Release 1.0 (top-26)             Release 1.1 (top-34)
-============================  ===============================  ===============================
-Die height, um                147.150                          145.530
-Die area, um2                 73,907                           73,093
-North pins, y, um             147.108                          145.488
-M9 straps, y, um              1.071 to 146.079                 1.071 to 144.459
-``out_data``                  x = 64.524 to 219.084, words     x = 52.428 to 454.284, word
-                              interleaved above lanes 0 to 3   (L+2) mod 8 above lane L
-``cfg_in_*``                  x = 399.564 to 412.140           x = 221.196 to 224.364
-``cfg_out_*``                 x = 413.580 to 429.708           x = 224.460 to 227.628
-``out_valid``                 x = 391.404                      x = 227.724
-``rst_core_n``                x = 390.348                      x = 227.916
-``ck_div2_out``               x = 364.332                      x = 232.716
-``scan_clk``                  x = 267.948                      x = 228.012
-``scan_mode``, ``scan_en``    x = 261.804 and 260.268          x = 247.884 and 247.980
-``scan_in``, ``scan_out``     x = 6.060 to 496.044             x = 8.748 to 495.852
-``ck_core``, ``frame_sync``   x = 252.108 and 252.012          x = 250.188 and 250.284
-``ck_tx``                     y = 58.860                       y = 52.428
-``tx_in_data``                y = 1.260 to 39.948              y = 1.260 to 38.028
-``tx_out_data``               y = 1.164 to 42.444              y = 1.164 to 41.676
-West shoulder macros          capture A, profile 0,            capture A, profiles 0 and 1
-                              estimator 0 (11 mW)              (12 mW)
-East shoulder macros          capture B, profile 1,            capture B, estimators 0 and 1
-                              estimator 1 (11 mW)              (10 mW)
-============================  ===============================  ===============================
+============================  ========================  ===========================  ====================
+Item                          Release 1.1 (top-34)      Release 1.2 (release build)  Change
+============================  ========================  ===========================  ====================
+Core rows                     531                       537                          +6
+Die height, um                145.530                   147.150                      +1.620
+Die area, um2                 73,093                    73,907                       +814
+South rows below the lanes    8                         4                            -4
+Lanes' lower edge, y, um      3.264                     2.160                        -1.104
+Band above the lanes, um      19.416                    22.140                       +2.724
+North pins, y, um             145.488                   147.108                      +1.620
+M9 straps, y, um              1.071 to 144.459          1.071 to 146.079             +1.620 at the top
+``out_data`` word 3, lane 1   x = 124.620 to 127.596    x = 135.276 to 138.252       +10.656
+``out_data`` word 4, lane 2   x = 163.596 to 166.572    x = 164.364 to 167.340       +0.768
+``out_data`` word 5, lane 3   x = 241.836 to 244.812    x = 218.316 to 221.292       -23.520
+``out_data`` word 6, lane 4   x = 279.180 to 282.156    x = 278.796 to 281.772       -0.384
+``out_data`` word 7, lane 5   x = 337.356 to 340.332    x = 324.492 to 327.468       -12.864
+``out_data`` word 0, lane 6   x = 382.188 to 385.164    x = 381.132 to 384.108       -1.056
+``cfg_in_*``                  x = 221.196 to 224.364    x = 221.388 to 278.700,      +0.192 and +54.336
+                                                        mixed with ``cfg_out_*``
+``cfg_out_*``                 x = 224.460 to 227.628    x = 259.212 to 270.060       +34.752 and +42.432
+``out_valid``                 x = 227.724               x = 276.876                  +49.152
+``rst_core_n``                x = 227.916               x = 252.396                  +24.480
+``scan_clk``                  x = 228.012               x = 276.780                  +48.768
+``scan_mode``, ``scan_en``    x = 247.884 and 247.980   x = 244.812 and 244.908      -3.072
+``scan_in``, ``scan_out``     x = 8.748 to 495.852      x = 7.116 to 499.980         -1.632 and +4.128
+``ck_core``, ``frame_sync``   x = 250.188 and 250.284   x = 252.108 and 252.012      +1.920 and +1.728
+``ck_tx``                     y = 52.428                y = 54.060                   +1.632
+``rst_tx_n``                  y = 1.164                 y = 3.468                    +2.304
+``tx_in_data``                y = 1.260 to 38.028       y = 1.164 to 38.028          -0.096 at the bottom
+``tx_out_data``               y = 1.164 to 41.676       y = 1.164 to 42.540          +0.864 at the top
+Macro origins, y, um          53.472 to 114.480         55.104 to 116.112            +1.632 for all six
+============================  ========================  ===========================  ====================
+
+Release 1.2 keeps the die width, the core's width and origin, the lanes' x
+origins and channels, the shoulder widths, ``ck_div2_out``, the
+``out_data`` words above lanes 0 and 7, and the x positions and width of the
+M9 straps. The macros keep their x positions, orientations and shoulders,
+so the west shoulder still carries 12 mW and the east one 10 mW at the
+specification's macro figures (section 7). Each lane still gets 198 M5 to
+M6 vias a rail (section 5.1). The slice pins lie within 2.3 um of their
+lane pins in both releases (2.208 um at most in release 1.2). Their single
+positions at release 1.1 are not given in these notes and no release 1.1
+DEF was read, so they were not compared pin by pin. The same holds for the
+order of the bits within ``cfg_*``, ``scan_in`` and ``scan_out``. The lane's
+pins stand as in section 1.4 in the lane's DEF of the release 1.2 build,
+and its LEF agrees with "Lane Pin Order" (``make views`` of that build).
 
 
 2. Clocks
@@ -226,7 +255,10 @@ and 100 ps of skew ("Carrara-ADCBE Specification", section 7.3). ck_tx has
 no insertion limit. The ck_smp skew is that of one lane.
 
 In release 1.1 the ck_tx tree has no delay buffers at its root in either
-mode ("Carrara-ADCBE Specification", section 6.5). The scan_clk spread
+mode ("Carrara-ADCBE Specification", section 6.5). Release 1.2 puts five
+delay buffers on the scan_clk input of the ck_tx clock mux (section 6.6.5 of
+the same document), and the figures of this section were not measured
+again with them. The scan_clk spread
 covers both the ck_core and the ck_tx tree, and the flat timing report holds
 it to the 100 ps at both corners. It reads 87.0 ps at SS and 47.4 ps at FF
 (top-34), and the earliest registers in shift mode are those of the
@@ -401,14 +433,14 @@ M9                                              vertical, 1.6 um, pitch 12.5 um,
 The lane's supply pins are its M5 straps, nine a rail over the whole height,
 and it has no metal above M5. A parent lands M6 straps across them at the
 lane's 5.4 um pitch and connects them with M5 to M6 vias, as the top does
-(198 such vias a rail in each lane, run top-34). The SRAMs' M4 supply pins
+(198 such vias a rail in each lane, release 1.2 build). The SRAMs' M4 supply pins
 are picked up by M5.
 
 5.2 Connection of a parent
 --------------------------
 
 The top's supply pins are its 40 M9 straps a rail, 1.6 um wide at 12.5 um
-pitch, running from y = 1.071 to 144.459 um, with VDD centred at x = 9.680 to
+pitch, running from y = 1.071 to 146.079 um, with VDD centred at x = 9.680 to
 497.180 um and VSS 2.6 um west of each VDD strap. A parent connects on M9
 only, through V9 from its pad layer or with its own M9 straps laid on these.
 M8 is the top's own mesh under M9 and has no pins. The top routes no signal
@@ -497,18 +529,18 @@ The six SRAMs stand upright in the shoulders with their pin edge towards the
 lanes. Each capture macro takes the inner column of its shoulder. Both
 profile macros stand in the outer column of the west shoulder and both
 estimator macros in that of the east shoulder ("Carrara-ADCBE
-Specification", section 6.5). The macros are listed below, from the final
-DEF of top-34, with the origin of each in um.
+Specification", sections 6.5 and 6.6). The macros are listed below, from the
+final DEF of the release 1.2 build, with the origin of each in um.
 
 ==========================================================  =================  ==================  ======  ===================
 Instance                                                    Macro              Origin              Orient  Use
 ==========================================================  =================  ==================  ======  ===================
-``u_capture.u_capture_west.u_ram``                          fakeram_256x128    (23.382, 58.320)    MY      capture, lanes 0 to 3
-``u_capture.u_capture_east.u_ram``                          fakeram_256x128    (462.132, 58.320)   R0      capture, lanes 4 to 7
-``u_control.u_profile_store.g_ram[0].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 100.464)    MY      bands 0 to 7
-``u_control.u_profile_store.g_ram[1].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 53.472)     MY      bands 8 to 15
-``u_control.u_estimator.u_ram0.u_ram``                      fakeregfile_64x64  (483.840, 114.480)  R0      estimator macro 0
-``u_control.u_estimator.u_ram1.u_ram``                      fakeregfile_64x64  (483.840, 81.552)   R0      estimator macro 1
+``u_capture.u_capture_west.u_ram``                          fakeram_256x128    (23.382, 59.952)    MY      capture, lanes 0 to 3
+``u_capture.u_capture_east.u_ram``                          fakeram_256x128    (462.132, 59.952)   R0      capture, lanes 4 to 7
+``u_control.u_profile_store.g_ram[0].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 102.096)    MY      bands 0 to 7
+``u_control.u_profile_store.g_ram[1].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 55.104)     MY      bands 8 to 15
+``u_control.u_estimator.u_ram0.u_ram``                      fakeregfile_64x64  (483.840, 116.112)  R0      estimator macro 0
+``u_control.u_estimator.u_ram1.u_ram``                      fakeregfile_64x64  (483.840, 83.184)   R0      estimator macro 1
 ==========================================================  =================  ==================  ======  ===================
 
 Their footprints are 16.72 x 84.0 um (256x128), 16.72 x 42.0 um (256x64) and
@@ -605,19 +637,21 @@ Item                                            Figure          Limit        Run
    build/signoff/adcbe/report.json and SL is build/signoff/adcbe_lane/report.json.
 
    Sect  Figure                                File                                   Field or line
-   1     top die, core (top-34s)               SA                                     figures.die_width_um, die_height_um, core_width_um, core_height_um
+   1     top die, core (release build)         SA                                     figures.die_width_um, die_height_um, core_width_um, core_height_um
    1     lane die, core (lane-11s)             SL                                     the same fields
-   1     core origins, top rows (531)          B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  ROW lines
+   1     core origins, top rows (537)          B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  ROW lines
    1     placed cells                          SA, SL                                 figures.placed_cells
-   1     top utilization (49.7%)               B/own/top/floorplan_figures.log        utilization top
+   1     top utilization (47.6%)               B/own/top/floorplan_figures.log        utilization top
    1     top and lane pin edges, positions     B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  PINS
    1     slice pins below the lane pins (2.3)  both final DEFs                        x of sliceL_data, ck_smpL, rst_smpL_n less the lane origin and the lane pin's x
    1     out_data words                        B/top/final/adcbe.def                  PINS out_data, bit / 32 for the word
    1     lane origins, channels, band,         B/top/final/adcbe.def                  COMPONENTS u_lane0 to u_lane7, with the lane width
          shoulders                                                                    and the core of section 1.1 (the band is the core
                                                                                       top less the lane top edge)
-   1.5   release 1.0 positions, die, macros    these notes at release 1.0 (top-26)    sections 1.1, 1.2, 5.2 and 7
+   1.5   release 1.1 positions, die, macros    these notes at release 1.1 (top-34)    sections 1.1 to 1.3, 5.2 and 7
    1.5   shoulder macro power                  "Carrara-ADCBE Specification"          section 7.4
+   1.5   release 1.2 south rows                flow/top/dimensions.tcl                south_rows
+   1.5   lane pin order of the release build   output of make views                   "lane pin order" line
    2.1   insertion delay                       B/own/top/crossing_report.txt          clock arrival table, SS, largest late_max of each clock
    2.1   skew                                  B/own/top/crossing_report.txt          clock arrival table, SS, largest mid_max less smallest mid_min
    2.1   scan_clk insertion and skew           B/own/top/shift_SS.txt, shift_FF.txt   arrival lines, the same rules

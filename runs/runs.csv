@@ -76,3 +76,5 @@ top-40,2026-12-22,top,quick sign-off (6 south rows; electrical fail; not taken),
 top-41,2026-12-22,top,quick sign-off (electrical fail; not taken),33.8,0.0,16.3,1445,0,n/r,n/r
 top-42,2026-12-22,top,quick sign-off (ECO again on top-41),33.9,0.0,16.3,1445,0,7889.4,57639
 top-42s,2026-12-22,top,full sign-off (OPEN: ir; FAIL: levels),33.9,0.0,16.3,1445,0,7889.4,57639
+lane-14s,2026-12-22,lane,full sign-off (PASS; release build),18.5,0.0,13.2,0,0,3156.6,20131
+top-43s,2026-12-22,top,full sign-off (OPEN: ir; release build),33.9,0.0,16.3,1445,0,7889.4,57639

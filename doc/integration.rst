@@ -590,44 +590,30 @@ lane's pin order is given in "Lane Pin Order", which ``make views`` and
 
 Every item of signoff/pending is listed below with its figure and the limit
 or target that it misses. None is waived. The targets of the items named
-``release_1_1`` were set for the regrouped top in "Carrara-ADCBE Design
-Review", section 2, and their figures are the project's own on run top-34.
+``release_1_2`` are those of "Carrara-ADCBE Specification", section 6.6,
+and their figures are the project's own on run top-42.
 
-==============================================  ==============  ===========  ==================  ==========================================
-Item                                            Figure          Limit        Run                 Cause
-==============================================  ==============  ===========  ==================  ==========================================
-``adcbe:ir:drop/*``                             3.46% VDD,      2%           top-34s             fault of the sign-off command, which draws
-                                                3.53% VSS                                        each lane's power on one row of nodes
-                                                                                                 (section 5.3)
-``ir_split_total``                              3.77%           3%           own checks top-34   fault of the sign-off command, the sum of
-                                                                                                 the lane's 0.24% and the top's 3.53%
-``release_1_1:buffers``                         29,149          18,000       top-34              rebuffers of the repair after the tree on
-                                                                                                 the filter units' adder trees and the
-                                                                                                 estimator (about 11,200), slew buffers of
-                                                                                                 placement (about 6,300) and the bus hold
-                                                                                                 buffers
-``release_1_1:instances``                       59,987          49,000       top-34              the added buffers above
-``release_1_1:bus_hold``                        4,503           2,067        top-34              with six delay buffers in the ck_tx tree
-                                                                                                 the bus inputs' hold and setup could not
-                                                                                                 both close at sign-off (runs top-32 and
-                                                                                                 top-33), so the tree has none and the
-                                                                                                 bus registers' shift-mode arrival moved
-                                                                                                 (section 2.1)
-``release_1_1:die``                             73,093 um2      70,000 um2   top-34              the routed cells and macros (13,089 um2)
-                                                                                                 need 71,937 um2 at 52% of the die less
-                                                                                                 the lanes
-``release_1_1:overflow``                        13,485 tracks   0            top-34              global routing of the band's horizontal
-                                                                                                 layers above lanes 1 to 6, detailed
-                                                                                                 routing leaves no violation
-``flat_setup_top_func_SS``                      -39.1 ps        0 ps         own checks top-34   a stage 2 bus register through nine hold
-                                                                                                 buffers to ``tx_out_data``, against a
-                                                                                                 stage 1 reference register 85 ps earlier
-                                                                                                 in the tree, where sign-off reads +0.9 ps
-``group_setup_top_func_SS_ck_tx_ck_tx``         -39.1 ps        0 ps         own checks top-34   the paths of ``flat_setup_top_func_SS``
-``group_setup_top_func_SS_ck_core_ck_div2``     -17.6 ps        0 ps         own checks top-34   filter unit 7's sum registers to the
-                                                                                                 output stage through three hold buffers,
-                                                                                                 where sign-off passes
-==============================================  ==============  ===========  ==================  ==========================================
+==============================  ==============  ===============  ==================  ==========================================
+Item                            Figure          Limit            Run                 Cause
+==============================  ==============  ===============  ==================  ==========================================
+``adcbe:ir:drop/*``             3.54%           2%               top-42s             fault of the sign-off command, which draws
+                                                                                     each lane's power on one row of nodes
+                                                                                     (section 5.3)
+``ir_split_total``              3.78%           3%               own checks top-42   fault of the sign-off command, the sum of
+                                                                                     the lane's 0.24% and the top's 3.54%
+``release_1_2:overflow``        1,445 tracks    0                top-41              the band's horizontal layers above the
+                                                                                     lanes; detailed routing started from it
+                                                                                     and left no violation
+``release_1_2:die``             73,907 um2      smallest         top-42              no outline within 74,000 um2 routed
+                                                without overflow                     without overflow
+``release_1_2:buffers``         26,760          22,300           top-42              through-bus, decimator and estimator
+                                                                                     classes over budget
+``release_1_2:instances``       57,639          53,200           top-42              the added buffers above
+``release_1_2:delay_count``     1,724           1,479            top-42              the trial ran on an earlier placement, not
+                                                                                     on the final ck_core tree
+``release_1_2:port_budgets``    not in repairs  one reference    top-42              the flow's two-corner repairs cannot hold
+                                                                                     per-corner port budgets
+==============================  ==============  ===============  ==================  ==========================================
 
 
 ..

@@ -394,6 +394,22 @@ congestion-image:
 	  > $(BUILD)/adcbe_congestion.png.log 2>&1 || { cat $(BUILD)/adcbe_congestion.png.log; exit 1; }
 	@cat $(BUILD)/adcbe_congestion.png.log
 
+# Band demand by unit
+# The signal nets that cross each lane's centre and each channel in the
+# band, charged to the unit upstream of their driver, on the clock-tree
+# database (the nets of the first global route). A report, read with the
+# congestion map; it stops on a database without the eight lanes.
+BAND_DEMAND_ODB ?= $(TOP_RESULTS)/4_1_cts.odb
+
+.PHONY: top-band-demand
+top-band-demand:
+	@test -f $(BAND_DEMAND_ODB) || { echo "top-band-demand: no database $(BAND_DEMAND_ODB)"; exit 1; }
+	@mkdir -p $(BUILD)/own/top
+	OWNER=backward ODB_FILE=$(BAND_DEMAND_ODB) OUT_FILE=$(BUILD)/own/top/band_demand.txt \
+	  $(TIMING_SESSION) flow/common/band_demand.tcl > $(BUILD)/own/top/band_demand.log 2>&1 || \
+	  { cat $(BUILD)/own/top/band_demand.log; exit 1; }
+	@grep '^cut.*[0-9] ' $(BUILD)/own/top/band_demand.txt
+
 define picture
 mkdir -p $(dir $(3))
 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/runtime \
@@ -835,7 +851,7 @@ help:
 	@echo "Own:      own-checks lane-flat-timing top-flat-timing lane-floorplan-figures"
 	@echo "          top-floorplan-figures top-flat-ir lane-scan-shift top-scan-shift divider-sim"
 	@echo "          top-buffer-classes top-buffer-classes-case"
-	@echo "          decimator-compare decimator-compare-cases"
+	@echo "          decimator-compare decimator-compare-cases top-band-demand"
 	@echo "Sign-off: signoff"
 	@echo "Views:    views lane-pins lane-pins-check lane-pins-check-bad"
 	@echo "CI:       ci"

@@ -7,7 +7,12 @@ set channel     4.0
 set south_rows  4
 
 # Shoulders beside the lanes, margin round the core
-set shoulder    44.0
+# Each shoulder holds a capture macro and a column of two macros, each
+# column with a 5 um pin channel. The east column holds the estimator's
+# register files, half as wide as the west column's profile macros, so
+# the east shoulder is narrower by the difference (8.36 um).
+set shoulder_west 44.0
+set shoulder_east 35.64
 set margin      1.08
 
 # Grid
@@ -15,4 +20,8 @@ set site_width  0.054
 set row_height  0.270
 
 # Top height
-set top_rows 537
+# 546 rows are the most that the outline goal of 74,000 um2 allows at this
+# width (73,875 um2). No height within the goal has routed without
+# overflow; this one ended its first global route 358 tracks over the
+# adjusted capacity (run top-47).
+set top_rows 546

@@ -40,7 +40,7 @@ set lanes        [instances_of $block adcbe_lane]
 set lane_width   [expr {double([[[lindex $lanes 0] getMaster] getWidth]) / $unit}]
 set lane_pitch   [expr {$lane_width + $channel}]
 set row_width    [expr {[llength $lanes] * $lane_pitch - $channel}]
-set lane_left    [snap [expr {($core_left + $core_right - $row_width) / 2.0}] $core_left $site_width]
+set lane_left    [snap [expr {$core_left + $shoulder_west}] $core_left $site_width]
 set lane_bottom  [expr {$core_bottom + $south_rows * $row_height}]
 
 foreach inst $lanes {

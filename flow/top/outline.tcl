@@ -27,7 +27,7 @@ set lane_width  [expr {double([$lane getWidth]) / $unit}]
 set lane_height [expr {double([$lane getHeight]) / $unit}]
 
 # Width
-set core_width [expr {8 * $lane_width + 7 * $channel + 2 * $shoulder}]
+set core_width [expr {8 * $lane_width + 7 * $channel + $shoulder_west + $shoulder_east}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 

@@ -98,6 +98,15 @@ proc free_slot {channel y width} {
   return {}
 }
 
+# Rows tried for a repeater, nearest first: up to 12 rows (3.24 um) above
+# or below its bit's height. A 3 um channel's rows are 1.92 um long
+# between the lanes' row halos and hold three repeaters beside a tap,
+# where about two bus bits and the wraps' bits ask for a slot a row.
+set ::repeater_offsets {0}
+for {set offset 1} {$offset <= 12} {incr offset} {
+  lappend ::repeater_offsets $offset [expr {-$offset}]
+}
+
 # Chain of repeaters on one net, each in the row nearest the wanted height
 set master [[ord::get_db] findMaster $repeater_cell]
 set width  [$master getWidth]
@@ -114,7 +123,7 @@ proc repeat_net {net x_from x_to y name} {
   foreach channel $stops {
     set wanted [expr {$row_origin + round(double($y - $row_origin) / $row_pitch) * $row_pitch}]
     set slot {}
-    foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    foreach offset $::repeater_offsets {
       set slot [free_slot $channel [expr {$wanted + $offset * $row_pitch}] $width]
       if {$slot ne ""} {
         set row_y [expr {$wanted + $offset * $row_pitch}]

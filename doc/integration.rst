@@ -18,18 +18,16 @@ floorplan are given in "Carrara-ADCBE Specification", and its ports,
 registers and packets in "Carrara-ADCBE Interface". These notes describe
 release 1.2, which changes the top's outline and moves the estimator's
 ck_div4 logic and the profile store into the shoulders beside their macros
-("Carrara-ADCBE Specification", section 6.6). It keeps the RTL and
+("Carrara-ADCBE Specification", sections 6.6 and 6.6.8). It keeps the RTL and
 constraints of release 1.1 and the lane of release 1.0.
 
-The lane is signed off (run lane-11s, on the layout of run lane-09). The top
-is not signed off. The final layout of release 1.2 is run top-42, and its
-sign-off run top-42s leaves the static IR drop open and fails the levels
-check. In the clean release build of both levels the lane reads SIGNOFF
-PASS and the top SIGNOFF OPEN, with the static IR drop as its only open
-check, as in releases 1.0 and 1.1 (section 5.3). The outline, pins, lane
-and macro positions and supply straps in these notes are read from the
-final DEF of that release build. The DEF of run top-42 itself was not read
-for them. The figures that name runs top-34 and top-34s were measured on
+The lane is signed off (run lane-11s, on the layout of run lane-09, and
+again in the release build, run lane-16s). The top is not signed off. The
+final layout of release 1.2 is run top-54, built from a clean checkout,
+and its sign-off reads SIGNOFF OPEN with the static IR drop as its only
+open check (run top-54r), as in releases 1.0 and 1.1 (section 5.3). The outline, pins,
+lane and macro positions and supply straps in these notes are read from
+the final DEF of run top-54. The figures that name runs top-34 and top-34s were measured on
 release 1.1 and have not been measured again on the release 1.2 top for
 these notes. The own checks named below ran on the build of runs lane-09
 and top-34, and their misses stand with the IR drop in section 9.
@@ -45,53 +43,52 @@ corner of the die.
 =====================  ====================  ====================
 Item                   Top                   Lane
 =====================  ====================  ====================
-Die                    502.254 x 147.150     48.006 x 121.770
-Core                   500.094 x 144.990     45.954 x 119.610
+Die                    486.864 x 151.740     48.006 x 121.770
+Core                   484.704 x 149.580     45.954 x 119.610
 Core origin            (1.080, 1.080)        (1.026, 1.080)
 Site, row              0.054, 0.270          0.054, 0.270
 Signal routing         M2 to M7              M2 to M5
 Supply pins            M9                    M5
-Placed cells           57,639                20,131
+Placed cells           57,533                   20,131
 =====================  ====================  ====================
 
-The top's core is 537 rows tall, and the lanes stand on four rows of the
-top's south port buffers. The row count was taken from a trial of global
-routes at several heights ("Carrara-ADCBE Specification", section 6.6.3).
-It is the tallest that the specification's outline goal of 74,000 um2
-allows, so the die measures 73,907 um2. The top's cells and macros
-(12,915 um2) fill 47.6% of the die less the lane outlines, against the
-specification's 52% (own checks, release 1.2 build).
+The top's core is 554 rows tall, and the lanes stand on four rows of the
+top's south port buffers. The row count is the tallest that the
+specification's outline goal of 74,000 um2 allows at this width, so the
+die measures 73,877 um2 ("Carrara-ADCBE Specification", section 6.6.8).
+The top's cells and macros (12,878.5 um2) fill 47.5% of the die less the
+lane outlines, against the specification's 52% (own checks, run top-54).
 
 1.2 Top pins
 ------------
 
 The pins of the top are placed by interface, as listed below from the final
-DEF of the release 1.2 build. Signal pins are 0.024 x 0.084 um on M5 along
+DEF of run top-54. Signal pins are 0.024 x 0.084 um on M5 along
 the north and south edges and 0.084 x 0.024 um on M4 along the west and
-east edges. The north pins stand at y = 147.108 um.
+east edges. The north pins stand at y = 151.698 um.
 
 ==============================================  =====  =====  ============================================
 Pins                                            Edge   Layer  Position, um
 ==============================================  =====  =====  ============================================
 ``sliceL_data``, ``ck_smpL``, ``rst_smpL_n``    south  M5     below lane L, each within 2.3 um of the lane pin
                                                               that it feeds
-``ck_core``, ``frame_sync``                     south  M5     x = 252.108 and 252.012, in the channel
+``ck_core``, ``frame_sync``                     south  M5     x = 248.556 and 248.460, in the channel
                                                               between lanes 3 and 4
-``out_data``                                    north  M5     x = 52.428 to 454.284, one word above each
+``out_data``                                    north  M5     x = 52.236 to 447.564, one word above each
                                                               lane (next table)
-``ck_div2_out``                                 north  M5     x = 232.716
-``scan_mode``, ``scan_en``                      north  M5     x = 244.812 and 244.908
-``rst_core_n``                                  north  M5     x = 252.396
-``cfg_in_*``                                    north  M5     x = 221.388 to 278.700, in no bit order and
+``ck_div2_out``                                 north  M5     x = 229.644
+``scan_mode``, ``scan_en``                      north  M5     x = 241.740 and 241.836
+``rst_core_n``                                  north  M5     x = 248.748
+``cfg_in_*``                                    north  M5     x = 218.028 to 277.548, in no bit order and
                                                               mixed with ``cfg_out_*``
-``cfg_out_*``                                   north  M5     x = 259.212 to 270.060, in no bit order
-``scan_clk``                                    north  M5     x = 276.780
-``out_valid``                                   north  M5     x = 276.876
-``scan_in``, ``scan_out``                       north  M5     x = 7.116 to 499.980
-``ck_tx``, ``rst_tx_n``                         west   M4     y = 54.060 and 3.468
-``tx_in_data``                                  west   M4     y = 1.164 to 38.028
-``tx_out_data``                                 east   M4     y = 1.164 to 42.540
-``VDD``, ``VSS``                                area   M9     40 straps a rail (section 5)
+``cfg_out_*``                                   north  M5     x = 257.484 to 272.268, in no bit order
+``scan_clk``                                    north  M5     x = 271.500
+``out_valid``                                   north  M5     x = 271.596
+``scan_in``, ``scan_out``                       north  M5     x = 6.540 to 480.204
+``ck_tx``, ``rst_tx_n``                         west   M4     y = 58.668 and 3.180
+``tx_in_data``                                  west   M4     y = 1.164 to 39.948
+``tx_out_data``                                 east   M4     y = 1.164 to 44.460
+``VDD``, ``VSS``                                area   M9     39 straps a rail (section 5)
 ==============================================  =====  =====  ============================================
 
 Filter unit L above lane L drives word (L+2) mod 8 of ``out_data``, so the
@@ -101,14 +98,14 @@ words stand as listed below, each with its bits ascending from west to east
 ======  ==============  ==========  ========================
 Word    Bits            Above lane  Position, um
 ======  ==============  ==========  ========================
-2       64 to 95        0           x = 52.428 to 55.404
-3       96 to 127       1           x = 135.276 to 138.252
-4       128 to 159      2           x = 164.364 to 167.340
-5       160 to 191      3           x = 218.316 to 221.292
-6       192 to 223      4           x = 278.796 to 281.772
-7       224 to 255      5           x = 324.492 to 327.468
-0       0 to 31         6           x = 381.132 to 384.108
-1       32 to 63        7           x = 451.308 to 454.284
+2       64 to 95        0           x = 52.236 to 55.212
+3       96 to 127       1           x = 134.508 to 137.484
+4       128 to 159      2           x = 161.004 to 163.980
+5       160 to 191      3           x = 214.956 to 217.932
+6       192 to 223      4           x = 273.900 to 276.876
+7       224 to 255      5           x = 320.940 to 323.916
+0       0 to 31         6           x = 375.756 to 378.732
+1       32 to 63        7           x = 444.588 to 447.564
 ======  ==============  ==========  ========================
 
 1.3 Lanes in the top
@@ -116,24 +113,24 @@ Word    Bits            Above lane  Position, um
 
 The lanes stand along the south edge in slice order, all in orientation R0,
 with their lower edge at y = 2.160 um above the four rows of the top's
-south port buffers. The pitch is the lane width plus a 4 um channel
-(52.006 um), snapped to the site grid, so the channels measure 3.978 to
-4.074 um against the specification's 10 um. Above the lanes the top's band
-is 22.140 um tall, and the shoulders beside lanes 0 and 7 are 44.040 and
-43.968 um wide. The origins are listed below, from the final DEF of the
-release 1.2 build.
+south port buffers. The pitch is the lane width plus a 3 um channel
+(51.006 um), snapped to the site grid, so the channels measure 2.970 to
+3.018 um against the specification's 10 um. Above the lanes the top's band
+is 26.730 um tall, and the shoulders beside lanes 0 and 7 are 44.040 and
+35.634 um wide. The origins are listed below, from the final DEF of run
+top-54.
 
 ==========  ============  ==========================
 Instance    Origin x, um  Channel to the east, um
 ==========  ============  ==========================
-u_lane0     45.120        3.978
-u_lane1     97.104        4.026
-u_lane2     149.136       3.978
-u_lane3     201.120       3.978
-u_lane4     253.104       4.026
-u_lane5     305.136       3.978
-u_lane6     357.120       4.074
-u_lane7     409.200
+u_lane0     45.120        3.018
+u_lane1     96.144        2.970
+u_lane2     147.120       3.018
+u_lane3     198.144       2.970
+u_lane4     249.120       3.018
+u_lane5     300.144       2.970
+u_lane6     351.120       3.018
+u_lane7     402.144
 ==========  ============  ==========================
 
 1.4 Lane outline and pins
@@ -173,56 +170,67 @@ constraints or lane, so the top's port list and the pins' names and
 directions are those of release 1.1. What changed at the top's boundary is
 listed below. The release 1.1 figures are those of these notes at release
 1.1 (run top-34), and the release 1.2 figures are read from the final DEF of
-the release 1.2 build. A range that moved as a whole has one change, and a
-range whose ends moved apart has one for each end.
+run top-54. A range that moved as a whole has one change, and a range whose
+ends moved apart has one for each end.
 
 ============================  ========================  ===========================  ====================
-Item                          Release 1.1 (top-34)      Release 1.2 (release build)  Change
+Item                          Release 1.1 (top-34)      Release 1.2 (top-54)         Change
 ============================  ========================  ===========================  ====================
-Core rows                     531                       537                          +6
-Die height, um                145.530                   147.150                      +1.620
-Die area, um2                 73,093                    73,907                       +814
+Core rows                     531                       554                          +23
+Die width, um                 502.254                   486.864                      -15.390
+Die height, um                145.530                   151.740                      +6.210
+Die area, um2                 73,093                    73,877                       +784
 South rows below the lanes    8                         4                            -4
 Lanes' lower edge, y, um      3.264                     2.160                        -1.104
-Band above the lanes, um      19.416                    22.140                       +2.724
-North pins, y, um             145.488                   147.108                      +1.620
-M9 straps, y, um              1.071 to 144.459          1.071 to 146.079             +1.620 at the top
-``out_data`` word 3, lane 1   x = 124.620 to 127.596    x = 135.276 to 138.252       +10.656
-``out_data`` word 4, lane 2   x = 163.596 to 166.572    x = 164.364 to 167.340       +0.768
-``out_data`` word 5, lane 3   x = 241.836 to 244.812    x = 218.316 to 221.292       -23.520
-``out_data`` word 6, lane 4   x = 279.180 to 282.156    x = 278.796 to 281.772       -0.384
-``out_data`` word 7, lane 5   x = 337.356 to 340.332    x = 324.492 to 327.468       -12.864
-``out_data`` word 0, lane 6   x = 382.188 to 385.164    x = 381.132 to 384.108       -1.056
-``cfg_in_*``                  x = 221.196 to 224.364    x = 221.388 to 278.700,      +0.192 and +54.336
+Lane origins, x, um           45.120 to 409.200, pitch  45.120 to 402.144, pitch     lane L about -1.0 L
+                              52.006 (4 um channels)    51.006 (3 um channels)
+Channels, um                  3.978 to 4.074            2.970 to 3.018               about -1.0
+East shoulder, um             43.968                    35.634                       -8.334
+Band above the lanes, um      19.416                    26.730                       +7.314
+North pins, y, um             145.488                   151.698                      +6.210
+M9 straps, y, um              1.071 to 144.459          1.071 to 150.669             +6.210 at the top
+M9 straps, VDD x, um          9.680 to 497.180, 40 a    9.680 to 484.680, 39 a rail  one strap fewer in
+                              rail                                                   the east
+``out_data`` word 2, lane 0   x = 52.428 to 55.404      x = 52.236 to 55.212         -0.192
+``out_data`` word 3, lane 1   x = 124.620 to 127.596    x = 134.508 to 137.484       +9.888
+``out_data`` word 4, lane 2   x = 163.596 to 166.572    x = 161.004 to 163.980       -2.592
+``out_data`` word 5, lane 3   x = 241.836 to 244.812    x = 214.956 to 217.932       -26.880
+``out_data`` word 6, lane 4   x = 279.180 to 282.156    x = 273.900 to 276.876       -5.280
+``out_data`` word 7, lane 5   x = 337.356 to 340.332    x = 320.940 to 323.916       -16.416
+``out_data`` word 0, lane 6   x = 382.188 to 385.164    x = 375.756 to 378.732       -6.432
+``out_data`` word 1, lane 7   x = 451.308 to 454.284    x = 444.588 to 447.564       -6.720
+``ck_div2_out``               x = 232.716               x = 229.644                  -3.072
+``cfg_in_*``                  x = 221.196 to 224.364    x = 218.028 to 277.548,      -3.168 and +53.184
                                                         mixed with ``cfg_out_*``
-``cfg_out_*``                 x = 224.460 to 227.628    x = 259.212 to 270.060       +34.752 and +42.432
-``out_valid``                 x = 227.724               x = 276.876                  +49.152
-``rst_core_n``                x = 227.916               x = 252.396                  +24.480
-``scan_clk``                  x = 228.012               x = 276.780                  +48.768
-``scan_mode``, ``scan_en``    x = 247.884 and 247.980   x = 244.812 and 244.908      -3.072
-``scan_in``, ``scan_out``     x = 8.748 to 495.852      x = 7.116 to 499.980         -1.632 and +4.128
-``ck_core``, ``frame_sync``   x = 250.188 and 250.284   x = 252.108 and 252.012      +1.920 and +1.728
-``ck_tx``                     y = 52.428                y = 54.060                   +1.632
-``rst_tx_n``                  y = 1.164                 y = 3.468                    +2.304
-``tx_in_data``                y = 1.260 to 38.028       y = 1.164 to 38.028          -0.096 at the bottom
-``tx_out_data``               y = 1.164 to 41.676       y = 1.164 to 42.540          +0.864 at the top
-Macro origins, y, um          53.472 to 114.480         55.104 to 116.112            +1.632 for all six
+``cfg_out_*``                 x = 224.460 to 227.628    x = 257.484 to 272.268       +33.024 and +44.640
+``out_valid``                 x = 227.724               x = 271.596                  +43.872
+``rst_core_n``                x = 227.916               x = 248.748                  +20.832
+``scan_clk``                  x = 228.012               x = 271.500                  +43.488
+``scan_mode``, ``scan_en``    x = 247.884 and 247.980   x = 241.740 and 241.836      -6.144
+``scan_in``, ``scan_out``     x = 8.748 to 495.852      x = 6.540 to 480.204         -2.208 and -15.648
+``ck_core``, ``frame_sync``   x = 250.188 and 250.284   x = 248.556 and 248.460      -1.632 and -1.824
+``ck_tx``                     y = 52.428                y = 58.668                   +6.240
+``rst_tx_n``                  y = 1.164                 y = 3.180                    +2.016
+``tx_in_data``                y = 1.260 to 38.028       y = 1.164 to 39.948          -0.096 and +1.920
+``tx_out_data``               y = 1.164 to 41.676       y = 1.164 to 44.460          +2.784 at the top
+Macro origins, y, um          53.472 to 114.480         59.712 to 120.720            +6.240 for all six
+East macros' origins, x, um   462.132 (capture B),      455.112 (capture B),         -7.020 and -6.966
+                              483.840 (estimator)       476.874 (estimator)
 ============================  ========================  ===========================  ====================
 
-Release 1.2 keeps the die width, the core's width and origin, the lanes' x
-origins and channels, the shoulder widths, ``ck_div2_out``, the
-``out_data`` words above lanes 0 and 7, and the x positions and width of the
-M9 straps. The macros keep their x positions, orientations and shoulders,
-so the west shoulder still carries 12 mW and the east one 10 mW at the
-specification's macro figures (section 7). Each lane still gets 198 M5 to
-M6 vias a rail (section 5.1). The slice pins lie within 2.3 um of their
-lane pins in both releases (2.208 um at most in release 1.2). Their single
-positions at release 1.1 are not given in these notes and no release 1.1
-DEF was read, so they were not compared pin by pin. The same holds for the
-order of the bits within ``cfg_*``, ``scan_in`` and ``scan_out``. The lane's
-pins stand as in section 1.4 in the lane's DEF of the release 1.2 build,
-and its LEF agrees with "Lane Pin Order" (``make views`` of that build).
-
+Release 1.2 keeps the core's origin, lane 0's origin, the lanes'
+orientation, the west shoulder and its macros' x positions, and the width
+and pitch of the M9 straps. The macros keep their orientations and
+shoulders, so the west shoulder still carries 12 mW and the east one 10 mW
+at the specification's macro figures (section 7). Each lane still gets 198
+M5 to M6 vias a rail (section 5.1). The slice pins lie within 2.3 um of
+their lane pins in both releases (2.208 um at most in release 1.2). Their
+single positions at release 1.1 are not given in these notes and no
+release 1.1 DEF was read, so they were not compared pin by pin. The same
+holds for the order of the bits within ``cfg_*``, ``scan_in`` and
+``scan_out``. The lane's pins stand as in section 1.4 in the lane's DEF of
+the release build, and its LEF agrees with "Lane Pin Order" (``make views``
+of that build).
 
 2. Clocks
 =========
@@ -439,13 +447,13 @@ are picked up by M5.
 5.2 Connection of a parent
 --------------------------
 
-The top's supply pins are its 40 M9 straps a rail, 1.6 um wide at 12.5 um
-pitch, running from y = 1.071 to 146.079 um, with VDD centred at x = 9.680 to
-497.180 um and VSS 2.6 um west of each VDD strap. A parent connects on M9
+The top's supply pins are its 39 M9 straps a rail, 1.6 um wide at 12.5 um
+pitch, running from y = 1.071 to 150.669 um, with VDD centred at x = 9.680 to
+484.680 um and VSS 2.6 um west of each VDD strap. A parent connects on M9
 only, through V9 from its pad layer or with its own M9 straps laid on these.
 M8 is the top's own mesh under M9 and has no pins. The top routes no signal
 above M7, and its mesh takes M8 and M9. Both IR analyses below feed the
-rails as ideal supplies on these 40 straps, at 0.7 V, so the parent's own
+rails as ideal supplies on these 39 straps, at 0.7 V, so the parent's own
 drop comes on top of them.
 
 5.3 IR drop
@@ -591,27 +599,28 @@ lane's pin order is given in "Lane Pin Order", which ``make views`` and
 Every item of signoff/pending is listed below with its figure and the limit
 or target that it misses. None is waived. The targets of the items named
 ``release_1_2`` are those of "Carrara-ADCBE Specification", section 6.6,
-and their figures are the project's own on run top-42.
+and their figures are the project's own on run top-54.
 
 ==============================  ==============  ===============  ==================  ==========================================
 Item                            Figure          Limit            Run                 Cause
 ==============================  ==============  ===============  ==================  ==========================================
-``adcbe:ir:drop/*``             3.54%           2%               top-42s             fault of the sign-off command, which draws
+``adcbe:ir:drop/*``             3.52%           2%               top-54s             fault of the sign-off command, which draws
                                                                                      each lane's power on one row of nodes
                                                                                      (section 5.3)
-``ir_split_total``              3.78%           3%               own checks top-42   fault of the sign-off command, the sum of
-                                                                                     the lane's 0.24% and the top's 3.54%
-``release_1_2:overflow``        1,445 tracks    0                top-41              the band's horizontal layers above the
-                                                                                     lanes; detailed routing started from it
-                                                                                     and left no violation
-``release_1_2:die``             73,907 um2      smallest         top-42              no outline within 74,000 um2 routed
+``ir_split_total``              3.75%           3%               own checks top-54   fault of the sign-off command, the sum of
+                                                                                     the lane's 0.24% and the top's 3.52%
+``release_1_2:overflow``        225 tracks      0                top-54              the band's horizontal layers above lanes
+                                                                                     5 and 6 and the through-bus's hops in the
+                                                                                     south rows; detailed routing started from
+                                                                                     it and left no violation
+``release_1_2:die``             73,877 um2      smallest         top-54              no outline within 74,000 um2 routed
                                                 without overflow                     without overflow
-``release_1_2:buffers``         26,760          22,300           top-42              through-bus, decimator and estimator
+``release_1_2:buffers``         26,710          22,300           top-54              lane ports, through-bus and shoulder
                                                                                      classes over budget
-``release_1_2:instances``       57,639          53,200           top-42              the added buffers above
-``release_1_2:delay_count``     1,724           1,479            top-42              the trial ran on an earlier placement, not
+``release_1_2:instances``       57,533          53,200           top-54              the added buffers above
+``release_1_2:delay_count``     2,255           1,479            top-54              the trial ran on an earlier placement, not
                                                                                      on the final ck_core tree
-``release_1_2:port_budgets``    not in repairs  one reference    top-42              the flow's two-corner repairs cannot hold
+``release_1_2:port_budgets``    not in repairs  one reference    top-54              the flow's two-corner repairs cannot hold
                                                                                      per-corner port budgets
 ==============================  ==============  ===============  ==================  ==========================================
 
@@ -625,7 +634,7 @@ Item                            Figure          Limit            Run            
    Sect  Figure                                File                                   Field or line
    1     top die, core (release build)         SA                                     figures.die_width_um, die_height_um, core_width_um, core_height_um
    1     lane die, core (lane-11s)             SL                                     the same fields
-   1     core origins, top rows (537)          B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  ROW lines
+   1     core origins, top rows (554)          B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  ROW lines
    1     placed cells                          SA, SL                                 figures.placed_cells
    1     top utilization (47.6%)               B/own/top/floorplan_figures.log        utilization top
    1     top and lane pin edges, positions     B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  PINS

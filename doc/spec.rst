@@ -596,13 +596,14 @@ Added buffers              32,426            29,149            run top-34
 6.6 Release 1.2 floorplan
 -------------------------
 
-Release 1.2 keeps the lane, the die width of 502.254 um, the macro columns,
-the through-bus strips and the filter units' strips of release 1.1. The
-band keeps the logic that must stand above the lanes or beside the north
-pins. The estimator's ck_div4 logic moves to the east shoulder beside its
-register files, and the profile store to the west shoulder beside its
-macros. The outline is 537 rows, taken from the outline trial, with 4
-south rows. The band's long nets are routed without a layer range of their
+Release 1.2 keeps the lane, the macro columns, the through-bus strips and
+the filter units' strips of release 1.1. The band keeps the logic that
+must stand above the lanes or beside the north pins. The estimator's
+ck_div4 logic moves to the east shoulder beside its register files, and
+the profile store to the west shoulder beside its macros. The east
+shoulder ends at its register files and the channels are 3 um wide, so the
+die is 486.864 um wide, and the outline is 554 rows, the most that the
+outline goal allows at that width, with 4 south rows (section 6.6.8). The band's long nets are routed without a layer range of their
 own (section 6.6.3). The placement of the units is listed below.
 
 =====================  ==========================================================
@@ -619,13 +620,16 @@ West shoulder          profile store logic (``u_control.u_profile_store``) in
                        a region beside both profile macros, capture macro A,
                        through-bus stage 1 in its strip below the macros
 South rows             4 rows (1.08 um), lanes at y = 2.160 um
-Outline                537 rows, die 502.254 x 147.150 um (73,907 um2), band
-                       22.14 um above the lanes
+Outline                554 rows, die 486.864 x 151.740 um (73,877 um2), band
+                       26.73 um above the lanes, channels 3 um, east shoulder
+                       35.64 um
 =====================  ==========================================================
 
-The die is 1.62 um taller than in release 1.1, the lanes stand 1.104 um
-lower and the macros, which hang from the core's top edge, about 1.6 um
-higher. These positions are those of the final DEF of run top-41. The
+The die is 15.39 um narrower and 6.21 um taller than in release 1.1. The
+lanes stand 1.104 um lower, lane k 1.0 k um further west, and the macros,
+which hang from the core's top edge, about 6.2 um higher; the east
+shoulder's macros stand 7.0 um further west. These positions are those of
+the final DEF of run top-54. The
 integration notes give the 1.2 die and pin positions, from the
 final DEF, and the change from release 1.1. The static IR drop of section
 7.4 is measured again on this outline (``make top-flat-ir``) against the
@@ -782,7 +786,8 @@ over the adjusted capacity (run top-41), and that is the lowest overflow
 from which detailed routing finished. Detailed routing of the final top
 started from that global route, against the rule of section 6.6.7 that it
 start only from a global route without overflow, and no further cut of the
-band's demand was made. The overflow target stays open.
+band's demand was made. The overflow target stays open. The final top
+replaced this outline with a narrower and taller one (section 6.6.8).
 
 The top's region (its cells and macros over the die less the lanes) must be
 at 52% or less on the routed top. After the global route of run top-37d at
@@ -798,27 +803,29 @@ counts, the through-bus keeps its repeaters and repair buffers at its hold
 floor, and the classes of the units that move to the shoulders, with scan
 and the other classes, are cut to about 6,200. The budget is listed below
 against run top-34, the global route of run top-37d at 537 rows, which had
-no ck_tx delay, and the routed top of run top-42.
+no ck_tx delay, the routed top of run top-42 and the final top of run
+top-54.
 
-=================================  ==========  =============  ============  ============
-Class                              top-34      Budget 1.2     top-37d       top-42
-=================================  ==========  =============  ============  ============
-Lane ports                         1,983       1,983          1,787         2,012
-Capture                            2,056       2,056          1,924         1,981
-Decimator                          4,963       4,963          4,878         4,737
-Output stage                       1,153       1,153          1,551         1,681
-Through-bus, hold                  4,503       2,067          3,407         1,724
-Through-bus, repeaters and repair  3,905       3,905          4,398         4,462
-Scan, configuration, estimator     10,586      about 6,200    9,437         9,178
+=================================  ==========  =============  ============  ============  ============
+Class                              top-34      Budget 1.2     top-37d       top-42        top-54
+=================================  ==========  =============  ============  ============  ============
+Lane ports                         1,983       1,983          1,787         2,012         2,436
+Capture                            2,056       2,056          1,924         1,981         1,907
+Decimator                          4,963       4,963          4,878         4,737         4,785
+Output stage                       1,153       1,153          1,551         1,681         1,069
+Through-bus, hold                  4,503       2,067          3,407         1,724         2,255
+Through-bus, repeaters and repair  3,905       3,905          4,398         4,462         4,673
+Scan, configuration, estimator     10,586      about 6,200    9,437         9,178         8,668
 and other
-Clock and neighbour                none        none           823           985
-**Buffers and inverters**          29,149      about 22,300   28,205        26,760
-**Placed instances**               59,987      about 53,200   not counted   not counted
-=================================  ==========  =============  ============  ============
+Clock and neighbour                none        none           823           985           917
+**Buffers and inverters**          29,149      about 22,300   28,205        26,760        26,710
+**Placed instances**               59,987      about 53,200   not counted   not counted   57,533
+=================================  ==========  =============  ============  ============  ============
 
-The shoulder classes fell by 1,149 at the global route of run top-37d and
-by 1,408 on the routed top of run top-42, not by the 4,386 of the budget,
-so the buffer target is missed. Closure, setup margin and a global route
+The shoulder classes fell by 1,149 at the global route of run top-37d,
+by 1,408 on the routed top of run top-42 and by 1,918 on the final top of
+run top-54, not by the 4,386 of the budget, so the buffer target is
+missed. Closure, setup margin and a global route
 without overflow rank ahead of these counts.
 
 6.6.5 ck_tx delay count
@@ -914,12 +921,59 @@ three different, well-founded attempts miss stays in the pending list and
 the README with its best figure and cause, each attempt named with its run.
 
 The overflow target is missed. The final top's first global route ended
-1,445 tracks over (run top-41), and its detailed routing started from that
-route against the rule above (section 6.6.3). The buffer target is also
-missed, with 26,760 buffers and inverters on the routed top of run top-42.
-The quick groups of sign-off on run top-42 read +33.9 ps of setup and
-+16.3 ps of hold. The remaining targets are measured by the full
-sign-off of the routed top (run top-42s) and are not given here.
+225 tracks over (run top-54, section 6.6.8), and its detailed routing
+started from that route against the rule above. The measured figures of
+the other targets are given in the README from runs top-54 and top-54s.
+
+6.6.8 Outline of the final top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first 1.2 top (runs top-41 and top-42) kept the die width of 502.254
+um. Its band overflowed above lanes 3 to 7, where ``make top-band-demand``
+counts 770 to 860 nets with a pin in the band across each cut, led by the
+decimator's frame registers (66 to 150 a cut), whose windows reach two
+lanes either side, and the estimator's 528-bit sample frame (56 to 96
+above lanes 3 to 5). A split of the estimator's operand select into one
+stage a lane group kept the frame beside its lanes but added OR trees and
+select lines across the band, and each of its layouts overflowed more
+(runs top-45 to top-48). The width was then taken back where the shoulders
+and channels did not use it:
+
+- The east shoulder's outer column holds the two estimator register files,
+  8.36 um wide, in a column sized for the 16.72 um profile macros. It now
+  ends at the macros (shoulder 35.64 um, west 44.0 um). The estimator's
+  east region keeps 2,184 um2 for its 1,018 um2 of cells (47%).
+- At 4 um each channel held 3 to 92 um2 of cells in 484 um2 (taps and fill
+  not counted); the three with repeaters held 86 to 92 um2, 71 um2 of it
+  the bus and wrap repeaters. On the final top the channels hold 4 to 82
+  um2 each in 362 to 368 um2. A 3 um channel's rows, 1.92 um long
+  between the lanes' row halos, hold three repeaters beside a tap, where
+  the bus and wraps need about two a row; a 2 um channel holds one and
+  left bus bits without a slot (run top-52x).
+
+Each outline takes the most rows that the goal of 74,000 um2 allows:
+
+=========  ==========  ======  ==========  ========  =============  =====
+Run        Width, um   Rows    Die, um2    Band, um  First global   Band
+                                                     route          share
+=========  ==========  ======  ==========  ========  =============  =====
+top-44     502.254     537     73,907      22.14     1,445          1,213
+top-47     493.884     546     73,875      24.57     358            197
+top-53     486.864     554     73,877      26.73     225            94
+=========  ==========  ======  ==========  ========  =============  =====
+
+Of the 225 tracks of the final outline, 94 lie in the band (72 of them at
+x = 300 to 350 um), 92 in the south rows at x = 50 to 100 um and 400 to
+450 um and 39 over the lanes, all with free tracks. On run top-53 the
+south rows' congested nets at lane 0 were through-bus bits from buffers at
+the west shoulder's edge to their repeaters in the channel between lanes 0
+and 1; on run
+top-44 those near lane 7 were the bits' last hops to the east stage. Six south rows in
+place of four cleared the south rows but took 0.54 um from the band, which
+overflowed 250 tracks more (run top-49), and the slice ports placed under
+the lane's south pins left the south rows as they were (run top-50). No
+outline within the goal routed without overflow, and detailed routing of
+the final top started from the 225-track global route.
 
 
 7. Budgets

@@ -205,3 +205,33 @@ with both corners was not tried. Run top-35's figures could not be repeated. The
 database predates detailed routing and the ECO, so endpoints that the ECO
 changed (44 buffers, 47 resized cells) compare unlike layouts. Paths
 through the SRAMs rest on their typical-only views and are estimates.
+
+6. Final top (run top-54)
+=========================
+
+``make top-correlation`` ran on the final database of run top-54 (the ECO
+variant's ``6_final.odb``) with the sign-off's parasitics of run top-54s
+and the port-budget settings of section 2, one session a mode and corner.
+It passed. The endpoints with less than 50 ps of sign-off slack compare as
+listed below (flow slack less sign-off slack, worst endpoint).
+
+=====  ======  =====  ==========  ========  ==========  ====================================
+Mode   Corner  Check  Sign-off    Compared  Worst       Endpoint
+                      endpoints             difference
+=====  ======  =====  ==========  ========  ==========  ====================================
+func   SS      setup  60          60        +0.8 ps     ``u_through_bus.u_stage_west.
+                                                        data_q[130]/D``
+func   SS      hold   13          13        +0.0 ps     ``u_decimator.head_q[0][3]/SI``
+func   FF      setup  0           0         none
+func   FF      hold   11,995      11,995    -9.0 ps     ``u_clock_reset.sync_event_q/D``
+shift  SS      setup  0           0         none
+shift  SS      hold   13          13        +0.0 ps     ``u_decimator.head_q[0][3]/SI``
+shift  FF      setup  0           0         none
+shift  FF      hold   11,989      11,989    -9.0 ps     ``u_clock_reset.sync_event_q/D``
+=====  ======  =====  ==========  ========  ==========  ====================================
+
+Over all endpoints the largest differences were -13.5 ps of setup at SS
+(``u_capture.west_word_q[5]/D``) and -25.4 ps of hold at SS
+(``u_control.u_estimator.pair_total_q[52]/D``), on endpoints with more
+than 50 ps of slack. The comparison without the settings was not run on
+this database.

@@ -340,3 +340,16 @@ The congestion of the final top was not counted by unit as in section 4,
 and no cut of the band's demand was made before its detailed route. The
 floorplan figures and the full sign-off of the routed top (run top-42s)
 are not part of this record.
+
+11. Later outlines
+==================
+
+The outline of sections 6 to 9 was replaced. Counting the band's nets by
+unit (``make top-band-demand``) showed the decimator's windows and the
+estimator's sample frame crossing the overflowing cuts. A split of the
+estimator's operand select by lane group overflowed more in each of its
+layouts, and the width that the east shoulder's outer column and the
+channels did not use went to the band: 546 rows at a 35.64 um east
+shoulder (run top-47, 358 tracks) and 554 rows with 3 um channels as well
+(run top-53, 225 tracks), each within the outline goal. Those runs and the
+final top are recorded in runs/top_54.rst.

@@ -78,3 +78,19 @@ top-42,2026-12-22,top,quick sign-off (ECO again on top-41),33.9,0.0,16.3,1445,0,
 top-42s,2026-12-22,top,full sign-off (OPEN: ir; FAIL: levels),33.9,0.0,16.3,1445,0,7889.4,57639
 lane-14s,2026-12-22,lane,full sign-off (PASS; release build),18.5,0.0,13.2,0,0,3156.6,20131
 top-43s,2026-12-22,top,full sign-off (OPEN: ir; release build),33.9,0.0,16.3,1445,0,7889.4,57639
+lane-15s,2026-12-22,lane,full sign-off (PASS; rebuild of release 1.2),18.5,0.0,13.2,0,0,3156.6,20131
+top-44s,2026-12-22,top,full sign-off (rebuild of release 1.2; OPEN: ir; FAIL: rtl and levels from an RTL edit in the working tree),33.9,0.0,16.3,1445,0,7889.4,57639
+top-45,2026-12-22,top,detailed route (estimator select by lane group; not taken),n/r,n/r,n/r,3099,n/r,n/r,n/r
+top-46a,2026-12-22,top,global route failed (estimator regions over the band; not taken),n/r,n/r,n/r,5963,n/a,n/r,n/r
+top-46,2026-12-22,top,detailed route (estimator strips; not taken),n/r,n/r,n/r,5477,n/r,n/r,n/r
+top-47,2026-12-22,top,detailed route (east shoulder 35.64 um; 546 rows),n/r,n/r,n/r,358,0,n/r,n/r
+top-48,2026-12-22,top,detailed route (546 rows with estimator strips; not taken),n/r,n/r,n/r,1367,n/r,n/r,n/r
+top-49,2026-12-22,top,detailed route (546 rows; 6 south rows; not taken),n/r,n/r,n/r,498,n/r,n/r,n/r
+top-50,2026-12-22,top,detailed route (546 rows; slice ports under lane pins; not taken),n/r,n/r,n/r,481,n/r,n/r,n/r
+top-51,2026-12-22,top,ECO (546 rows; flow setup +47.5 ps; not signed off),0.0,0.0,n/r,358,0,n/r,n/r
+top-52x,2026-12-22,top,placement stopped (2 um channels; no slot for bus repeaters),n/r,n/r,n/r,n/a,n/a,n/r,n/r
+top-53,2026-12-22,top,ECO (3 um channels; 554 rows; flow setup +35.7 ps),0.0,0.0,n/r,225,0,n/r,n/r
+lane-16s,2026-12-22,lane,full sign-off (PASS; release build),18.5,0.0,13.2,0,0,3156.6,20131
+top-54,2026-12-22,top,ECO (release build; flow setup +35.7 ps),0.0,0.0,n/r,225,0,7860.3,57533
+top-54s,2026-12-22,top,full sign-off (release build; OPEN: ir; FAIL: record),40.1,0.0,16.5,225,0,7860.3,57533
+top-54r,2026-12-22,top,full sign-off with --record (release build; OPEN: ir),40.1,0.0,16.5,225,0,7860.3,57533

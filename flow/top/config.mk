@@ -48,12 +48,19 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-# The through-bus and wrap repeaters are set in the channels first.
-export PLACE_DENSITY                 = 0.60
+# The through-bus and wrap repeaters are set in the channels first. With
+# the power grid of pdn.tcl, the first global route's last overflow stood
+# one track over at single gcells among the band's densest cells; a target
+# density of 0.55 in place of 0.60 took it from 21 to 7 tracks and, on the
+# earlier grid, from 24 to 15 (runs top-61, top-61c, top-62 and top-62a).
+export PLACE_DENSITY                 = 0.55
 # Placement repairs in estimate only and keeps none of its buffers, so that
 # only the repair after the tree, on the built clocks, adds them.
 export GPL_KEEP_OVERFLOW             = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(DESIGN_DIR)/repeaters.tcl
+# Ports are buffered in global placement, the tx_in_data bits excepted.
+export PRE_GLOBAL_PLACE_TCL          = $(DESIGN_DIR)/tx_in_hold.tcl
+export POST_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/tx_in_free.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 
 # Scan chains

@@ -7,9 +7,15 @@
 # top-44), mostly the bus and wrap repeaters, which need about two slots
 # a row. At 3 um a channel row between the lanes' row halos holds three,
 # and the band gets the width given up. At 2 um it holds one, and the bus
-# repeaters found no slot (run top-52x).
+# repeaters found no slot (run top-52x), and at 2.5 um the wrap's
+# repeaters found none (run top-59x).
+#
+# Two south rows: with the bus strips above the lanes' bottom edge and a
+# row under each lane for the slice buffers (floorplan.tcl, taps.tcl), the
+# south rows carry no west to east traffic, and the band gets the 0.54 um
+# that two more rows would take (runs top-58a and top-58d).
 set channel     3.0
-set south_rows  4
+set south_rows  2
 
 # Shoulders beside the lanes, margin round the core
 # Each shoulder holds a capture macro and a column of two macros, each
@@ -26,7 +32,8 @@ set row_height  0.270
 
 # Top height
 # 554 rows are the most that the outline goal of 74,000 um2 allows at this
-# width (73,877 um2). No height within the goal has routed without
-# overflow; this one ended its first global route 225 tracks over the
-# adjusted capacity (run top-53).
+# width (73,877 um2). Release 1.2 ended its first global route 225 tracks
+# over the adjusted capacity here (run top-53); with the power grid of
+# pdn.tcl, two south rows and the strips raised it ends with none (run
+# top-61).
 set top_rows 554

@@ -139,6 +139,12 @@ proc bus_stage {block pattern} {
 # of M6 tracks.
 set bus_utilization 0.40
 set bus_gap         1.0
+# The strips start 2 um above the lanes' bottom edge, the lowest height of
+# the bus bits over the lanes (repeaters.tcl). From strips that reached the
+# core's bottom edge, the lowest bits ran west to east in the south rows,
+# which have no cell rows under the lanes, and overflowed there (run
+# top-57a against top-56b).
+set bus_bottom [snap [expr {$lane_bottom + 2.0}] $core_bottom $row_height]
 
 foreach side {west east} pattern {*u_through_bus.*west* *u_through_bus.*east*} index {0 1} {
   set members [bus_stage $block $pattern]
@@ -155,7 +161,7 @@ foreach side {west east} pattern {*u_through_bus.*west* *u_through_bus.*east*} i
     set lowest [expr {min($lowest, double([[$macro getBBox] yMin]) / $unit)}]
   }
   set top [expr {$lowest - $bus_gap}]
-  set height [expr {$top - $core_bottom}]
+  set height [expr {$top - $bus_bottom}]
   set width [expr {ceil($area / $bus_utilization / $height / $site_width) * $site_width}]
   if {$side eq "west"} {
     set left  $core_left
@@ -175,7 +181,7 @@ foreach side {west east} pattern {*u_through_bus.*west* *u_through_bus.*east*} i
 
   set region [odb::dbRegion_create $block bus_$side]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $unit)}] [expr {round($core_bottom * $unit)}] \
+  odb::dbBox_create $region [expr {round($left * $unit)}] [expr {round($bus_bottom * $unit)}] \
     [expr {round($right * $unit)}] [expr {round($top * $unit)}]
   set group [odb::dbGroup_create $region bus_$side]
   foreach inst $members {

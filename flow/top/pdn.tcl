@@ -9,13 +9,30 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M5 straps serve the top's own rows and stop at the lanes, whose M5 they
-# would short. M6 crosses the lanes and picks up their M5 supply pins.
+# The rails join M3 straps, which join M6 where they cross it. The M3
+# straps serve the top's own rows and stop at the lanes, whose M3 they
+# would short. M5 straps stand only over the SRAMs, in their own grid below.
+#
+# In release 1.2 the rails joined M5 straps across the whole core, through
+# a via stack on every rail in each strap's column, and the band's first
+# global route overflowed in those columns (runs top-55 and top-56b).
+# Through M3, a rail's via blocks no horizontal layer, and a stack to M6
+# stands only where an M3 strap crosses an M6 strap (run top-60). The VDD
+# and VSS straps of M3 stand half a pitch apart, so that no column carries
+# the vias of both. M5 straps over the band, which then joined only M6,
+# still cost the band's global route about two thirds of its overflow
+# (runs top-61c and top-62).
+#
+# Over the band and shoulders, whose cells draw 42 mW of the 191 mW, the
+# M6 pairs stand 10.8 um apart, which gives the band's horizontal routes
+# back half of the M6 tracks the straps took (run top-61). Over the lanes,
+# the lanes' own grid below keeps the pairs at 5.4 um, where they pick up
+# the lanes' M5 supply pins.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M3 -width 0.090 -spacing 2.61  -pitch 5.4  -offset 1.65
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
 
 # The mesh pitches were halved after sign-off read 2.01% (VDD) and 2.14%
@@ -23,8 +40,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.0   -pitch 10.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.0   -pitch 12.5 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M3 M6}
 
 # The default via arrays between these straps break the kit's via spacing
 # rules, so the cut pitch is set here.
@@ -34,12 +51,27 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes and SRAMs
 # The halos match the row cut-outs round the macros, which they may not
-# exceed.
+# exceed. Below the lanes the halo is 0.27 um, the clearance of the south
+# rows given back under them (taps.tcl).
+#
+# Over each lane its own M6 pairs stand at 5.4 um on the positions of the
+# core grid's pitch of 5.4 (offset 0.513 um from the core's bottom edge),
+# as in release 1.2: 198 M5 to M6 vias a rail a lane.
 set lane_masters  {adcbe_lane}
 set sram_masters  {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 define_pdn_grid -macro -cells $lane_masters -name lanes -voltage_domains CORE \
-  -halo {0.5 0.5 0.5 0.5}
+  -halo {0.5 0.27 0.5 0.5}
+set block       [ord::get_db_block]
+set unit        [$block getDbUnitsPerMicron]
+set lane_bottom [[[$block findInst u_lane0] getBBox] yMin]
+set core_bottom [[$block getCoreArea] yMin]
+set lane_offset [expr {fmod(double($core_bottom - $lane_bottom) / $unit + 0.513 + 10.8, 5.4)}]
+add_pdn_stripe -grid lanes -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $lane_offset
 add_pdn_connect -grid lanes -layers {M5 M6}
+add_pdn_connect -grid lanes -layers {M6 M7}
+# Each SRAM's M4 supply pins join M5 straps over it, which join M6.
 define_pdn_grid -macro -cells $sram_masters -name srams -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

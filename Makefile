@@ -749,6 +749,56 @@ top-buffer-classes-case:
 	done; \
 	echo "pass  the count refuses both bad inputs"
 
+# ck_tx delay count trial
+# Each count of delay buffers on the ck_tx mux's scan_clk input builds the
+# clock tree and global routes of the placed top in a flow variant of its
+# own (delayN), with the flow's repairs. Each variant is then timed on its
+# global routes, one session a mode and corner, and its buffers counted by
+# class; delay_trial.py writes the table and fails on a missing figure.
+TRIAL_COUNTS  ?= 0 1 2 3 4 5 6
+TRIAL_JOBS    ?= 3
+TRIAL_THREADS ?= 4
+TRIAL_DIR     := $(OWN_DIR)/delay_trial
+
+.PHONY: top-delay-trial
+top-delay-trial: $(TOP_PLACED)
+	rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
+	printf '%s\n' $(TRIAL_COUNTS) | xargs -P $(TRIAL_JOBS) -I {} bash -c '\
+	  count={}; variant=delay$$count; results=$(TOP_WORK)/results/asap7/adcbe/$$variant; \
+	  out=$(TRIAL_DIR)/$$variant; mkdir -p $$out; \
+	  rm -rf $$results $(TOP_WORK)/logs/asap7/adcbe/$$variant $(TOP_WORK)/reports/asap7/adcbe/$$variant \
+	    $(TOP_WORK)/objects/asap7/adcbe/$$variant; mkdir -p $$results; \
+	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/3_place.odb \
+	    $(TOP_RESULTS)/3_place.sdc $$results/; \
+	  $(call ORFS,top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) NUM_CORES=$(TRIAL_THREADS) \
+	    FLOW_VARIANT=$$variant TX_SHIFT_DELAY_BUFFERS=$$count do-cts do-grt > $$out/flow.log 2>&1 || exit 1; \
+	  ODB_FILE=$$results/5_1_grt.odb DEF_FILE=$$out/5_1_grt.def \
+	    $(LAYOUT_SESSION) flow/common/export_def.tcl > $$out/export_def.log 2>&1 || exit 1; \
+	  for run in shift:SS shift:FF func:SS; do \
+	    mode=$${run%:*}; corner=$${run#*:}; sdc=$(TOP_FUNC_SDC); [ $$mode = shift ] && sdc=$(TOP_SHIFT_SDC); \
+	    libs="$(call view_libs,SS) $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.slow.lib"; \
+	    [ $$corner = FF ] && libs="$(call view_libs,FF) $(SRAM_LIBS) $(LANE_ABSTRACT)/adcbe_lane.fast.lib"; \
+	    TRIAL_DB=$$results/5_1_grt.odb TRIAL_MODE=$$mode TRIAL_SDC=$$sdc TRIAL_LIBS="$$libs" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_OUT=$$out/$${mode}_$$corner.txt \
+	      $(TIMING_SESSION) flow/signoff/delay_trial.tcl > $$out/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	  python3 flow/signoff/buffer_classes.py --netlist $(BUFFER_NETLIST) \
+	    $(foreach lef,$(BUFFER_LEFS),--lef $(lef)) --stage placed=$(BUFFER_PLACED) \
+	    --stage grt=$$out/5_1_grt.def --out $$out > $$out/buffer_classes.log 2>&1 || exit 1; \
+	  cp $(TOP_WORK)/logs/asap7/adcbe/$$variant/5_1_grt.log $$out/5_1_grt.log'
+	python3 flow/signoff/delay_trial.py $(TRIAL_DIR) $(TRIAL_COUNTS) | tee $(TRIAL_DIR)/table.txt
+
+# The table must stop on a truncated arrival line and take a whole case.
+TRIAL_CASE := tests/cases/delay_trial
+
+.PHONY: top-delay-trial-case
+top-delay-trial-case:
+	python3 flow/signoff/delay_trial.py $(TRIAL_CASE)/good 0
+	@if python3 flow/signoff/delay_trial.py $(TRIAL_CASE)/bad 0 > $(BUILD)/delay_trial_case.log 2>&1; then \
+	  echo "FAIL  the table took a truncated arrival line"; exit 1; \
+	fi; \
+	grep '^FAIL .*unparsed line' $(BUILD)/delay_trial_case.log
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

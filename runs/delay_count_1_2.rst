@@ -1,10 +1,14 @@
 .. ============================================================================
-.. delay_count_1_2.rst  ck_tx shift-mode delay count trial
+.. delay_count_1_2.rst  ck_tx shift-mode delay count trials
 .. ============================================================================
 
-====================================================
-Run top-38: delay count on the ck_tx scan_clk input
-====================================================
+===================================================================
+Runs top-38 and top-63: delay count on the ck_tx scan_clk input
+===================================================================
+
+Run top-38 (sections 1 to 4) chose five buffers on an earlier outline and
+tree. Run top-63 (section 5) repeated the trial on the final outline and
+ck_core tree of release 1.2 and chose four.
 
 1. Trial
 ========
@@ -89,3 +93,51 @@ the flat check's on the routed top. Run top-39 repeated the placement at
 eight threads, and the final top was placed at 4 south rows, so the final
 tree is not the trial's. The scan_clk skew of the final top was not read
 for this record.
+
+5. Run top-63: the trial on the final outline
+=============================================
+
+Run top-63 ran ``make top-delay-trial`` on the placed top of commit
+42f936b, whose outline and tree are those of the release (run top-62): for
+each count of 0 to 6 BUFx2 buffers, held with set_dont_touch, the clock
+tree and the global-route step with its repairs ran in a flow variant of
+their own, three counts at a time at four threads each. Each variant was
+then timed on its global routes, one session a mode and corner:
+
+- the scan_clk arrival in shift mode at every through-bus register (773)
+  and every other top register, midway between early and late, as the
+  flat check takes it; the table gives the bus registers' mean against the
+  other registers' mean, and the spread over both sets;
+- the worst setup slack at SS in the functional mode over the bus
+  registers' data pins and the tx_out_data ports;
+- the hold buffers of the through-bus class (``buffer_classes.py`` on the
+  global-route DEF);
+- the first global route's overflow, read from the step's congestion table.
+
+=====  ==============  ==============  ==========  ==========  =========  ===========  ========
+Count  Bus against     Bus against     Spread, SS  Spread, FF  Bus hold   Bus setup,   Overflow
+       top mean, SS    top mean, FF    (ps)        (ps)        buffers    SS (ps)
+=====  ==============  ==============  ==========  ==========  =========  ===========  ========
+0      -104.6          -44.6           124.2       58.7        3,679      +34.2        9
+1      -81.5           -32.8           100.2       50.7        2,544      +67.9        10
+2      -58.7           -22.1           79.1        43.3        2,845      +63.2        15
+3      -26.1           -3.6            48.1        25.8        2,164      +72.6        8
+4      -10.6           +1.9            34.0        27.5        1,998      +78.6        5
+5      +14.5           +15.9           37.9        27.9        2,536      -4.0         7
+6      +40.2           +28.1           62.9        43.2        2,566      +32.8        8
+=====  ==============  ==============  ==========  ==========  =========  ===========  ========
+
+Four buffers were taken: the fewest bus hold buffers (1,998, the bus hold
+target of the release), the best bus setup slack at SS, and a spread of
+34.0 ps (SS) and 27.5 ps (FF), well under 100 ps, with the bus registers
+10.6 ps before (SS) and 1.9 ps after (FF) the other registers' mean. Five
+buffers, the count of run top-38, clock the bus 14.5 ps (SS) and 15.9 ps
+(FF) after the mean on this tree, and its bus setup slack at SS read
+-4.0 ps at the global route (into a stage 1 register), which the
+ECO would have had to repair.
+
+The spread here is taken over every top register on global-route
+parasitics, without the lanes' registers, and differs in that from the
+skew of the flat check on the routed top, which the release records. The
+bus setup column is the functional mode at SS only; the shift mode's
+setup at a 10 ns period is not binding.

@@ -83,9 +83,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 export BLOCK_SDC_FILE         = $(SDC_FILE)
 # Shift-mode delay on the ck_tx mux's scan_clk input (post_cts.tcl). Of 0
-# to 6 buffers, 5 kept the scan_clk skew under 100 ps at SS and FF with the
-# fewest bus hold buffers (run top-38).
-export TX_SHIFT_DELAY_BUFFERS ?= 5
+# to 6 buffers on the final outline and tree (make top-delay-trial, run
+# top-63), 4 gave the fewest bus hold buffers (1,998), the best bus setup
+# slack at SS (+78.6 ps) and a scan_clk spread of 34 ps at SS and 28 ps at
+# FF, with the bus within 11 ps of the other registers' mean arrival.
+export TX_SHIFT_DELAY_BUFFERS ?= 4
 
 # Repair
 # The margins cover the largest optimism of the global-route timing against

@@ -11,7 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # The rails join M3 straps, which join M6 where they cross it. The M3
 # straps serve the top's own rows and stop at the lanes, whose M3 they
-# would short. M5 straps stand only over the SRAMs, in their own grid below.
+# would short. M6 crosses the lanes and picks up their M5 supply pins. M5
+# straps stand only over the SRAMs, in their own grid below.
 #
 # In release 1.2 the rails joined M5 straps across the whole core, through
 # a via stack on every rail in each strap's column, and the band's first
@@ -21,18 +22,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and VSS straps of M3 stand half a pitch apart, so that no column carries
 # the vias of both. M5 straps over the band, which then joined only M6,
 # still cost the band's global route about two thirds of its overflow
-# (runs top-61c and top-62).
+# (run top-62).
 #
-# Over the band and shoulders, whose cells draw 42 mW of the 191 mW, the
-# M6 pairs stand 10.8 um apart, which gives the band's horizontal routes
-# back half of the M6 tracks the straps took (run top-61). Over the lanes,
-# the lanes' own grid below keeps the pairs at 5.4 um, where they pick up
-# the lanes' M5 supply pins.
+# The M3 straps are 0.162 um wide: at 0.090 um, or with the M6 pairs 10.8
+# um apart over the band (run top-64), the rails' path to M6 raised the
+# static drop of the top's cells from 3.6% to 8.9% in the layout tool's
+# analysis and the sign-off read 8.39% (run top-64s); at 0.162 um with the
+# pairs at 5.4 um it reads 3.0% (release 1.2's grid: 3.6%), section 3 of
+# runs/top_62.rst.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M3 -width 0.090 -spacing 2.61  -pitch 5.4  -offset 1.65
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid top -layer M3 -width 0.162 -spacing 2.538 -pitch 5.4  -offset 1.65
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
 
 # The mesh pitches were halved after sign-off read 2.01% (VDD) and 2.14%
@@ -53,25 +55,18 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # The halos match the row cut-outs round the macros, which they may not
 # exceed. Below the lanes the halo is 0.27 um, the clearance of the south
 # rows given back under them (taps.tcl).
-#
-# Over each lane its own M6 pairs stand at 5.4 um on the positions of the
-# core grid's pitch of 5.4 (offset 0.513 um from the core's bottom edge),
-# as in release 1.2: 198 M5 to M6 vias a rail a lane.
 set lane_masters  {adcbe_lane}
 set sram_masters  {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 define_pdn_grid -macro -cells $lane_masters -name lanes -voltage_domains CORE \
   -halo {0.5 0.27 0.5 0.5}
-set block       [ord::get_db_block]
-set unit        [$block getDbUnitsPerMicron]
-set lane_bottom [[[$block findInst u_lane0] getBBox] yMin]
-set core_bottom [[$block getCoreArea] yMin]
-set lane_offset [expr {fmod(double($core_bottom - $lane_bottom) / $unit + 0.513 + 10.8, 5.4)}]
-add_pdn_stripe -grid lanes -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $lane_offset
 add_pdn_connect -grid lanes -layers {M5 M6}
-add_pdn_connect -grid lanes -layers {M6 M7}
-# Each SRAM's M4 supply pins join M5 straps over it, which join M6.
+# Each SRAM's M4 supply pins join M5 straps over it, which join M6. The
+# default cut pitch of those vias (58 nm) gives them the name of the lane's
+# own M4 to M5 via, VIA45_1_2_58_58, with a wider M4 pad, and the merged GDS
+# then drew every lane with the top's via (lvs, run top-64s). At 64 nm the
+# top's via has a name of its own.
 define_pdn_grid -macro -cells $sram_masters -name srams -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
-add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M4 M5} -cut_pitch {0.064 0.064}
 add_pdn_connect -grid srams -layers {M5 M6}

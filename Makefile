@@ -453,6 +453,7 @@ ci:
 	step model-checks python3 model/test_model.py; \
 	step decimator-compare $(MAKE) --no-print-directory decimator-compare decimator-compare-cases; \
 	step correlation-case $(MAKE) --no-print-directory top-correlation-case; \
+	step delay-trial-case $(MAKE) --no-print-directory top-delay-trial-case; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/steps.txt || true); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/steps.txt || true); \
 	echo "ci took $$((SECONDS - begin_all)) s"; \

@@ -603,8 +603,10 @@ ck_div4 logic moves to the east shoulder beside its register files, and
 the profile store to the west shoulder beside its macros. The east
 shoulder ends at its register files and the channels are 3 um wide, so the
 die is 486.864 um wide, and the outline is 554 rows, the most that the
-outline goal allows at that width, with 4 south rows (section 6.6.8). The band's long nets are routed without a layer range of their
-own (section 6.6.3). The placement of the units is listed below.
+outline goal allows at that width, with 2 south rows and a row under each
+lane (sections 6.6.8 and 6.6.9). The band's long nets are routed without a
+layer range of their own (section 6.6.3). The placement of the units is
+listed below.
 
 =====================  ==========================================================
 Item                   Release 1.2
@@ -615,23 +617,27 @@ Band                   lane gathers, decimator with its frame wraps, output
                        registers and coefficient arbiter
 East shoulder          the estimator's ck_div4 logic in a region beside both
                        estimator macros, capture macro B, through-bus stage 2
-                       in its strip below the macros
+                       in its strip below the macros, from 2 um above the
+                       lanes' bottom edge
 West shoulder          profile store logic (``u_control.u_profile_store``) in
                        a region beside both profile macros, capture macro A,
-                       through-bus stage 1 in its strip below the macros
-South rows             4 rows (1.08 um), lanes at y = 2.160 um
+                       through-bus stage 1 and the tx_in_data port buffers in
+                       its strip below the macros, from 2 um above the lanes'
+                       bottom edge
+South rows             2 rows (0.54 um), lanes at y = 1.632 um, one row under
+                       each lane for the slice buffers
 Outline                554 rows, die 486.864 x 151.740 um (73,877 um2), band
-                       26.73 um above the lanes, channels 3 um, east shoulder
+                       27.26 um above the lanes, channels 3 um, east shoulder
                        35.64 um
 =====================  ==========================================================
 
 The die is 15.39 um narrower and 6.21 um taller than in release 1.1. The
-lanes stand 1.104 um lower, lane k 1.0 k um further west, and the macros,
+lanes stand 1.632 um lower, lane k 1.0 k um further west, and the macros,
 which hang from the core's top edge, about 6.2 um higher; the east
 shoulder's macros stand 7.0 um further west. These positions are those of
-the final DEF of run top-54. The
-integration notes give the 1.2 die and pin positions, from the
-final DEF, and the change from release 1.1. The static IR drop of section
+the final DEF of run top-65. The integration notes give the die and pin
+positions of release 1.2 (commit 70aafd1, run top-54), whose lanes stood at
+y = 2.160 um on 4 south rows, and the change from release 1.1. The static IR drop of section
 7.4 is measured again on this outline (``make top-flat-ir``) against the
 same 3% per rail for both levels together.
 
@@ -837,15 +843,18 @@ mode the bus registers meet the port budgets' reference, the mean scan_clk
 arrival at the port registers. The count is chosen on the final outline and
 ck_core tree, because that tree sets the reference and a count does not
 carry from one tree to another (six buffers were 9 ps late at FF in run
-top-27x and 107 ps late in run top-32). It is chosen by the trial of run
-top-38, over counts from 0 to 6, by the bus hold count, the bus setup at SS
-and a scan_clk skew under 100 ps at SS and FF.
+top-27x and 107 ps late in run top-32). It is chosen over counts from 0 to
+6 by the bus hold count, the bus setup at SS and a scan_clk skew under 100
+ps at SS and FF (``make top-delay-trial``).
 
-The trial chose five buffers. Its global routes carried the band-net hook
-of section 6.6.3 and its outline 6 south rows, so the final top's ck_core
-tree (run top-41, 4 south rows) is not the one the count was chosen on, and
-no trial was run on it. The routed top of run top-42 has 1,724 bus hold
-buffers with five delay buffers.
+A first trial (run top-38) chose five buffers on an earlier outline and
+tree. Run top-63 repeated it on the final outline and ck_core tree (run
+top-62's placement): four buffers gave the fewest through-bus hold buffers
+at the global route (1,998, against 2,536 for five), the best bus setup at
+SS (+78.6 ps) and a spread of the scan_clk arrivals of 34.0 ps (SS) and
+27.5 ps (FF), with the bus 10.6 ps before (SS) and 1.9 ps after (FF) the
+other registers' mean. Four are taken (runs/delay_count_1_2.rst), and the
+bus hold target of the release is 1,998.
 
 6.6.6 Flow correlation and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -972,8 +981,57 @@ top-44 those near lane 7 were the bits' last hops to the east stage. Six south r
 place of four cleared the south rows but took 0.54 um from the band, which
 overflowed 250 tracks more (run top-49), and the slice ports placed under
 the lane's south pins left the south rows as they were (run top-50). No
-outline within the goal routed without overflow, and detailed routing of
-the final top started from the 225-track global route.
+outline within the goal routed without overflow. The 225 tracks were then
+traced to their causes on this outline (section 6.6.9), which brought the
+first global route to 26 tracks (run top-65).
+
+6.6.9 Power grid, south rows and the first global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs top-55 to top-65 (runs/top_65.rst) took the 225 tracks of the 554-row
+outline apart by place and removed each cause:
+
+- **Band, rail vias.** The band's overflow stood in the columns of the M5
+  power straps, whose via stack from every M2 rail blocked M3 and M4 in
+  the column. The rails now join M3 straps, 0.162 um wide, VDD and VSS half
+  a pitch (2.7 um) apart, and M3 joins M6 only where the two cross; M5
+  straps stand only over the SRAMs. On one placement the band's overflow
+  fell from 60 to 4 tracks with the rails on M3 (runs top-59a, top-60).
+- **South rows.** The tap inserter leaves no row under a lane. Each of the
+  416 slice data bits needs one buffer between its port and the lane's pin,
+  and those buffers stood in the channels, with their nets along the south
+  rows; the lowest through-bus bits ran there too. The bus strips now start
+  2 um above the lanes' bottom edge, and the south row clear of the lanes
+  by 0.27 um is given back under each lane, where the slice buffers stand
+  below the lanes' pins. With that, two south rows serve in place of four,
+  and the band gains 0.53 um (27.26 um).
+- **West strip.** The tx_in_data port buffers stood outside the strip,
+  whose region fences out other cells, so each bit crossed the strip three
+  times. The ports are buffered before global placement and their buffers
+  join the strip.
+- **Density.** The placement density target is 0.55 in place of 0.60,
+  which lowered the last overflow among the band's densest cells (24 to 15
+  and 21 to 7 tracks on two grids).
+
+A grid with the M6 pairs 10.8 um apart over the band gave the band back
+half of those tracks and reached 4 tracks (run top-64a), but its rails'
+path to M6 raised the static drop of the top's cells to 8.39% at sign-off
+(run top-64s). With the M6 pairs at 5.4 um, as in release 1.2, and the
+wider M3 straps, the layout tool's analysis of the top's cells reads a
+worst drop of 2.98% and a mean of 2.16 mV, against 3.59% and 2.16 mV for
+release 1.2's grid on the same placement. Lanes, macros, channels, shoulders
+and die are those of section 6.6.8; the lanes stand 0.528 um lower.
+
+The first global route of this top ends 26 tracks over the adjusted
+capacity, 24 of them in the band, all with free tracks (run top-65). It is
+not zero, so its detailed routing again started from a global route with
+overflow, against the rule of section 6.6.7; the attempts are listed in the
+pending list. Its sign-off (run top-65s) passed drc and lvs with +46.3 ps
+of setup slack and 189.45 mW, but missed two items that the layout of
+release 1.2 met: the slew at the scan_mode pin of lane 3 (2.7 ps over) and
+the static IR drop of a ck_core tree buffer in the row under lane 1 (3.79%
+against 2%), a row that no strap reaches. This top is therefore not
+released; release 1.2 stays the layout of section 6.6.8 (commit 70aafd1).
 
 
 7. Budgets

@@ -94,3 +94,42 @@ lane-16s,2026-12-22,lane,full sign-off (PASS; release build),18.5,0.0,13.2,0,0,3
 top-54,2026-12-22,top,ECO (release build; flow setup +35.7 ps),0.0,0.0,n/r,225,0,7860.3,57533
 top-54s,2026-12-22,top,full sign-off (release build; OPEN: ir; FAIL: record),40.1,0.0,16.5,225,0,7860.3,57533
 top-54r,2026-12-22,top,full sign-off with --record (release build; OPEN: ir),40.1,0.0,16.5,225,0,7860.3,57533
+top-55,2026-12-23,top,global route (release 1.2 inputs at 4 threads),n/r,n/r,n/r,225,n/r,n/r,n/r
+top-56a,2026-12-23,top,global route (no input port buffered),n/r,n/r,n/r,208,n/r,n/r,n/r
+top-56b,2026-12-23,top,global route (M5 VDD and VSS half a pitch apart),n/r,n/r,n/r,171,n/r,n/r,n/r
+top-56c,2026-12-23,top,global route (top-56a and top-56b),n/r,n/r,n/r,188,n/r,n/r,n/r
+top-57a,2026-12-23,top,global route (bus strips above the lanes' bottom edge),n/r,n/r,n/r,118,n/r,n/r,n/r
+top-57b,2026-12-23,top,global route (top-57a; no input port buffered),n/r,n/r,n/r,103,n/r,n/r,n/r
+top-57c,2026-12-23,top,global route (top-57a; 2 south rows),n/r,n/r,n/r,161,n/r,n/r,n/r
+top-58a,2026-12-23,top,global route (top-57b; a row under each lane),n/r,n/r,n/r,71,n/r,n/r,n/r
+top-58b,2026-12-23,top,global route (top-58a; 3 south rows),n/r,n/r,n/r,66,n/r,n/r,n/r
+top-58c,2026-12-23,top,global route (top-58a; 0.54 um margin below; 556 rows),n/r,n/r,n/r,68,n/r,n/r,n/r
+top-58d,2026-12-23,top,global route (top-58a; 2 south rows; clearance 0.27 um),n/r,n/r,n/r,61,n/r,n/r,n/r
+top-59a,2026-12-23,top,global route (top-58d; only tx_in_data unbuffered),n/r,n/r,n/r,74,n/r,n/r,n/r
+top-59b,2026-12-23,top,global route (top-58d; every input buffered),n/r,n/r,n/r,120,n/r,n/r,n/r
+top-59c,2026-12-23,top,global route (top-59a; M6 VDD and VSS half a pitch apart),n/r,n/r,n/r,75,n/r,n/r,n/r
+top-59d,2026-12-23,top,global route (top-59a; 0.54 um margin below; 556 rows),n/r,n/r,n/r,84,n/r,n/r,n/r
+top-59x,2026-12-23,top,placement (top-59a; 2.5 um channels; failed: no wrap repeater slot),n/r,n/r,n/r,n/r,n/r,n/r,n/r
+top-60,2026-12-23,top,global route (top-59a; rails joined through M3),n/r,n/r,n/r,29,n/r,n/r,n/r
+top-60b,2026-12-23,top,global route (top-60 with 4 south rows),n/r,n/r,n/r,95,n/r,n/r,n/r
+top-61,2026-12-23,top,global route (top-60; M6 10.8 um over band; lanes' own M6),n/r,n/r,n/r,24,n/r,n/r,n/r
+top-61a,2026-12-23,top,global route (top-61; routability target 0.9),n/r,n/r,n/r,45,n/r,n/r,n/r
+top-61b,2026-12-23,top,global route (top-61; filter strips at 45%),n/r,n/r,n/r,39,n/r,n/r,n/r
+top-61c,2026-12-23,top,global route (top-61; placement density 0.55),n/r,n/r,n/r,15,n/r,n/r,n/r
+top-61d,2026-12-23,top,placement (top-61b and top-61c; failed: detailed placement),n/r,n/r,n/r,n/r,n/r,n/r,n/r
+top-61e,2026-12-23,top,global route (top-61; placement density 0.50),n/r,n/r,n/r,18,n/r,n/r,n/r
+top-62,2026-12-23,top,global route (top-61c; M5 only over the SRAMs),n/r,n/r,n/r,7,n/r,n/r,n/r
+top-62a,2026-12-23,top,global route (top-62 at density 0.60),n/r,n/r,n/r,21,n/r,n/r,n/r
+top-62b,2026-12-23,top,global route (top-62; filter strips meeting over the channels),n/r,n/r,n/r,13,n/r,n/r,n/r
+top-62c,2026-12-23,top,global route (top-62; placement density 0.52),n/r,n/r,n/r,19,n/r,n/r,n/r
+top-62d,2026-12-23,top,global route (top-62; macro row halo 0.81 um),n/r,n/r,n/r,29,n/r,n/r,n/r
+top-63,2026-12-23,top,global route (delay count trial 0 to 6 on top-62; 4 taken),n/r,n/r,n/r,5,n/r,n/r,n/r
+lane-17s,2026-12-23,lane,full sign-off (PASS; first build of commit 2caa3ec),n/r,n/r,n/r,0,0,n/r,n/r
+top-64,2026-12-23,top,ECO (first build of commit 2caa3ec),n/r,n/r,n/r,5,0,7899.6,n/r
+top-64s,2026-12-23,top,full sign-off (FAIL: drc; lvs; electrical; record; ir 8.39% and 8.52%),n/r,n/r,n/r,5,n/r,7899.6,n/r
+top-64a,2026-12-23,top,global route (tx_in_data buffers in the west strip),n/r,n/r,n/r,4,n/r,n/r,n/r
+top-64b,2026-12-23,top,global route (top-64a; SRAM M4 to M5 via pitch 64 nm),n/r,n/r,n/r,4,n/r,n/r,n/r
+top-65e,2026-12-23,top,global route (final inputs: M3 0.162 um; M6 5.4 um),n/r,n/r,n/r,26,n/r,n/r,n/r
+lane-18s,2026-12-23,lane,full sign-off (PASS; build of commit 2ab761e),18.5,0.0,13.2,0,0,3156.6,20131
+top-65,2026-12-23,top,ECO (build of commit 2ab761e; first global route 26),0.0,0.0,n/r,26,0,7894.0,57513
+top-65s,2026-12-23,top,full sign-off (FAIL: electrical; record; OPEN: ir 3.79% and 3.69%),46.3,0.0,16.2,26,0,7894.0,57513

@@ -133,3 +133,4 @@ top-65e,2026-12-23,top,global route (final inputs: M3 0.162 um; M6 5.4 um),n/r,n
 lane-18s,2026-12-23,lane,full sign-off (PASS; build of commit 2ab761e),18.5,0.0,13.2,0,0,3156.6,20131
 top-65,2026-12-23,top,ECO (build of commit 2ab761e; first global route 26),0.0,0.0,n/r,26,0,7894.0,57513
 top-65s,2026-12-23,top,full sign-off (FAIL: electrical; record; OPEN: ir 3.79% and 3.69%),46.3,0.0,16.2,26,0,7894.0,57513
+top-65r,2026-12-23,top,full sign-off with --record (FAIL: electrical; OPEN: ir),46.3,0.0,16.2,26,0,7894.0,57513

@@ -58,10 +58,10 @@ export PLACE_DENSITY                 = 0.55
 # only the repair after the tree, on the built clocks, adds them.
 export GPL_KEEP_OVERFLOW             = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(DESIGN_DIR)/repeaters.tcl
-# Ports are buffered in global placement, the tx_in_data bits before it,
-# with their buffers in the west strip.
-export PRE_GLOBAL_PLACE_TCL          = $(DESIGN_DIR)/tx_in_buffers.tcl
-export POST_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/tx_in_free.tcl
+# Ports are buffered in global placement, the tx_in_data and slice bits
+# before it, with their buffers in the west strip and under their lanes.
+export PRE_GLOBAL_PLACE_TCL          = $(DESIGN_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/port_buffers_free.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 
 # Scan chains

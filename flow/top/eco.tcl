@@ -173,6 +173,14 @@ check_antennas
 # ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
+# The rows under the lanes were held for the slice buffers (port_buffers.tcl)
+# through every placement and repair; fill may use them.
+foreach region [$block getRegions] {
+  if {[string match slice_rows_* [$region getName]]} {
+    utl::info FLW 985 "region [$region getName] taken off before fill"
+    odb::dbRegion_destroy $region
+  }
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

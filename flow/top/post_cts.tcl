@@ -120,6 +120,50 @@ utl::info FLW 966 "$::env(TX_SHIFT_DELAY_BUFFERS) buffers on the ck_tx mux's sca
 # scan_mode is held by case analysis in both modes, so the repair before
 # the tree left its net to the clock muxes and the divider's clock gates
 # unbuffered across the band (468 ps of slew at sign-off in run top-30).
+#
+# Its branches end at the lanes' scan_mode pins, each of 21.5 fF with a
+# limit of 251.8 ps at SS. Repaired with every other net to the limit
+# itself, the branch to lane 3 read 254.5 ps at the sign-off's extraction
+# (run top-65s), so the scan_mode nets are repaired first on their own,
+# every other net held, with a tenth of each limit in hand.
+proc buffer_tree_nets {net} {
+  set found [list $net]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+          lappend found [$output getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+set scan_mode_nets [dict create]
+foreach net [buffer_tree_nets [[$block findBTerm scan_mode] getNet]] {
+  dict set scan_mode_nets [$net getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $scan_mode_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+utl::info FLW 918 "scan_mode: [dict size $scan_mode_nets] nets repaired with a 10% slew margin"
+repair_design -case_ports -slew_margin 10
+foreach net $held {
+  $net setDoNotTouch 0
+}
 repair_design -case_ports
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]

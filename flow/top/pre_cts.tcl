@@ -77,8 +77,13 @@ utl::info FLW 967 [format "control registers centred at (%.1f, %.1f) um, farthes
 # region keeps every cell that joins later out of its box, so the repair
 # and hold buffers of those members were legalized outside it, up to tens
 # of um away (run top-32). The members are placed by now, and the regions
-# are taken off before the tree and the repairs.
+# are taken off before the tree and the repairs. The rows under the lanes
+# keep their regions, so that no tree or repair buffer joins the slice
+# buffers there (port_buffers.tcl); the ECO takes them off before fill.
 foreach region [$block getRegions] {
+  if {[string match slice_rows_* [$region getName]]} {
+    continue
+  }
   utl::info FLW 965 "region [$region getName] taken off after placement"
   odb::dbRegion_destroy $region
 }

@@ -12,8 +12,11 @@ synthesize     = $(SYNTH_RUN) libs='$(5)' blackbox='$(6)'
 # Layout
 # The flow runs its stages in the place-and-route tool, which takes
 # OpenROAD's command line and scripts.
+# Steps that use the tool's own options are procs in layout_hooks.tcl,
+# which the layout scripts source from LAYOUT_HOOKS.
 LAYOUT_EXE      := /usr/local/bin/laypnr
-LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PNR_TOOL=laypnr
+LAYOUT_HOOKS    := tools/layout_hooks.tcl
+LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PNR_TOOL=laypnr LAYOUT_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS)
 LAYOUT_SESSION   = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # Equivalence

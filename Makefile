@@ -116,7 +116,7 @@ LANE_VIEWS  := $(LANE_ABSTRACT)/adcbe_lane.lef $(LANE_ABSTRACT)/adcbe_lane.slow.
 
 $(eval $(call stamp,top-synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE_VIEWS)))
 # The ECO script runs on the routed top and is no input of the stages.
-TOP_STAGE_FLOW := $(filter-out flow/top/eco.tcl,$(wildcard flow/top/*))
+TOP_STAGE_FLOW := $(filter-out flow/top/eco.tcl,$(wildcard flow/top/*)) $(LAYOUT_HOOKS)
 
 $(eval $(call stamp,top-place,$(TOP_NETLIST) $(TOP_SDC) $(TOP_STAGE_FLOW) $(COMMON_FLOW) $(LANE_VIEWS)))
 $(eval $(call stamp,top-route,$(TOP_PLACED) $(TOP_SDC) $(TOP_STAGE_FLOW) $(ROUTE_FLOW) $(LANE_ROUTED)))

@@ -31,11 +31,9 @@ both levels.
 The first build on ten chains stopped in global routing with 51 gcell
 edges short of tracks, the tightest at 163% between the west capture
 macro and lane 0, where the through-bus crossed the capture macro's pin
-channel on M6::
-
-    [INFO GRT-9011] Tightest area (45.6, 98.0) (47.9, 100.3) um: 163% of what
-                    detailed routing can fill
-    [ERROR GRT-0116] Global routing finished with congestion.
+channel on M6. The router reported its tightest area at (45.6, 98.0) to
+(47.9, 100.3) um, at 163% of what detailed routing can fill, and stopped
+with an error for congestion.
 
 The bus strips and the heights of the bus bits now stay below the lowest
 shoulder macro (strips of 8.1 by 53.8 um), and global routing ended with

@@ -2,6 +2,12 @@
 # post_cts.tcl          SRAM clock pins on the register tree, then repair
 # ============================================================================
 
+# Layout steps that use the router's own options, from the team tools
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
+  utl::error FLW 919 "LAYOUT_HOOKS names no file of layout steps"
+}
+source $::env(LAYOUT_HOOKS)
+
 # Register clock pins reached from a net through buffers and inverters
 # alone, so that a clock gate ends the search
 proc register_clock_pins {net} {
@@ -120,6 +126,8 @@ utl::info FLW 966 "$::env(TX_SHIFT_DELAY_BUFFERS) buffers on the ck_tx mux's sca
 # scan_mode is held by case analysis in both modes, so the repair before
 # the tree left its net to the clock muxes and the divider's clock gates
 # unbuffered across the band (468 ps of slew at sign-off in run top-30).
+# The repair of this stage takes in the nets of such ports too
+# (repair_case_port_nets, from the team tools' layout hooks).
 #
 # Its branches end at the lanes' scan_mode pins, each of 21.5 fF with a
 # limit of 251.8 ps at SS. Repaired with every other net to the limit
@@ -160,11 +168,11 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 918 "scan_mode: [dict size $scan_mode_nets] nets repaired with a 10% slew margin"
-repair_design -case_ports -slew_margin 10
+repair_case_port_nets -slew_margin 10
 foreach net $held {
   $net setDoNotTouch 0
 }
-repair_design -case_ports
+repair_case_port_nets
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 

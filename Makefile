@@ -118,7 +118,7 @@ $(eval $(call stamp,top-synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE_VIEWS
 # The ECO script runs on the routed top and is no input of the stages.
 TOP_STAGE_FLOW := $(filter-out flow/top/eco.tcl,$(wildcard flow/top/*)) $(LAYOUT_HOOKS)
 
-$(eval $(call stamp,top-place,$(TOP_NETLIST) $(TOP_SDC) $(TOP_STAGE_FLOW) $(COMMON_FLOW) $(LANE_VIEWS)))
+$(eval $(call stamp,top-place,$(TOP_NETLIST) $(TOP_SDC) $(TOP_STAGE_FLOW) $(COMMON_FLOW) flow/common/check_rails.tcl $(LANE_VIEWS)))
 $(eval $(call stamp,top-route,$(TOP_PLACED) $(TOP_SDC) $(TOP_STAGE_FLOW) $(ROUTE_FLOW) $(LANE_ROUTED)))
 
 .PHONY: top-synth top-place top-route top-eco

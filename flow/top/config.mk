@@ -36,6 +36,7 @@ export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export POST_TAPCELL_TCL     = $(DESIGN_DIR)/taps.tcl
 export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(DESIGN_DIR)/../common/check_rails.tcl
 export MACRO_PLACE_HALO     = 1 1
 export MACRO_ROWS_HALO_X    = 0.54
 export MACRO_ROWS_HALO_Y    = 0.54

@@ -54,7 +54,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Lanes and SRAMs
 # The halos match the row cut-outs round the macros, which they may not
 # exceed. Below the lanes the halo is 0.27 um, the clearance of the south
-# rows given back under them (taps.tcl).
+# row under them (taps.tcl).
 set lane_masters  {adcbe_lane}
 set sram_masters  {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 define_pdn_grid -macro -cells $lane_masters -name lanes -voltage_domains CORE \

@@ -17,7 +17,7 @@
 # strip's group.
 #
 # sliceN_data: each bit drives one pin on the south edge of its lane, and
-# its buffer stands in the south row given back under that lane (taps.tcl).
+# its buffer stands in the south row under that lane (taps.tcl).
 # No power strap reaches those rows, whose rails are fed from the channels
 # either side, about 24 um from the middle of a lane. Left open to every
 # cell, the row under lane 1 also took a ck_core tree buffer and about 40
@@ -99,12 +99,13 @@ if {$tx_joined != [llength [get_ports tx_in_data*]]} {
   utl::error FLW 926 "$tx_joined tx_in_data buffers joined bus_west, not one a port"
 }
 
-# Slice buffers: one region a lane, the rows given back under it
+# Slice buffers: one region a lane, the part of the south rows under it
 set slice_joined 0
 dict for {lane buffers} $slice_buffers {
+  set lane_box [[$block findInst $lane] getBBox]
   set rows {}
   foreach row [$block getRows] {
-    if {[string match "ROW_south_${lane}_*" [$row getName]]} {
+    if {[string match "ROW_south_*" [$row getName]]} {
       lappend rows $row
     }
   }
@@ -115,7 +116,7 @@ dict for {lane buffers} $slice_buffers {
   $region setRegionType INCLUSIVE
   foreach row $rows {
     set box [$row getBBox]
-    odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbBox_create $region [$lane_box xMin] [$box yMin] [$lane_box xMax] [$box yMax]
   }
   set slice_group [odb::dbGroup_create $region slice_rows_$lane]
   foreach buffer $buffers {

@@ -8,52 +8,71 @@
 # buffer), and with no row under the lane those buffers stood in the
 # channels, so that the slice nets ran along the south rows to them and
 # overflowed there (runs top-56 and top-57). Each south row that clears
-# the lane by 0.27 um, the lanes' power-grid halo below them (pdn.tcl), is
-# given back under the lane, joined to the row segments either side, so
-# that the buffers stand under the lane's south pins (run top-58).
+# the lanes by 0.27 um, the lanes' power-grid halo below them (pdn.tcl), is
+# made one row across the core again, so that the buffers stand under the
+# lane's south pins (run top-58) and port_buffers.tcl can hold those parts
+# of it for them.
+#
+# The row is one row, not the cut segments with a segment under each lane
+# joined to them: the grid generator gave the rails of such abutting
+# segments M1 to M2 vias on the segments under the lanes alone, so the
+# rails of the shoulders' and channels' south rows were fed along M1 from
+# the nearest lane, and the sign-off read 12.9% of static drop at the
+# through-bus output buffers in the south-east corner (run top-66s).
+# check_rails.tcl now fails a grid with such a rail.
 set block  [ord::get_db_block]
 set unit   [$block getDbUnitsPerMicron]
 set south_halo [expr {round(0.27 * $unit)}]
-set given  0
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "adcbe_lane"} {
-    continue
-  }
-  set lane_box [$lane getBBox]
-  set by_y [dict create]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= [$lane_box yMin] - $south_halo} {
-      dict lappend by_y [$box yMin] $row
-    }
-  }
-  dict for {y rows} $by_y {
-    set west ""
-    set east ""
-    foreach row $rows {
-      set box [$row getBBox]
-      if {[$box xMax] <= [$lane_box xMin] && ($west eq "" || [$box xMax] > [[$west getBBox] xMax])} {
-        set west $row
-      }
-      if {[$box xMin] >= [$lane_box xMax] && ($east eq "" || [$box xMin] < [[$east getBBox] xMin])} {
-        set east $row
-      }
-    }
-    if {$west eq "" || $east eq ""} {
-      utl::error FLW 923 "south row at [expr {double($y) / $unit}] um has no segment beside [$lane getName]"
-    }
-    set pitch [$west getSpacing]
-    set x0    [[$west getBBox] xMax]
-    set count [expr {([[$east getBBox] xMin] - $x0) / $pitch}]
-    odb::dbRow_create $block "ROW_south_[$lane getName]_$y" [$west getSite] $x0 $y \
-      [$west getOrient] HORIZONTAL $count $pitch
-    incr given
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "adcbe_lane"} {
+    lappend lanes $inst
   }
 }
-if {$given == 0} {
+set lane_bottom [lindex [lsort -integer [lmap lane $lanes {[$lane getBBox] yMin}]] 0]
+set by_y [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $lane_bottom - $south_halo} {
+    dict lappend by_y [$box yMin] $row
+  }
+}
+set merged 0
+dict for {y rows} $by_y {
+  set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $rows]
+  # Every gap between two segments is the cut under one lane.
+  for {set index 1} {$index < [llength $rows]} {incr index} {
+    set gap_left  [[[lindex $rows [expr {$index - 1}]] getBBox] xMax]
+    set gap_right [[[lindex $rows $index] getBBox] xMin]
+    set under {}
+    foreach lane $lanes {
+      set lane_box [$lane getBBox]
+      if {[$lane_box xMin] >= $gap_left && [$lane_box xMax] <= $gap_right} {
+        lappend under $lane
+      }
+    }
+    if {[llength $under] != 1} {
+      utl::error FLW 923 "south row gap [expr {double($gap_left) / $unit}] to\
+        [expr {double($gap_right) / $unit}] um lies under [llength $under] lanes, not one"
+    }
+  }
+  set first  [lindex $rows 0]
+  set x0     [[$first getBBox] xMin]
+  set x1     [[[lindex $rows end] getBBox] xMax]
+  set pitch  [$first getSpacing]
+  set site   [$first getSite]
+  set orient [$first getOrient]
+  foreach row $rows {
+    odb::dbRow_destroy $row
+  }
+  odb::dbRow_create $block "ROW_south_$y" $site $x0 $y $orient HORIZONTAL \
+    [expr {($x1 - $x0) / $pitch}] $pitch
+  incr merged
+}
+if {$merged == 0} {
   utl::error FLW 924 "no south row clears the lanes by [expr {double($south_halo) / $unit}] um"
 }
-utl::info FLW 922 "south rows: $given row segments given back under the lanes"
+utl::info FLW 922 "south rows: $merged made one row across the core, under the lanes too"
 
 # The tap inserter staggers its taps 50 um apart in one row, and can leave
 # short rows beside a hard block, such as the lane channels, with none. Here

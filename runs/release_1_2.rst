@@ -77,12 +77,12 @@ report (``make crossings RUN=top-54``) were made from this build.
 Figure                      top-54s      top-54r
 ==========================  ===========  ===========
 Setup slack, func SS        +40.1 ps     +40.1 ps
-Hold slack                  +16.5 ps     HOLD_R
-Workload power              191.48 mW    POWER_R
-Cell area                   7,860.3 um2  AREA_R
+Hold slack                  +16.5 ps     +16.5 ps
+Workload power              191.48 mW    191.48 mW
+Cell area                   7,860.3 um2  7,860.3 um2
 Die                         73,876.7     73,876.7
                             um2          um2
-Static IR drop              3.52%        IR_R
+Static IR drop              3.52%        3.52%
 ==========================  ===========  ===========
 
 4. Earlier build

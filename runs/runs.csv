@@ -134,3 +134,14 @@ lane-18s,2026-12-23,lane,full sign-off (PASS; build of commit 2ab761e),18.5,0.0,
 top-65,2026-12-23,top,ECO (build of commit 2ab761e; first global route 26),0.0,0.0,n/r,26,0,7894.0,57513
 top-65s,2026-12-23,top,full sign-off (FAIL: electrical; record; OPEN: ir 3.79% and 3.69%),46.3,0.0,16.2,26,0,7894.0,57513
 top-65r,2026-12-23,top,full sign-off with --record (FAIL: electrical; OPEN: ir),46.3,0.0,16.2,26,0,7894.0,57513
+top-66a,2026-12-23,top,global route (top-65; slice buffers in a region a lane; regions off before the tree),n/r,n/r,n/r,63,n/r,n/r,n/r
+top-66b,2026-12-23,top,global route (top-66a; slice regions kept until fill; commits fb0c1e7 and b345f3f),n/r,n/r,n/r,43,n/r,n/r,n/r
+top-66c,2026-12-23,top,global route (top-66b; M6 pairs 0.160 um wide),n/r,n/r,n/r,25,n/r,n/r,n/r
+lane-19s,2026-12-23,lane,full sign-off (PASS; build of commit b345f3f),18.5,0.0,13.2,0,0,3156.6,20131
+top-66,2026-12-23,top,ECO (build of commit b345f3f; first global route 43),0.0,0.0,n/r,43,0,7951.3,56883
+top-66s,2026-12-23,top,full sign-off (FAIL: electrical pending row; record; OPEN: ir 12.89% and 5.58% south-east corner),64.0,0.0,16.7,43,0,7951.3,56883
+top-67a,2026-12-23,top,global route (top-66b; south row one row across the core; rail check; commit d352985),n/r,n/r,n/r,58,n/r,n/r,n/r
+top-67b,2026-12-23,top,global route (top-67a; M6 pairs 0.160 um wide),n/r,n/r,n/r,48,n/r,n/r,n/r
+lane-20s,2026-12-23,lane,full sign-off (PASS; build of commit d352985),18.5,0.0,13.2,0,0,3156.6,20131
+top-67,2026-12-23,top,ECO (build of commit d352985; first global route 58),0.0,0.0,n/r,58,0,8012.3,57799
+top-67s,2026-12-23,top,full sign-off (FAIL: electrical pending row; record; OPEN: ir 3.27% and 3.42% tool),41.4,0.0,17.0,58,0,8012.3,57799

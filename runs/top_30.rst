@@ -66,6 +66,6 @@ Rows   Die, um2    Overflow     Run
 =========================
 
 The scan_mode net is repaired after the tree with its case analysis lifted
-(``repair_design -case_ports``), and the ECO no longer moves the divider
-gates' SE pins. The ECO first repairs shift-mode hold on the extracted
-wires, before any other edit.
+(the repair of case-analysis port nets, a layout hook of the team tools),
+and the ECO no longer moves the divider gates' SE pins. The ECO first
+repairs shift-mode hold on the extracted wires, before any other edit.

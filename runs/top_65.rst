@@ -257,7 +257,7 @@ top-65s) passed drc, lvs and 24 other checks and failed three:
 - electrical, slew/func/SS and slew/shift/SS: the pin u_lane3/scan_mode
   sees 0.2545 ns against its limit of 0.2518 ns, 2.7 ps over. The
   scan_mode net is held by case analysis, and its repair after the tree
-  (``repair_design -case_ports``) left the branch to lane 3 just over the
+  (the repair of case-analysis port nets) left the branch to lane 3 just over the
   limit at the sign-off's extraction. Not mended in this build.
 - ir: 3.79% (VDD) and 3.69% (VSS) against the top's 2%, at
   clkbuf_4_0_0__10166_, a ck_core tree buffer at (114.4, 1.35) um, in the

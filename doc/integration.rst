@@ -16,27 +16,34 @@ It is a hard top that holds eight hardened lanes (``adcbe_lane``, instances
 ``u_lane0`` to ``u_lane7``) and six SRAM macros. Its function, clocking and
 floorplan are given in "Carrara-ADCBE Specification", and its ports,
 registers and packets in "Carrara-ADCBE Interface". These notes describe
-release 1.2, which changes the top's outline and moves the estimator's
-ck_div4 logic and the profile store into the shoulders beside their macros
-("Carrara-ADCBE Specification", sections 6.6 and 6.6.8). It keeps the RTL and
-constraints of release 1.1 and the lane of release 1.0.
+release 1.2.1. It keeps the RTL, constraints and lane of release 1.2 and
+changes only the top's layout: the supply straps, the rows below the lanes
+and the height of the lanes ("Carrara-ADCBE Specification", sections 6.6.9
+and 6.6.10). Release 1.2 changed the top's outline and moved the
+estimator's ck_div4 logic and the profile store into the shoulders beside
+their macros (sections 6.6 and 6.6.8 of the same document), and it kept
+the RTL and constraints of release 1.1 and the lane of release 1.0.
 
 The lane is signed off (run lane-11s, on the layout of run lane-09, and
-again in the release build, run lane-16s). The top is not signed off. The
-final layout of release 1.2 is run top-54, built from a clean checkout,
-and its sign-off reads SIGNOFF OPEN with the static IR drop as its only
-open check (run top-54r), as in releases 1.0 and 1.1 (section 5.3). The outline, pins,
-lane and macro positions and supply straps in these notes are read from
-the final DEF of run top-54. The figures that name runs top-34 and top-34s were measured on
-release 1.1 and have not been measured again on the release 1.2 top for
-these notes. The own checks named below ran on the build of runs lane-09
-and top-34, and their misses stand with the IR drop in section 9.
+again in the release builds, runs lane-16s and lane-21s). The top is not
+signed off. The final layout of release 1.2.1 is run top-68, built from a
+clean clone of commit 861917f, whose layout inputs are those of commit
+d352985. Its sign-off reads SIGNOFF OPEN with the static IR drop as its
+only open check (run top-68s), as in releases 1.0 to 1.2 (section 5.3),
+with +41.4 ps of setup slack at SS and +17.0 ps of hold slack. The
+outline, pins, lane and macro positions, rows and supply straps in these
+notes are read from the final DEF of run top-68. Figures that name runs
+top-34 and top-34s were measured on release 1.1, and figures that name
+runs top-54 and top-54s on release 1.2. Neither set has been measured
+again on release 1.2.1 for these notes. The own checks named below ran on
+the build of runs lane-09 and top-34 (release 1.1), and their misses stand
+with the IR drop in section 9.
 
 1.1 Outline
 -----------
 
 The outlines of both levels are listed below, the top's from the final DEF
-and the sign-off report of the release 1.2 build, and the lane's from run
+of run top-68 and its sign-off (run top-68s), and the lane's from run
 lane-11s and its final DEF. Coordinates are in um from the lower left
 corner of the die.
 
@@ -49,21 +56,25 @@ Core origin            (1.080, 1.080)        (1.026, 1.080)
 Site, row              0.054, 0.270          0.054, 0.270
 Signal routing         M2 to M7              M2 to M5
 Supply pins            M9                    M5
-Placed cells           57,533                   20,131
+Placed cells           57,799                20,131
 =====================  ====================  ====================
 
-The top's core is 554 rows tall, and the lanes stand on four rows of the
-top's south port buffers. The row count is the tallest that the
-specification's outline goal of 74,000 um2 allows at this width, so the
-die measures 73,877 um2 ("Carrara-ADCBE Specification", section 6.6.8).
-The top's cells and macros (12,878.5 um2) fill 47.5% of the die less the
-lane outlines, against the specification's 52% (own checks, run top-54).
+The top's core is 554 rows tall. Below the lanes it has two south rows.
+The lower one (y = 1.080 um) runs across the whole core, and its part
+under each lane holds that lane's 52 slice port buffers and no other logic
+cell. The upper one (y = 1.350 um) stops at each lane. The row count is the
+tallest that the specification's outline goal of 74,000 um2 allows at this
+width, so the die measures 73,877 um2 ("Carrara-ADCBE Specification",
+section 6.6.8). The top's cells, tap cells and macros (13,030.8 um2) fill
+48.1% of the die less the lane outlines, against the specification's 52%.
+This figure is read from the final DEF of run top-68 with the cells' LEF
+sizes (release 1.2: 12,878.5 um2 and 47.5%).
 
 1.2 Top pins
 ------------
 
 The pins of the top are placed by interface, as listed below from the final
-DEF of run top-54. Signal pins are 0.024 x 0.084 um on M5 along
+DEF of run top-68. Signal pins are 0.024 x 0.084 um on M5 along
 the north and south edges and 0.084 x 0.024 um on M4 along the west and
 east edges. The north pins stand at y = 151.698 um.
 
@@ -74,20 +85,20 @@ Pins                                            Edge   Layer  Position, um
                                                               that it feeds
 ``ck_core``, ``frame_sync``                     south  M5     x = 248.556 and 248.460, in the channel
                                                               between lanes 3 and 4
-``out_data``                                    north  M5     x = 52.236 to 447.564, one word above each
+``out_data``                                    north  M5     x = 48.780 to 449.100, one word above each
                                                               lane (next table)
 ``ck_div2_out``                                 north  M5     x = 229.644
 ``scan_mode``, ``scan_en``                      north  M5     x = 241.740 and 241.836
-``rst_core_n``                                  north  M5     x = 248.748
-``cfg_in_*``                                    north  M5     x = 218.028 to 277.548, in no bit order and
-                                                              mixed with ``cfg_out_*``
-``cfg_out_*``                                   north  M5     x = 257.484 to 272.268, in no bit order
-``scan_clk``                                    north  M5     x = 271.500
-``out_valid``                                   north  M5     x = 271.596
-``scan_in``, ``scan_out``                       north  M5     x = 6.540 to 480.204
-``ck_tx``, ``rst_tx_n``                         west   M4     y = 58.668 and 3.180
-``tx_in_data``                                  west   M4     y = 1.164 to 39.948
-``tx_out_data``                                 east   M4     y = 1.164 to 44.460
+``rst_core_n``                                  north  M5     x = 255.852
+``cfg_in_*``                                    north  M5     x = 217.644 to 277.548, in no bit order, in
+                                                              groups west and east of ``cfg_out_*``
+``cfg_out_*``                                   north  M5     x = 257.964 to 275.340, in no bit order
+``scan_clk``                                    north  M5     x = 264.396
+``out_valid``                                   north  M5     x = 271.308
+``scan_in``, ``scan_out``                       north  M5     x = 3.084 to 485.484
+``ck_tx``, ``rst_tx_n``                         west   M4     y = 58.668 and 3.564
+``tx_in_data``                                  west   M4     y = 3.660 to 43.884
+``tx_out_data``                                 east   M4     y = 3.564 to 48.588
 ``VDD``, ``VSS``                                area   M9     39 straps a rail (section 5)
 ==============================================  =====  =====  ============================================
 
@@ -98,27 +109,29 @@ words stand as listed below, each with its bits ascending from west to east
 ======  ==============  ==========  ========================
 Word    Bits            Above lane  Position, um
 ======  ==============  ==========  ========================
-2       64 to 95        0           x = 52.236 to 55.212
-3       96 to 127       1           x = 134.508 to 137.484
-4       128 to 159      2           x = 161.004 to 163.980
-5       160 to 191      3           x = 214.956 to 217.932
-6       192 to 223      4           x = 273.900 to 276.876
-7       224 to 255      5           x = 320.940 to 323.916
-0       0 to 31         6           x = 375.756 to 378.732
-1       32 to 63        7           x = 444.588 to 447.564
+2       64 to 95        0           x = 48.780 to 51.756
+3       96 to 127       1           x = 134.988 to 137.964
+4       128 to 159      2           x = 159.948 to 162.924
+5       160 to 191      3           x = 213.132 to 216.108
+6       192 to 223      4           x = 272.268 to 275.244
+7       224 to 255      5           x = 317.484 to 320.460
+0       0 to 31         6           x = 375.660 to 378.636
+1       32 to 63        7           x = 446.124 to 449.100
 ======  ==============  ==========  ========================
 
 1.3 Lanes in the top
 --------------------
 
 The lanes stand along the south edge in slice order, all in orientation R0,
-with their lower edge at y = 2.160 um above the four rows of the top's
-south port buffers. The pitch is the lane width plus a 3 um channel
+with their lower edge at y = 1.632 um, above the top's two south rows
+(section 1.1). The pitch is the lane width plus a 3 um channel
 (51.006 um), snapped to the site grid, so the channels measure 2.970 to
 3.018 um against the specification's 10 um. Above the lanes the top's band
-is 26.730 um tall, and the shoulders beside lanes 0 and 7 are 44.040 and
-35.634 um wide. The origins are listed below, from the final DEF of run
-top-54.
+is 27.258 um tall, and the shoulders beside lanes 0 and 7 are 44.040 and
+35.634 um wide. The through-bus strips in the shoulders start 2 um above
+the lanes' lower edge, and the west strip also holds the ``tx_in_data``
+port buffers ("Carrara-ADCBE Specification", section 6.6.9). The origins
+are listed below, from the final DEF of run top-68.
 
 ==========  ============  ==========================
 Instance    Origin x, um  Channel to the east, um
@@ -140,8 +153,8 @@ The lane's outline is given in section 1.1. It routes on M1 to M5 only, so a
 parent can route M6 and M7 across it, as the top does with the through-bus
 and the lane 7 to lane 0 wrap. Its pins are placed as listed below, from the
 final DEF of lane-09, with positions from the lane's origin. The lane's DEF
-of the release 1.2 build gives the same positions. The order of every pin
-is given in "Lane Pin Order".
+of the release 1.2 build gives the same positions, and release 1.2.1 keeps
+that lane. The order of every pin is given in "Lane Pin Order".
 
 =========================================  =====  =====  ============================================
 Pins                                       Edge   Layer  Position, um
@@ -162,8 +175,8 @@ drives or reads, so lanes placed at one height get straight links across the
 channels. The wrap from lane 7 to lane 0 crosses the whole row and must be
 repeated in the channels ("Carrara-ADCBE Specification", section 6.4).
 
-1.5 Changes from release 1.1
-----------------------------
+1.5 Changes from release 1.1 to 1.2
+-----------------------------------
 
 Release 1.2 changes the top's outline and placement but not its RTL,
 constraints or lane, so the top's port list and the pins' names and
@@ -232,6 +245,74 @@ holds for the order of the bits within ``cfg_*``, ``scan_in`` and
 the release build, and its LEF agrees with "Lane Pin Order" (``make views``
 of that build).
 
+1.6 Changes from release 1.2 to 1.2.1
+-------------------------------------
+
+Release 1.2.1 changes the top's layout but not its RTL, constraints or
+lane, so the top's port list and the pins' names and directions are those
+of release 1.2. What changed at the top's boundary and in its supply
+straps is listed below, with both columns read from the final DEFs of runs
+top-54 and top-68. A range that moved as a whole has one change, and a
+range whose ends moved apart has one for each end.
+
+==============================  ============================  ==============================  ======================
+Item                            Release 1.2 (top-54)          Release 1.2.1 (top-68)          Change
+==============================  ============================  ==============================  ======================
+South rows below the lanes      4, each stopping at the       2, the lower one across the     -2
+                                lanes                         core
+Cells under the lanes           none                          the lane's 52 slice port        +52 a lane
+                                                              buffers, lower south row
+Lanes' lower edge, y, um        2.160                         1.632                           -0.528
+Band above the lanes, um        26.730                        27.258                          +0.528
+``out_data`` word 2, lane 0     x = 52.236 to 55.212          x = 48.780 to 51.756            -3.456
+``out_data`` word 3, lane 1     x = 134.508 to 137.484        x = 134.988 to 137.964          +0.480
+``out_data`` word 4, lane 2     x = 161.004 to 163.980        x = 159.948 to 162.924          -1.056
+``out_data`` word 5, lane 3     x = 214.956 to 217.932        x = 213.132 to 216.108          -1.824
+``out_data`` word 6, lane 4     x = 273.900 to 276.876        x = 272.268 to 275.244          -1.632
+``out_data`` word 7, lane 5     x = 320.940 to 323.916        x = 317.484 to 320.460          -3.456
+``out_data`` word 0, lane 6     x = 375.756 to 378.732        x = 375.660 to 378.636          -0.096
+``out_data`` word 1, lane 7     x = 444.588 to 447.564        x = 446.124 to 449.100          +1.536
+``cfg_in_*``                    x = 218.028 to 277.548,       x = 217.644 to 277.548,         -0.384 at the west
+                                mixed with ``cfg_out_*``      west and east of ``cfg_out_*``  end
+``cfg_out_*``                   x = 257.484 to 272.268        x = 257.964 to 275.340          +0.480 and +3.072
+``rst_core_n``                  x = 248.748                   x = 255.852                     +7.104
+``scan_clk``                    x = 271.500                   x = 264.396                     -7.104
+``out_valid``                   x = 271.596                   x = 271.308                     -0.288
+``scan_in``, ``scan_out``       x = 6.540 to 480.204          x = 3.084 to 485.484            -3.456 and +5.280
+``rst_tx_n``                    y = 3.180                     y = 3.564                       +0.384
+``tx_in_data``                  y = 1.164 to 39.948           y = 3.660 to 43.884             +2.496 and +3.936
+``tx_out_data``                 y = 1.164 to 44.460           y = 3.564 to 48.588             +2.400 and +4.128
+M3 straps                       none, the rails reach M5      vertical, 0.162 um, pitch       added
+                                through via stacks            5.4 um, VDD and VSS 2.7 um
+                                                              apart
+M5 straps                       vertical, 0.12 um, pitch      the same, over the SRAMs only,  removed outside the
+                                5.4 um, 98 a rail over the    10 (VDD) and 14 (VSS)           SRAMs
+                                top's own rows
+Rail to M6 path                 rails to every M5 strap       rails to M3, and M3 to M6       M3 in place of M5
+                                (7,603 VDD stacks), and M5    where they cross (795 VDD and
+                                to M6                         814 VSS stacks)
+SRAMs' M4 to M5 via, cut        58                            64                              +6
+pitch, nm
+Delay buffers on the ck_tx      5                             4                               -1
+mux's scan_clk input
+Placed cells                    57,533                        57,799                          +266
+Top utilization, die less       47.5%                         48.1%                           +0.6 points
+the lanes
+==============================  ============================  ==============================  ======================
+
+Release 1.2.1 keeps the die, the core and its 554 rows, the lanes' x
+origins and orientation, the channels and shoulders, the origins and
+orientations of all six macros, the slice, ``ck_smpL``, ``rst_smpL_n``,
+``ck_core``, ``frame_sync``, ``ck_div2_out``, ``scan_mode``, ``scan_en`` and
+``ck_tx`` pins, and the heights, widths and pitches of the 28 long M6
+straps of each rail and of the M7, M8 and M9 straps (M9 pins included). Each lane still gets 198 M5 to M6 vias a rail.
+The slice pins lie within 2.208 um of their lane pins in both releases.
+In the groups that moved, every pin of ``out_data`` and ``cfg_out_*``
+moved, with 27 of the 34 ``cfg_in_*`` pins, 13 of the 58 ``scan_in`` and
+13 of the 58 ``scan_out`` pins, 380 of the 384 ``tx_in_data`` pins and 381
+of the 384 ``tx_out_data`` pins. The ``tx_*`` pins now start above the
+lanes' lower edge, as the bus strips do.
+
 2. Clocks
 =========
 
@@ -243,7 +324,7 @@ register through the clock muxes, and the divider gates are held open.
 Insertion delay is the latest arrival at a register at SS, and skew is the
 spread of the registers' arrival (the mean of early and late) over the top
 and all eight lanes, both from the crossing report of the own checks on
-top-34.
+top-34 (release 1.1).
 
 =================  ======================  ==========  ==================  =========  =======
 Clock              Port                    Period, ns  Shift mode          Insertion  Skew
@@ -263,18 +344,19 @@ and 100 ps of skew ("Carrara-ADCBE Specification", section 7.3). ck_tx has
 no insertion limit. The ck_smp skew is that of one lane.
 
 In release 1.1 the ck_tx tree has no delay buffers at its root in either
-mode ("Carrara-ADCBE Specification", section 6.5). Release 1.2 puts five
-delay buffers on the scan_clk input of the ck_tx clock mux (section 6.6.5 of
-the same document), and the figures of this section were not measured
-again with them. The scan_clk spread
-covers both the ck_core and the ck_tx tree, and the flat timing report holds
-it to the 100 ps at both corners. It reads 87.0 ps at SS and 47.4 ps at FF
-(top-34), and the earliest registers in shift mode are those of the
-through-bus. At the bus's port registers the sign-off command reads the
-scan_clk arrival 59.2 ps ahead of the mean at SS and passes its port skew
-check (top-34s). The sign-off command also gives its own clock skew of the
-top, 77.0 ps (top-34s), over every clock of the top's registers together,
-and its clock check passes.
+mode ("Carrara-ADCBE Specification", section 6.5). Release 1.2 put five
+delay buffers on the scan_clk input of the ck_tx clock mux, and release
+1.2.1 puts four there, the count that the trial on the final outline and
+ck_core tree chose (section 6.6.5 of the same document). The figures of
+this section were not measured again with either count. The scan_clk spread
+covers both the ck_core and the ck_tx tree, and the flat timing report
+holds it to the 100 ps at both corners. It reads 87.0 ps at SS and 47.4 ps
+at FF (top-34, release 1.1), and the earliest registers in shift mode are
+those of the through-bus. At the bus's port registers the sign-off command
+reads the scan_clk arrival 59.2 ps ahead of the mean at SS and passes its
+port skew check (top-34s). The sign-off command also gives its own clock
+skew of the top, 77.0 ps (top-34s), over every clock of the top's registers
+together, and its clock check passes.
 
 2.2 Divided clocks
 ------------------
@@ -286,7 +368,8 @@ is one generated clock over all nine gates (ck_core edges 1, 2 and 5) and
 ck_div4 is generated at the top's gate only (edges 1, 2 and 9). The crossings
 between ck_core, ck_div2 and ck_div4 are timed as single-cycle paths without
 exceptions. The arrival spread over ck_core and ck_div2 registers is 27.3 ps
-and over ck_core and ck_div4 registers 30.7 ps, at SS (own checks, top-34).
+and over ck_core and ck_div4 registers 30.7 ps, at SS (own checks, top-34,
+release 1.1).
 
 2.3 Forwarded clock
 -------------------
@@ -296,7 +379,8 @@ The top's ck_div2 leaves on ``ck_div2_out`` as the phase reference of
 declared as a generated clock of ck_div2, divided by 1, on the port. Three
 buffers ahead of its port buffer, added in the ECO, delay the forwarded edge
 so that in shift mode it reaches the port after the mean scan_clk arrival at
-the registers, lanes included. The own timing reports of top-34 list the
+the registers, lanes included. The final DEF of run top-68 holds these
+three buffers. The own timing reports of top-34 (release 1.1) list the
 port's shift-mode path at FF only. There the edge reaches the port 295.0 ps
 after the scan_clk edge at its port on the early path, against a mean
 arrival of 268.2 ps, and the port's flat shift-mode hold slack is 9.5 ps,
@@ -410,9 +494,9 @@ all synchronous ports, shift mode                       scan_clk  4,000        4
 
 The neighbour links leave 447 ps for the top's wire between two lanes,
 including the wrap. The lane's constraints take a BUFx4 driver and a 5 fF
-load. In the flat timing of the own checks (top-34) the worst paths through
-the lane pins have 0.5 ps of setup slack at SS, from the coefficient arbiter
-into lane 7, and 47.5 ps of hold slack at FF.
+load. In the flat timing of the own checks (top-34, release 1.1) the worst
+paths through the lane pins have 0.5 ps of setup slack at SS, from the
+coefficient arbiter into lane 7, and 47.5 ps of hold slack at FF.
 
 
 5. Power Grid
@@ -421,28 +505,37 @@ into lane 7, and 47.5 ps of hold slack at FF.
 5.1 Layers
 ----------
 
-Both levels have one VDD and one VSS net. Their straps are listed below. A
-pitch is that of one rail, and the other rail runs beside it.
+Both levels have one VDD and one VSS net. Their straps are listed below,
+the top's from the final DEF of run top-68. A pitch is that of one rail,
+and the other rail runs beside it.
 
 =====  =======================================  ==========================================
 Layer  Lane                                     Top
 =====  =======================================  ==========================================
 M1     rails on every row, 0.018 um             rails on every row, 0.018 um
 M2     rails on every row, 0.018 um             rails on every row, 0.018 um
-M5     vertical, 0.12 um, pitch 5.4 um, pins    vertical, 0.12 um, pitch 5.4 um, in the
-                                                top's own rows only
+M3                                              vertical, 0.162 um, pitch 5.4 um, VDD and
+                                                VSS 2.7 um apart, in the top's own rows
+M5     vertical, 0.12 um, pitch 5.4 um, pins    vertical, 0.12 um, pitch 5.4 um, over the
+                                                SRAMs only
 M6                                              horizontal, 0.288 um, pitch 5.4 um, across
-                                                the lanes
+                                                the whole core, lanes included
 M7                                              vertical, 0.544 um, pitch 21.6 um
 M8                                              horizontal, 1.6 um, pitch 10.0 um
 M9                                              vertical, 1.6 um, pitch 12.5 um, pins
 =====  =======================================  ==========================================
 
-The lane's supply pins are its M5 straps, nine a rail over the whole height,
-and it has no metal above M5. A parent lands M6 straps across them at the
-lane's 5.4 um pitch and connects them with M5 to M6 vias, as the top does
-(198 such vias a rail in each lane, release 1.2 build). The SRAMs' M4 supply pins
-are picked up by M5.
+The top's row rails join the M3 straps, and each M3 strap joins M6 through
+a via stack where the two cross (795 stacks on VDD and 814 on VSS). Outside
+the SRAMs the top has no M5 strap, so no via stack from the rails passes
+M3 ("Carrara-ADCBE Specification", section 6.6.9). The lane's supply pins
+are its M5 straps, nine a rail over the whole height, and it has no metal
+above M5. A parent lands M6 straps across them at the lane's 5.4 um pitch
+and connects them with M5 to M6 vias, as the top does (198 such vias a rail
+in each lane, release 1.2.1). The SRAMs' M4 supply pins are picked up by
+M5 through M4 to M5 vias with a 64 nm cut pitch (58 nm in release 1.2).
+The pitch gives that via a name of its own, apart from the lane's own M4 to
+M5 via, which the merged GDS also holds.
 
 5.2 Connection of a parent
 --------------------------
@@ -463,25 +556,30 @@ The 3% static IR limit of each rail is shared as 1% in each lane and 2% at
 the top, because the drops of the levels add ("Carrara-ADCBE Specification",
 section 7.4). The measured figures are listed below.
 
-================================  ======  ======  ======  ==================  ====================
-Analysis                          Share   VDD     VSS     Run                 State
-================================  ======  ======  ======  ==================  ====================
-Lane alone                        1%      0.24%   0.23%   lane-11s            pass
-Top alone, lanes as loads         2%      3.46%   3.53%   top-34s             open under sign-off
-Sum of both sign-off figures      3%      3.77%           own checks top-34   open (section 9)
-Lane and top flat                 3%      1.65%   1.64%   own checks top-34   pass
-Lanes' cells in the flat run              0.89%   0.83%   own checks top-34
-================================  ======  ======  ======  ==================  ====================
+================================  ======  ======  ======  =======  ===================  ====================
+Analysis                          Share   VDD     VSS     Release  Run                  State
+================================  ======  ======  ======  =======  ===================  ====================
+Lane alone                        1%      0.24%   0.23%   1.0      lane-11s             pass
+Top alone, lanes as loads         2%      3.27%   3.42%   1.2.1    top-68s              open under sign-off
+Sum of both sign-off figures      3%      3.66%           1.2.1    top-68s, lane-11s    open (section 9)
+Lane and top flat                 3%      1.26%   1.32%   1.2.1    own checks top-68    pass
+Lanes' cells in the flat run              0.86%   0.82%   1.2.1    own checks top-68
+================================  ======  ======  ======  =======  ===================  ====================
 
 The top's sign-off drop is listed in signoff/pending as a fault of the
 sign-off command. It draws each lane's power on one row of nodes across the
 lane's middle, so most of a lane's current enters the top grid through the
-few M5 to M6 vias next to that row, and its worst points lie in lanes 2
-(VDD, 24.2 mV) and 4 (VSS, 24.7 mV). Its figures are within 0.05% of
-release 1.0's. The flat check (``make top-flat-ir``) puts every lane cell
-into the top's layout with its own power and holds both levels together to
-the 3%. The power that both use rests on the SRAMs'
-typical models (section 7), so every drop is an estimate.
+few M5 to M6 vias next to that row, and its worst points lie in lane 1's
+middle row, at (119.3, 62.5) um for both rails. Release 1.2 read 3.41% and
+3.52% at the lanes' middle rows (run top-54s). The sum of both sign-off
+figures takes the lane's VDD figure and the top's VSS figure, the worst of
+each level. The flat check (``make top-flat-ir``) puts every lane cell into
+the top's layout with its own power and holds both levels together to the
+3%. On release 1.2.1 its worst points are the estimator's SRAMs in the
+east shoulder (release 1.2: 1.56% and 1.53%). The lane figures are those of the lane of
+release 1.0, which every later release keeps. The power that these
+analyses use rests on the SRAMs' typical models (section 7), so every drop
+is an estimate.
 
 
 6. Scan Chains
@@ -491,8 +589,9 @@ The design has 58 chains, six in each lane and ten of the top's own. Top
 ``scan_in[6L+i]`` and ``scan_out[6L+i]`` belong to chain i of lane L, and
 bits 48 to 57 to the top's chains. Every clock of the top has chains of its
 own, while each lane keeps one chain family for ck_core and ck_div2. The
-chains are listed below, from the routed netlists of lane-09 and top-34. An
-inverted chain delivers the complement of the bit shifted in.
+chains are listed below, from the routed netlists of lane-09 and top-34
+(release 1.1), and have not been read again from a later netlist for these
+notes. An inverted chain delivers the complement of the bit shifted in.
 
 =====================  ==================  ===========================  ======  ==========
 Chain                  Ports               Registers                    Flops   Polarity
@@ -516,8 +615,8 @@ so the lane has no scan clock pin. The shift constraints are
 constraints/adcbe.shift.sdc and constraints/adcbe_lane.shift.sdc. Both put a
 300 ps setup and an 8 ps hold uncertainty on scan_clk, and the top's holds
 the ck_smp ports at 0. In shift mode the top's worst setup slack is
-1,546.4 ps at SS and its worst hold slack 14.3 ps at FF (top-34s), and the
-lane's are 1,774.3 ps and 13.2 ps (lane-11s).
+1,546.4 ps at SS and its worst hold slack 14.3 ps at FF (top-34s,
+release 1.1), and the lane's are 1,774.3 ps and 13.2 ps (lane-11s).
 
 ``make top-scan-shift`` and ``make lane-scan-shift`` simulate the shift
 through every chain of the routed netlists, the top's with its eight lanes.
@@ -525,9 +624,9 @@ The testbench holds the functional clocks at 0, releases the resets, clocks
 ``scan_clk`` at 10 ns, shifts a random pattern into every chain and compares
 every bit that leaves, with the polarity above. The results are written to
 build/own/scan_top and build/own/scan_lane, and a pass prints ``SCAN PASS``.
-On the build of top-34 the top passed with 24,451 bits over 58 chains in
-1,042 cycles, and the lane, whose netlist is that of lane-09, with 507 bits
-over 6 chains in 659 cycles.
+On the build of top-34 (release 1.1) the top passed with 24,451 bits over
+58 chains in 1,042 cycles, and the lane, whose netlist is that of lane-09,
+with 507 bits over 6 chains in 659 cycles.
 
 
 7. Macros and Their Views
@@ -538,17 +637,18 @@ lanes. Each capture macro takes the inner column of its shoulder. Both
 profile macros stand in the outer column of the west shoulder and both
 estimator macros in that of the east shoulder ("Carrara-ADCBE
 Specification", sections 6.5 and 6.6). The macros are listed below, from the
-final DEF of the release 1.2 build, with the origin of each in um.
+final DEF of run top-68, with the origin of each in um. Release 1.2.1 keeps
+the origins and orientations of release 1.2.
 
 ==========================================================  =================  ==================  ======  ===================
 Instance                                                    Macro              Origin              Orient  Use
 ==========================================================  =================  ==================  ======  ===================
-``u_capture.u_capture_west.u_ram``                          fakeram_256x128    (23.382, 59.952)    MY      capture, lanes 0 to 3
-``u_capture.u_capture_east.u_ram``                          fakeram_256x128    (462.132, 59.952)   R0      capture, lanes 4 to 7
-``u_control.u_profile_store.g_ram[0].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 102.096)    MY      bands 0 to 7
-``u_control.u_profile_store.g_ram[1].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 55.104)     MY      bands 8 to 15
-``u_control.u_estimator.u_ram0.u_ram``                      fakeregfile_64x64  (483.840, 116.112)  R0      estimator macro 0
-``u_control.u_estimator.u_ram1.u_ram``                      fakeregfile_64x64  (483.840, 83.184)   R0      estimator macro 1
+``u_capture.u_capture_west.u_ram``                          fakeram_256x128    (23.382, 64.560)    MY      capture, lanes 0 to 3
+``u_capture.u_capture_east.u_ram``                          fakeram_256x128    (455.112, 64.560)   R0      capture, lanes 4 to 7
+``u_control.u_profile_store.g_ram[0].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 106.656)    MY      bands 0 to 7
+``u_control.u_profile_store.g_ram[1].u_profile_ram.u_ram``  fakeram_256x64     (1.674, 59.712)     MY      bands 8 to 15
+``u_control.u_estimator.u_ram0.u_ram``                      fakeregfile_64x64  (476.874, 120.720)  R0      estimator macro 0
+``u_control.u_estimator.u_ram1.u_ram``                      fakeregfile_64x64  (476.874, 87.792)   R0      estimator macro 1
 ==========================================================  =================  ==================  ======  ===================
 
 Their footprints are 16.72 x 84.0 um (256x128), 16.72 x 42.0 um (256x64) and
@@ -560,11 +660,13 @@ as empty cells, and DRC and LVS take them as their LEF pins (top-34s). Their
 power in the IR analyses is the specification's 8, 2 and 1 mW.
 
 Every figure that rests on these models is an estimate. This holds for the
-top's worst setup slack, 0.9 ps at SS, its power, 193.6 mW at TT on the
-testbench workload with each lane counted at 14.4 mW (top-34s and lane-11s),
-and every IR drop of section 5. Of that power the eight lanes take
-115.0 mW, the top's own cells 44.4 mW and the six SRAMs the remaining
-34.2 mW (12.2 mW from their Liberty views and the specification's 22 mW).
+top's worst setup slack, +41.4 ps at SS, its power, 190.43 mW at TT on the
+testbench workload with each lane counted at 14.4 mW (top-68s and
+lane-11s), and every IR drop of section 5. The split of that power was not
+measured on release 1.2.1. Of release 1.2's 191.5 mW (top-54s) the eight
+lanes take 115.0 mW, the top's own cells 42.3 mW and the six SRAMs the
+remaining 34.2 mW (12.2 mW from their Liberty views and the specification's
+22 mW).
 
 The lane is placed as a hard macro with its own LEF, Liberty views and GDS
 (section 8).
@@ -596,34 +698,44 @@ lane's pin order is given in "Lane Pin Order", which ``make views`` and
 9. Open Items
 =============
 
-Every item of signoff/pending is listed below with its figure and the limit
-or target that it misses. None is waived. The targets of the items named
-``release_1_2`` are those of "Carrara-ADCBE Specification", section 6.6,
-and their figures are the project's own on run top-54.
+Every item of signoff/pending is listed below with the limit or target that
+it misses. None is waived. The targets of the items named ``release_1_2``
+are those of "Carrara-ADCBE Specification", section 6.6. The two IR items
+stand in signoff/pending as faults of the sign-off command (tool rows).
+The figures are those of release 1.2.1: the IR figures from its sign-off
+(run top-68s), the utilization and the placed instances from its final
+DEF, and the overflow and the added buffers from its build (runs top-68
+and top-67, the same layout inputs, whose figures are equal).
 
-==============================  ==============  ===============  ==================  ==========================================
-Item                            Figure          Limit            Run                 Cause
-==============================  ==============  ===============  ==================  ==========================================
-``adcbe:ir:drop/*``             3.52%           2%               top-54s             fault of the sign-off command, which draws
-                                                                                     each lane's power on one row of nodes
-                                                                                     (section 5.3)
-``ir_split_total``              3.75%           3%               own checks top-54   fault of the sign-off command, the sum of
-                                                                                     the lane's 0.24% and the top's 3.52%
-``release_1_2:overflow``        225 tracks      0                top-54              the band's horizontal layers above lanes
-                                                                                     5 and 6 and the through-bus's hops in the
-                                                                                     south rows; detailed routing started from
-                                                                                     it and left no violation
-``release_1_2:die``             73,877 um2      smallest         top-54              no outline within 74,000 um2 routed
-                                                without overflow                     without overflow
-``release_1_2:buffers``         26,710          22,300           top-54              lane ports, through-bus and shoulder
-                                                                                     classes over budget
-``release_1_2:instances``       57,533          53,200           top-54              the added buffers above
-``release_1_2:delay_count``     2,255           1,479            top-54              the trial ran on an earlier placement, not
-                                                                                     on the final ck_core tree
-``release_1_2:port_budgets``    not in repairs  one reference    top-54              the flow's two-corner repairs cannot hold
-                                                                                     per-corner port budgets
-==============================  ==============  ===============  ==================  ==========================================
+============================  ======================  ================  ==========================================
+Item                          Release 1.2.1           Limit             Cause
+============================  ======================  ================  ==========================================
+``adcbe:ir:drop/*``           3.27% and 3.42%         2%                fault of the sign-off command, which draws
+                              (top-68s)                                 each lane's load on one row of nodes
+                                                                        (section 5.3)
+``ir_split_total``            3.66% (top-68s)         3%                the same fault, in the sum of the lane's
+                                                                        0.24% and the top's 3.42%
+``release_1_2:overflow``      58 tracks (top-68)      0                 36 tracks in the band above the lanes'
+                                                                        coefficient pins and 21 in the south rows
+                                                                        under lane 7; detailed routing started
+                                                                        from it and left no violation
+``release_1_2:die``           73,877 um2, 48.1%       smallest          no outline within 74,000 um2 routed
+                              (final DEF)             without           without overflow
+                                                      overflow, 52%
+``release_1_2:buffers``       26,052 (top-68)         22,300            lane ports, the through-bus's repeaters
+                                                                        and repair, scan, configuration,
+                                                                        estimator and other classes over budget
+``release_1_2:instances``     57,799 (top-68s)        53,200            the added buffers above
+``release_1_2:port_budgets``  not in repairs          one reference     the flow's two-corner repairs cannot hold
+                                                                        per-corner port budgets
+============================  ======================  ================  ==========================================
 
+The through-bus holds 1,482 hold buffers, within the target of 1,998 (the
+delay-count trial's count at four buffers, run top-63), so that item is
+no longer open. The port budgets item rests on the correlation, which
+``make top-correlation`` repeated on the final database of run top-68:
+every endpoint under 50 ps of sign-off slack agrees within 10 ps (worst
+-8.3 ps).
 
 ..
    Figure sources, for a refresh after a new build. Every figure is listed
@@ -636,7 +748,10 @@ Item                            Figure          Limit            Run            
    1     lane die, core (lane-11s)             SL                                     the same fields
    1     core origins, top rows (554)          B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  ROW lines
    1     placed cells                          SA, SL                                 figures.placed_cells
-   1     top utilization (47.6%)               B/own/top/floorplan_figures.log        utilization top
+   1     top utilization (48.1%)               B/top/final/adcbe.def                  COMPONENTS other than the lanes, fill and decap, each at
+                                                                                      its LEF size, over the die less eight lane outlines
+   1     south rows, cells under the lanes     B/top/final/adcbe.def                  ROW lines below the lanes' lower edge; COMPONENTS in the
+                                                                                      lower south row inside each lane's x range
    1     top and lane pin edges, positions     B/top/final/adcbe.def, B/lane/final/adcbe_lane.def  PINS
    1     slice pins below the lane pins (2.3)  both final DEFs                        x of sliceL_data, ck_smpL, rst_smpL_n less the lane origin and the lane pin's x
    1     out_data words                        B/top/final/adcbe.def                  PINS out_data, bit / 32 for the word
@@ -647,6 +762,9 @@ Item                            Figure          Limit            Run            
    1.5   shoulder macro power                  "Carrara-ADCBE Specification"          section 7.4
    1.5   release 1.2 south rows                flow/top/dimensions.tcl                south_rows
    1.5   lane pin order of the release build   output of make views                   "lane pin order" line
+   1.6   release 1.2 and 1.2.1 figures         final DEFs of runs top-54 and top-68   the fields of sections 1, 2.1, 5.1 and 7; pins moved
+                                                                                      counted bit by bit
+   2.1   ck_tx delay buffers                   B/top/final/adcbe.def                  COMPONENTS tx_shift_delay*
    2.1   insertion delay                       B/own/top/crossing_report.txt          clock arrival table, SS, largest late_max of each clock
    2.1   skew                                  B/own/top/crossing_report.txt          clock arrival table, SS, largest mid_max less smallest mid_min
    2.1   scan_clk insertion and skew           B/own/top/shift_SS.txt, shift_FF.txt   arrival lines, the same rules
@@ -662,6 +780,9 @@ Item                            Figure          Limit            Run            
    3     divider simulation                    B/divider_sim/none/sim.log             PHASE, PERIOD and CONTROL lines
    4.2   paths through the lane pins           B/own/top/crossing_report.txt          "Worst paths through the lane pins", func SS setup, func FF hold
    5.1   M5 to M6 vias a lane (198)            B/top/final/adcbe.def                  SPECIALNETS, via5_6 vias of each rail inside each lane outline
+   5.1   straps by layer, M3 to M6 stacks      B/top/final/adcbe.def                  SPECIALNETS wires by layer (width, direction, positions);
+                                                                                      via5_6_162 vias for the stacks
+   5.1   SRAM M4 to M5 via cut pitch           B/top/final/adcbe.def                  VIAS, VIA45 via used inside the macro outlines
    5.2   M9 strap positions                    B/top/final/adcbe.def                  PINS VDD and VSS
    5.3   lane drop                             SL                                     checks.ir.items drop/VDD, drop/VSS
    5.3   top drop, worst points                SA                                     checks.ir.items drop/VDD, drop/VSS (also in section 9)
@@ -680,3 +801,6 @@ Item                            Figure          Limit            Run            
    7     power split                           B/signoff/adcbe/power/instances.tsv    total_w summed by cell (top cells, SRAMs), with the
                                                                                       lane's power_mw eight times, SRAMs as the rest
    9     open items and figures                signoff/pending                        every key, with B/own/top/*.txt for the own checks
+   9     release 1.2.1 figures                 SA, B/top/final/adcbe.def, B/own       IR from SA, instances and utilization from the DEF;
+                                                                                      overflow from the first global route's report, buffers
+                                                                                      and bus hold buffers from make top-buffer-classes

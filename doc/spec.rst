@@ -604,7 +604,7 @@ the profile store to the west shoulder beside its macros. The east
 shoulder ends at its register files and the channels are 3 um wide, so the
 die is 486.864 um wide, and the outline is 554 rows, the most that the
 outline goal allows at that width, with 2 south rows and a row under each
-lane (sections 6.6.8 and 6.6.9). The band's long nets are routed without a
+lane (sections 6.6.8 to 6.6.10). The band's long nets are routed without a
 layer range of their own (section 6.6.3). The placement of the units is
 listed below.
 
@@ -1032,6 +1032,47 @@ release 1.2 met: the slew at the scan_mode pin of lane 3 (2.7 ps over) and
 the static IR drop of a ck_core tree buffer in the row under lane 1 (3.79%
 against 2%), a row that no strap reaches. This top is therefore not
 released; release 1.2 stays the layout of section 6.6.8 (commit 70aafd1).
+
+6.6.10 Rows under the lanes and the south rails (release 1.2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs top-66 to top-67 (runs/top_66.rst) mended the two misses of section
+6.6.9 and a fault of the south rows' supply that they brought to light:
+
+- **Rows under the lanes.** The row under a lane is fed only along its
+  rails from the channels either side, about 24 um from a lane's middle,
+  since no strap reaches it. It now holds the 52 slice port buffers of its
+  lane and no other cell: the slice ports are buffered before global
+  placement, and each lane's buffers join a group whose region is the part
+  of the south row under that lane. The regions stay through the clock tree
+  and every repair, and the ECO takes them off before fill. Kept only
+  through placement, they let 29 slew repair and 7 rebuffer cells in again
+  (run top-66a).
+- **One south row.** The south row was cut by the tap inserter at every
+  lane and given back under each lane as a segment of its own. With
+  abutting segments the grid generator gave M1 to M2 vias to the rails of
+  the segments under the lanes alone, and 27 rails of the shoulders' and
+  channels' south rows were fed along M1 from the nearest lane: the
+  sign-off read 12.89% in the south-east corner, where the through-bus
+  output and hold buffers stand (run top-66s). The south row clear of the
+  lanes is now one row across the core, and a check after the grid fails
+  any row rail without M1 to M2 vias along its length.
+- **scan_mode.** The scan_mode nets, held by case analysis, are repaired
+  first on their own with a 10% slew margin; the lanes' scan_mode pins
+  (21.5 fF each, 251.8 ps limit at SS) then pass at sign-off.
+
+M6 pairs of 0.160 um in place of 0.288 um lowered the band's first global
+route by 11 to 20 tracks but raised its drop by about a quarter in the
+layout tool's analysis, and no variant reached zero, so the grid is that of
+section 6.6.9. The first global route of the final top ends 58 tracks over
+the adjusted capacity (36 in the band, 21 in the south rows under lane 7,
+where through-bus bits from the channel between lanes 5 and 6 run to the
+east strip below the lanes), so detailed routing again started from a
+global route with overflow, against the rule of section 6.6.7. Its sign-off
+(run top-67s) passes every check but the static IR drop, which reads
+3.27% (VDD) and 3.42% (VSS) at lane 1's middle row, the command's fault of
+section 7.4, with +41.4 ps of setup slack at SS and 190.43 mW. This layout
+is release 1.2.1.
 
 
 7. Budgets

@@ -145,3 +145,7 @@ top-67b,2026-12-23,top,global route (top-67a; M6 pairs 0.160 um wide),n/r,n/r,n/
 lane-20s,2026-12-23,lane,full sign-off (PASS; build of commit d352985),18.5,0.0,13.2,0,0,3156.6,20131
 top-67,2026-12-23,top,ECO (build of commit d352985; first global route 58),0.0,0.0,n/r,58,0,8012.3,57799
 top-67s,2026-12-23,top,full sign-off (FAIL: electrical pending row; record; OPEN: ir 3.27% and 3.42% tool),41.4,0.0,17.0,58,0,8012.3,57799
+lane-21s,2026-12-23,lane,full sign-off (PASS; release 1.2.1 build of commit 861917f),18.5,0.0,13.2,0,0,3156.6,20131
+top-68,2026-12-23,top,ECO (release 1.2.1 build of commit 861917f; first global route 58),0.0,0.0,n/r,58,0,8012.3,57799
+top-68s,2026-12-23,top,full sign-off (FAIL: record; OPEN: ir 3.27% and 3.42% tool),41.4,0.0,17.0,58,0,8012.3,57799
+top-68r,2026-12-23,top,full sign-off with --record (OPEN: ir 3.27% and 3.42% tool),41.4,0.0,17.0,58,0,8012.3,57799

@@ -416,27 +416,27 @@ edge and low in the next, so it toggles at 531.25 MHz in phase with the
 slices' frames. It must run without gaps whenever ck_core runs, reset
 included, because the top chooses the restart cycle of its dividers from it.
 Frame k's word must be captured on the ck_smpL rising edge that falls 0.2 ns
-to 1.682 ns after frame k's reference edge, and no ck_smpL edge may fall
-within 0.2 ns of a reference edge ("Carrara-ADCBE Interface", sections 2.2 and
-2.3).
+to 1.682 ns after frame k's reference edge, and no ck_smpL rising edge may
+fall within 0.2 ns of a reference edge ("Carrara-ADCBE Interface", sections
+2.2 and 2.3).
 
 The three reset inputs are asynchronous, active low and independent, and
 each is synchronized in its own domain ("Carrara-ADCBE Specification",
-section 5). ``rst_core_n`` must stay low for at least 32 ck_core cycles. The
-dividers keep running through it, so ``ck_div2_out`` never stops.
-``cfg_in_ready``, ``cfg_out_valid`` and ``out_valid`` are low by the fourth
-ck_div2 edge after ``rst_core_n`` falls, and a packet may be sent in the
-first ck_div2 cycle after ``cfg_in_ready`` rises again ("Carrara-ADCBE
-Interface", section 4.1). ``rst_smpL_n`` resets only the slice side of lane
-L, which locks again without a resync. ``rst_tx_n`` clears both through-bus
-stages.
+section 5). ``rst_core_n`` must stay low for at least 32 ck_core cycles, and
+``rst_smpL_n`` for at least two ck_smpL cycles. The dividers keep running
+through a core reset, so ``ck_div2_out`` never stops. ``cfg_in_ready``,
+``cfg_out_valid`` and ``out_valid`` are low by the fourth ck_div2 edge after
+``rst_core_n`` falls, and a packet may be sent in the first ck_div2 cycle
+after ``cfg_in_ready`` rises again ("Carrara-ADCBE Interface", section 4.1).
+``rst_smpL_n`` resets only the slice side of lane L, which locks again
+without a resync. ``rst_tx_n`` clears both through-bus stages.
 
 The dividers are restarted in phase with ``frame_sync`` at the assertion and
 at the release of the core reset and on every RESYNC packet (opcode 0x8,
 "Carrara-ADCBE Interface", section 4.3). After a resync two output frames are
-dropped, and the stream carries about 20 frames of zero samples with
-``out_valid`` high until the lanes lock again (section 3.1 of the same
-document). The lock of each lane is read in STATUS[7:0].
+dropped, and the stream carries zero samples with ``out_valid`` high until
+the lanes lock again, in the frames that "Carrara-ADCBE Specification",
+section 4.4, gives. The lock of each lane is read in STATUS[7:0].
 
 ``make divider-sim`` runs the top with its eight lanes at RTL in a
 four-state simulation through a core reset, four RESYNC packets and a second

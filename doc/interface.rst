@@ -98,13 +98,14 @@ Item                 Rule
 Capture edge         frame k's word is captured by lane L's input register on
                      the ck_smpL rising edge that falls 0.2 ns to 1.682 ns
                      after frame k's reference edge
-Guard band           no ck_smpL edge within 0.2 ns of any reference edge
+Guard band           no ck_smpL rising edge within 0.2 ns of any reference
+                     edge
 Word rate            one word each ck_smpL cycle, without gaps
 ===================  =========================================================
 
-A lane whose ck_smpL edges fall in the guard band sets its guard flag and keeps
-its locked entry base. The firmware can then move it by whole frames with the
-lane's frame offset register (section 6.1).
+A lane whose ck_smpL rising edges fall in the guard band sets its guard flag
+and keeps its locked entry base. The firmware can then move it by whole frames
+with the lane's frame offset register (section 6.1).
 
 
 3. Output Stream
@@ -119,12 +120,13 @@ edge that the latency table of "Carrara-ADCBE Specification", section 3.3,
 places after frame k's reference edge. A new frame follows on every ck_div2
 cycle. There is no back-pressure.
 
-``out_valid`` is 1 on every ck_div2 cycle from the first output frame whose
-whole decimator history (y from 14 samples back) was produced after the core
-reset release, until the next core reset. Samples of invalid lanes are 0 but do
-not clear ``out_valid``. After a resync two output frames are dropped, because
-the four suppressed ck_core edges hold two ck_div2 edges, and the lanes lock again, during which the stream carries zero samples and
-``out_valid`` stays 1.
+``out_valid`` is 0 on the ck_div2 edge at which the dividers restart after the
+core reset release and 1 from the next ck_div2 edge until the next core reset.
+Samples of invalid lanes are 0 but do not clear ``out_valid``. After a resync
+two output frames are dropped, because the four suppressed ck_core edges hold
+two ck_div2 edges, and the lanes lock again, during which the stream carries
+zero samples ("Carrara-ADCBE Specification", section 4.4) and ``out_valid``
+stays 1.
 
 3.2 Decimator
 -------------
@@ -175,8 +177,8 @@ first ck_div2 cycle after ``cfg_in_ready`` rises again.
 -----------
 
 The first word of a request and of a reply is a header with the fields below.
-Fields that an opcode does not use are ignored in a request and echoed in the
-reply.
+Fields that an opcode does not use are ignored in a request. The reply echoes
+the opcode and the address.
 
 =========  ======================  ==========================================
 Bits       Request                 Reply
@@ -214,8 +216,10 @@ others                                    1      no data, status 1
 ================  ======================  =====  =================================
 
 ESTIMATOR clear (3) empties the accumulators and restarts the sampling
-interval. It does not start or stop the estimator. The reply to CAPTURE_ARM is
-sent once the capture is armed, and completion is seen in STATUS[17].
+interval. It does not start or stop the estimator. Start and clear begin a new
+round with empty accumulators, and stop discards the round in progress. The
+reply to CAPTURE_ARM is sent once the capture is armed, and completion is seen
+in STATUS[17].
 
 A WRITE always takes two words, whatever its status, and every other opcode,
 an unknown one included, takes one. A reply with a status other than 0 carries
@@ -257,7 +261,8 @@ Address          Name            Access  Contents
 0x000 - 0x0FF    lane            RW      address[7:5] lane, address[4:0] lane
                  coefficients            index (section 6.1), data[15:0]
 0x100 - 0x11F    broadcast       W       writes index address[4:0] in all
-                                         eight lanes, a READ returns lane 0's
+                                         eight lanes on the same ck_core
+                                         edge, a READ returns lane 0's
 0x200            ID              R       0xADCB0001
 0x201            CONFIG          R       section 5.2
 0x202            STATUS          R       section 5.2
@@ -326,6 +331,10 @@ Index         Name            Format                            Reset
 others        reserved        reads 0, writes ignored
 ============  ==============  ================================  ================
 
+A coefficient written by WRITE or BAND_LOAD is used from a frame that is not
+part of the interface, and by every frame whose reference edge follows the
+reply header.
+
 The taps reset to the maximally flat central-difference differentiator of the
 build's K, h_k = (-1)^(k+1) (K!)^2 / (k (K-k)! (K+k)!), rounded to Q2.14, as
 listed below. The sum of 2k h_k is 1, so a ramp of slope a gives d = a. The
@@ -342,8 +351,9 @@ K      h_1     h_2     h_3     h_4     h_5     h_6
 =====  ======  ======  ======  ======  ======  ======
 
 A change of the frame offset moves the read entry from the next frame on and
-does not affect lock or the guard flag. The samples of that lane in the two
-frames around the change are not defined.
+does not affect lock or the guard flag. Offset 1 reads frame k+1, and offsets 2
+to 7 read frames k-6 to k-1, which those entries hold at the read. The samples
+of that lane in the two frames around the change are not defined.
 
 6.2 Lane status
 ---------------
@@ -616,8 +626,8 @@ macro is given below.
 +-----------------------------------------+-----------------------------------------------------+
 | CAPTURE_READ while a capture runs       | status 3, no data                                   |
 +-----------------------------------------+-----------------------------------------------------+
-| EST_CTRL or EST_STEP written while the  | used from the next update round                     |
-| estimator runs                          |                                                     |
+| EST_CTRL or EST_STEP written while the  | taken when a round starts, so used from the round   |
+| estimator runs                          | after the one in progress                           |
 +-----------------------------------------+-----------------------------------------------------+
 | ESTIMATOR stop during an update         | steps already granted stay, the rest are dropped,   |
 |                                         | and EST_ROUNDS does not increment                   |
@@ -680,12 +690,13 @@ Port                 Width   Dir  Clock      Function
 12.2 Coefficient port
 ---------------------
 
-``coef_we`` writes ``coef_data`` into index ``coef_addr`` on that ck_core
-edge. ``coef_re`` loads ``coef_rdata`` with the value at ``coef_addr`` on that
-edge, which is the value before any write on the same edge, and
-``coef_rdata`` holds until the next ``coef_re``. The top drives ``coef_we``
-and ``coef_re`` separately for each lane and never raises both in one cycle.
-``coef_addr`` and ``coef_data`` are shared by all lanes.
+``coef_we`` writes ``coef_data`` into index ``coef_addr`` on that ck_core edge.
+``coef_re`` loads ``coef_rdata`` with the value at ``coef_addr`` on that edge,
+which is the value before any write on the same edge, and ``coef_rdata`` holds
+until the next ``coef_re``. The top drives ``coef_we`` and ``coef_re``
+separately for each lane, except as section 5.1 gives for a broadcast WRITE,
+and never raises both in one cycle. ``coef_addr`` and ``coef_data`` are shared
+by all lanes.
 
 12.3 Neighbour links
 --------------------

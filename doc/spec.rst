@@ -254,13 +254,16 @@ Each time, the issuing cycle is chosen from the registered ``frame_sync`` so
 that the divider restart falls on a cycle in which ``frame_sync`` is high.
 
 On ``div_sync`` every divider suppresses all divided-clock pulses for four
-ck_core cycles and then restarts at phase 0 (count 0 of 0 to 1 for ck_div2,
-and 0 of 0 to 3 for ck_div4). Four cycles is the longest divided period, so a
+ck_core cycles and then restarts at phase 0 (count 0 of 0 to 1 for ck_div2, and
+0 of 0 to 3 for ck_div4). Four cycles is the longest divided period, so a
 restart can never come sooner than one full period after the last pulse. A
-divided period can therefore only lengthen, and no ck_div2 or ck_div4 flop
-sees a short cycle. After a resync the four suppressed cycles hold two ck_div2
-edges, so two output frames are dropped, the lanes lock again, and the stream carries about 20 frames of zero
-samples while ``out_valid`` stays high.
+divided period can therefore only lengthen, and no ck_div2 or ck_div4 flop sees
+a short cycle. After a resync the four suppressed cycles hold two ck_div2
+edges, so two output frames are dropped, and the lanes lock again while
+``out_valid`` stays high. The lanes' samples are zero in the 22 frames m-6 to
+m+15, where the restart falls on frame m's reference edge: the lanes take 16
+pointer samples to lock (section 4.5), and the first frame after lock gives 0
+("Carrara-ADCBE Interface", section 7.1).
 
 4.5 Elastic buffer and lock
 ---------------------------
@@ -273,8 +276,8 @@ The read side never starts from a synchronized write pointer, because the
 outcome of that synchronizer moves by one ck_div2 cycle with the ck_smp phase
 and with metastability. Instead the Gray write pointer is sampled through
 ``adcbe_sync`` on the reference edge (ck_div2 phase 0). The slice contract
-keeps every ck_smp edge at least the guard band away from that edge, so the
-sample is exact. It names the entry that frame m, the frame of the current
+keeps every ck_smp rising edge at least the guard band away from that edge, so
+the sample is exact. It names the entry that frame m, the frame of the current
 reference edge, will be written to. The entry of frame k is then the sample
 plus (k - m) plus the lane's frame offset register, modulo 8.
 
@@ -356,12 +359,16 @@ yet sent are lost. BAND_VALID is cleared, so every band reads as empty although
 the profile macros keep their words.
 
 ``rst_smpL_n`` (lane port ``smp_rst_n``) resets only lane L's ck_smp side.
-While it lasts, and until lane L has locked again, lane L's samples are 0 and
-marked invalid, and its status bit "slice in reset" is set. After release the
-lane measures its pointer again (section 4.5) and rejoins the fixed schedule
-without a resync packet. No other lane loses lock or coefficients. Samples of
-the neighbouring lanes whose differentiator used one of lane L's rings are
-marked invalid, and the estimator excludes those rings from the round.
+``rst_smpL_n`` must stay low for at least two ck_smpL cycles. The lane's lock
+and read-valid flops on ck_div2 sample the ck_core copy of the slice reset
+directly, and with that width the copy is asserted on at least three ck_core
+edges, so a ck_div2 edge always sees it, and the write side sees it too. While
+it lasts, and until lane L has locked again, lane L's samples are 0 and marked
+invalid, and its status bit "slice in reset" is set. After release the lane
+measures its pointer again (section 4.5) and rejoins the fixed schedule without
+a resync packet. No other lane loses lock or coefficients. Samples of the
+neighbouring lanes whose differentiator used one of lane L's rings are marked
+invalid, and the estimator excludes those rings from the round.
 
 ``rst_tx_n`` clears the two through-bus stages, so ``tx_out_data`` is 0 from a
 few ck_tx cycles after assertion until new data has passed both stages after

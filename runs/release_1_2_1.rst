@@ -109,3 +109,33 @@ Static IR drop, VDD and VSS                 3.27%,       3.27%,
 The first global route (58 tracks), the added buffers (26,052, of which
 1,482 through-bus hold) and the sign-off figures equal those of the
 earlier build of the same inputs, runs top-67 and top-67s.
+
+4. Rebuild on a replaced machine
+================================
+
+Commit 782cd48, whose layout inputs are those of commit 861917f, was cloned
+on 2026-12-23 into an empty folder with an empty build folder on a machine
+that had replaced the one above, with the sign-off command at version 1.6d
+again. ``make signoff`` at eight threads (runs lane-22, top-69, lane-22s and
+top-69s) took 35 minutes and ``make views`` 36 seconds. The verdict lines
+were::
+
+    SIGNOFF PASS adcbe_lane: 27 passed; not applicable: lock, frozen, macros,
+    antenna, rebuilt, levels, faults
+    SIGNOFF OPEN adcbe (not signed off): 28 passed; open: ir; not applicable:
+    lock, frozen, antenna, rebuilt, faults
+
+The record check passed this time, since runs/signoff.csv holds run
+top-68r's figures. The retried IR check read the same drop at the same
+place::
+
+    fail drop/VDD: 3.2713 % (at most 2), 22.9 mV at u_lane1 (119.262, 62.524)
+    fail drop/VSS: 3.4181 % (at most 2), 23.9 mV at u_lane1 (119.07, 62.51)
+
+The first global route again ended 58 tracks over, and every figure of
+the table in section 3 came out the same: setup +41.4 ps, hold +17.0 ps,
+190.43 mW, 8,012.3 um2 of cells, a wire length of 8.2986e+05 um and 57,799
+placed cells. The own checks gave the same lines as in section 2, and
+``make signoff`` again returned a failure only for ir_split_total (3.66%).
+``make views`` passed. ``make top-correlation`` and the pictures were not
+run on this rebuild.

@@ -149,3 +149,6 @@ lane-21s,2026-12-23,lane,full sign-off (PASS; release 1.2.1 build of commit 8619
 top-68,2026-12-23,top,ECO (release 1.2.1 build of commit 861917f; first global route 58),0.0,0.0,n/r,58,0,8012.3,57799
 top-68s,2026-12-23,top,full sign-off (FAIL: record; OPEN: ir 3.27% and 3.42% tool),41.4,0.0,17.0,58,0,8012.3,57799
 top-68r,2026-12-23,top,full sign-off with --record (OPEN: ir 3.27% and 3.42% tool),41.4,0.0,17.0,58,0,8012.3,57799
+lane-22s,2026-12-23,lane,full sign-off (PASS; rebuild of commit 782cd48 on a replaced machine),18.5,0.0,13.2,0,0,3156.6,20131
+top-69,2026-12-23,top,ECO (rebuild of commit 782cd48 on a replaced machine; first global route 58),0.0,0.0,n/r,58,0,8012.3,57799
+top-69s,2026-12-23,top,full sign-off (OPEN: ir 3.27% and 3.42% tool; retried with 1.6d),41.4,0.0,17.0,58,0,8012.3,57799

@@ -120,8 +120,9 @@ edge that the latency table of "Carrara-ADCBE Specification", section 3.3,
 places after frame k's reference edge. A new frame follows on every ck_div2
 cycle. There is no back-pressure.
 
-``out_valid`` is 0 on the ck_div2 edge at which the dividers restart after the
-core reset release and 1 from the next ck_div2 edge until the next core reset.
+``out_valid`` is 1 at every ck_div2 rising edge from the first that comes 14 or
+more ck_core cycles after the first ck_core rising edge that samples
+``rst_core_n`` high, until the next core reset, and 0 at the edges before it.
 Samples of invalid lanes are 0 but do not clear ``out_valid``. After a resync
 two output frames are dropped, because the four suppressed ck_core edges hold
 two ck_div2 edges, and the lanes lock again, during which the stream carries

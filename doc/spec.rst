@@ -260,8 +260,8 @@ restart can never come sooner than one full period after the last pulse. A
 divided period can therefore only lengthen, and no ck_div2 or ck_div4 flop sees
 a short cycle. After a resync the four suppressed cycles hold two ck_div2
 edges, so two output frames are dropped, and the lanes lock again while
-``out_valid`` stays high. The lanes' samples are zero in the 22 frames m-6 to
-m+15, where the restart falls on frame m's reference edge: the lanes take 16
+``out_valid`` stays high. The lanes' samples are zero in the 22 frames m-5 to
+m+16, where the restart falls on frame m's reference edge: the lanes take 16
 pointer samples to lock (section 4.5), and the first frame after lock gives 0
 ("Carrara-ADCBE Interface", section 7.1).
 
